@@ -3,21 +3,21 @@ module apb_master (
   input  logic         core_rst_n,
   input  int           cycle,
   input  logic [255:0] flags,
-  output logic         apb_rst_n,
-  output logic         apb_psel,
-  output logic         apb_penable,
-  output logic         apb_pwrite,
-  output logic [11:0]  apb_paddr,
-  output logic [31:0]  apb_pwdata,
-  output logic [3:0]   apb_pstrb,
-  output logic [2:0]   apb_pprot,
+  output logic         apb_rst_n = 1'b1,
+  output logic         apb_psel = 1'b0,
+  output logic         apb_penable = 1'b0,
+  output logic         apb_pwrite = 1'b0,
+  output logic [11:0]  apb_paddr = '0,
+  output logic [31:0]  apb_pwdata = '0,
+  output logic [3:0]   apb_pstrb = '0,
+  output logic [2:0]   apb_pprot = '0,
   input  logic [31:0]  apb_prdata,
   input  logic         apb_pready,
   input  logic         apb_pslverr,
-  output logic [255:0] flags_out,
-  output int           errors,
-  output int           accesses,
-  output logic         idle
+  output logic [255:0] flags_out = '0,
+  output int           errors = 0,
+  output int           accesses = 0,
+  output logic         idle = 1'b0
 );
 
   localparam int OP_WAIT = 1;
@@ -30,30 +30,13 @@ module apb_master (
   localparam int OP_RDEITHER = 23;
   localparam int TIMEOUT = 2000;
 
-  int   core_reset_cycles;
-  logic aligned;
+  int   core_reset_cycles = 0;
+  logic aligned = 1'b0;
 
   task automatic fail(string text);
     errors = errors + 1;
     $display("ERROR apb cycle %0d: %s", cycle, text);
   endtask
-
-  initial begin
-    apb_rst_n = 1'b1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-    apb_pstrb = '0;
-    apb_pprot = '0;
-    flags_out = '0;
-    errors = 0;
-    accesses = 0;
-    idle = 1'b0;
-    aligned = 1'b0;
-    core_reset_cycles = 0;
-  end
 
   always @(posedge apb_clk) begin
     core_reset_cycles <= core_rst_n ? 0 : core_reset_cycles + 1;

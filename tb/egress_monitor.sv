@@ -12,8 +12,8 @@ module egress_monitor #(
   input  logic         xb_nullify,
   input  logic [1:0]   xb_end_dw,
   input  logic [1:0]   xb_class,
-  output logic         xb_ready,
-  output logic [2:0]   xb_gnt,
+  output logic         xb_ready = 1'b0,
+  output logic [2:0]   xb_gnt = '0,
   // transmitter requests
   input  logic         tx_ack,
   input  logic         tx_nak,
@@ -38,15 +38,15 @@ module egress_monitor #(
   input  logic         order_mode,
   input  logic         window,
   input  logic         final_check,
-  output int           window_short,
-  output int           window_idle,
-  output logic [2:0]   fc_known,
-  output logic [23:0]  fc_hdr,
-  output logic [35:0]  fc_data,
-  output logic [2:0]   msg_expect,
+  output int           window_short = 0,
+  output int           window_idle = 0,
+  output logic [2:0]   fc_known = '1,
+  output logic [23:0]  fc_hdr = '0,
+  output logic [35:0]  fc_data = '0,
+  output logic [2:0]   msg_expect = '0,
   output logic         pending,
-  output int           errors,
-  output int           window_beats
+  output int           errors = 0,
+  output int           window_beats = 0
 );
 
   localparam int MAX_TLPS = 2048;
@@ -75,79 +75,79 @@ module egress_monitor #(
   int          x_tag [3][MAX_TLPS];
   int          x_arrival [3][MAX_TLPS];
   int          x_bound [3][MAX_TLPS];
-  int          tlp_count [3];
-  int          head [3];
+  int          tlp_count [3] = '{0, 0, 0};
+  int          head [3] = '{0, 0, 0};
   logic [47:0] x_dllp [MAX_LIST];
   logic [11:0] x_nak [MAX_LIST];
   logic [11:0] x_ack [MAX_LIST];
   logic [11:0] x_ack_tag [MAX_LIST];
   logic [11:0] x_dup_tag [MAX_LIST];
   int          x_dup_index [MAX_LIST];
-  int          dup_count;
-  logic        dup_end [4096];
-  int          ack_timer;
-  int          dllp_count;
-  int          nak_count;
-  int          ack_count;
-  logic        has_last;
+  int          dup_count = 0;
+  logic        dup_end [4096] = '{default: 1'b0};
+  int          ack_timer = 256;
+  int          dllp_count = 0;
+  int          nak_count = 0;
+  int          ack_count = 0;
+  logic        has_last = 1'b0;
   logic [11:0] x_last;
-  logic [7:0]  x_fc_hdr [3];
-  logic [11:0] x_fc_data [3];
-  logic        x_fc_any [3];
-  logic [23:0] adv_hdr;
-  logic [35:0] adv_data;
-  int          must_total;
+  logic [7:0]  x_fc_hdr [3] = '{default: '0};
+  logic [11:0] x_fc_data [3] = '{default: '0};
+  logic        x_fc_any [3] = '{default: 1'b0};
+  logic [23:0] adv_hdr = '0;
+  logic [35:0] adv_data = '0;
+  int          must_total = 0;
 
   // OBSERVED STATE
-  int          must_done;
-  int          dllp_ptr;
-  int          nak_ptr;
-  int          ack_ptr;
-  logic        acknak_seen;
-  logic [11:0] last_acknak;
-  logic        fc_seen [3];
-  logic [7:0]  fc_last_hdr [3];
-  logic [11:0] fc_last_data [3];
-  logic        fc_accept;
-  logic        link_q;
-  logic        in_tlp;
+  int          must_done = 0;
+  int          dllp_ptr = 0;
+  int          nak_ptr = 0;
+  int          ack_ptr = 0;
+  logic        acknak_seen = 1'b0;
+  logic [11:0] last_acknak = '0;
+  logic        fc_seen [3] = '{default: 1'b0};
+  logic [7:0]  fc_last_hdr [3] = '{default: '0};
+  logic [11:0] fc_last_data [3] = '{default: '0};
+  logic        fc_accept = 1'b1;
+  logic        link_q = 1'b0;
+  logic        in_tlp = 1'b0;
   int          tlp_class;
   int          tlp_index;
   int          tlp_beats;
   logic [31:0] tlp_hash;
-  int          last_arrival;
-  int          beats_since_gnt [3];
-  int          idle_since_gnt [3];
-  int          stamp_at [4096];
-  logic        stamp_seen [4096];
-  logic [11:0] stamp_last;
-  int          end_at [4096];
-  logic        end_seen [4096];
-  logic [11:0] end_last;
-  int          dup_ptr;
-  int          ack_floor;
-  int          ack_late_index;
-  int          dup_late_index;
-  int          dup_delay_max;
-  int          dup_unanswered;
-  logic        repeat_known;
-  logic [11:0] repeat_seq;
-  int          gap_length;
-  int          gap_after_class;
-  int          gap_after_beats;
-  logic        gap_inside;
-  int          gap_reports;
-  int          gap_between [3][3];
-  int          gap_within [3];
+  int          last_arrival = -1;
+  int          beats_since_gnt [3] = '{0, 0, 0};
+  int          idle_since_gnt [3] = '{0, 0, 0};
+  int          stamp_at [4096] = '{default: 0};
+  logic        stamp_seen [4096] = '{default: 1'b0};
+  logic [11:0] stamp_last = '0;
+  int          end_at [4096] = '{default: 0};
+  logic        end_seen [4096] = '{default: 1'b0};
+  logic [11:0] end_last = '0;
+  int          dup_ptr = 0;
+  int          ack_floor = 0;
+  int          ack_late_index = -1;
+  int          dup_late_index = -1;
+  int          dup_delay_max = 0;
+  int          dup_unanswered = 0;
+  logic        repeat_known = 1'b0;
+  logic [11:0] repeat_seq = '0;
+  int          gap_length = 0;
+  int          gap_after_class = -1;
+  int          gap_after_beats = 0;
+  logic        gap_inside = 1'b0;
+  int          gap_reports = 0;
+  int          gap_between [3][3] = '{default: '{0, 0, 0}};
+  int          gap_within [3] = '{0, 0, 0};
   int          gap_kinds [string];
-  int          region_beats [3];
+  int          region_beats [3] = '{0, 0, 0};
   int          tlp_parity;
-  int          latency_max;
-  int          latency_count;
-  logic        prev_valid;
-  logic        prev_ready;
-  logic [135:0] prev_beat;
-  logic        checked;
+  int          latency_max = 0;
+  int          latency_count = 0;
+  logic        prev_valid = 1'b0;
+  logic        prev_ready = 1'b0;
+  logic [135:0] prev_beat = '0;
+  logic        checked = 1'b0;
 
   function automatic logic optional(int flags);
     return flags == OPT_NULL_FULL || flags == OPT_NULL_TRUNC || flags == OPT_GOOD;
@@ -175,24 +175,6 @@ module egress_monitor #(
     int          n;
     logic [63:0] f [14];
 
-    errors = 0;
-    tlp_count = '{0, 0, 0};
-    dllp_count = 0;
-    nak_count = 0;
-    ack_count = 0;
-    has_last = 1'b0;
-    dup_count = 0;
-    for (int i = 0; i < 4096; i++) begin
-      dup_end[i] = 1'b0;
-    end
-    ack_timer = 256;
-    must_total = 0;
-    msg_expect = '0;
-    adv_hdr = '0;
-    adv_data = '0;
-    for (int c = 0; c < 3; c++) begin
-      x_fc_any[c] = 1'b0;
-    end
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
     end
@@ -281,68 +263,6 @@ module egress_monitor #(
     $fclose(fd);
     fc_hdr = adv_hdr;
     fc_data = adv_data;
-  end
-
-  // RESET OF THE OBSERVED STATE
-  initial begin
-    head = '{0, 0, 0};
-    must_done = 0;
-    dllp_ptr = 0;
-    nak_ptr = 0;
-    ack_ptr = 0;
-    acknak_seen = 1'b0;
-    last_acknak = '0;
-    fc_accept = 1'b1;
-    link_q = 1'b0;
-    in_tlp = 1'b0;
-    last_arrival = -1;
-    latency_max = 0;
-    latency_count = 0;
-    stamp_last = '0;
-    prev_valid = 1'b0;
-    prev_ready = 1'b0;
-    prev_beat = '0;
-    checked = 1'b0;
-    window_beats = 0;
-    window_short = 0;
-    window_idle = 0;
-    end_last = '0;
-    dup_ptr = 0;
-    ack_floor = 0;
-    ack_late_index = -1;
-    dup_late_index = -1;
-    dup_delay_max = 0;
-    dup_unanswered = 0;
-    repeat_known = 1'b0;
-    repeat_seq = '0;
-    gap_length = 0;
-    gap_after_class = -1;
-    gap_after_beats = 0;
-    gap_inside = 1'b0;
-    gap_reports = 0;
-    for (int c = 0; c < 3; c++) begin
-      region_beats[c] = 0;
-      gap_within[c] = 0;
-      for (int k = 0; k < 3; k++) begin
-        gap_between[c][k] = 0;
-      end
-    end
-    xb_ready = 1'b0;
-    xb_gnt = '0;
-    fc_known = '1;
-    for (int c = 0; c < 3; c++) begin
-      fc_seen[c] = 1'b0;
-      fc_last_hdr[c] = '0;
-      fc_last_data[c] = '0;
-      beats_since_gnt[c] = 0;
-      idle_since_gnt[c] = 0;
-    end
-    for (int i = 0; i < 4096; i++) begin
-      stamp_seen[i] = 1'b0;
-      stamp_at[i] = 0;
-      end_seen[i] = 1'b0;
-      end_at[i] = 0;
-    end
   end
 
   assign pending = must_done < must_total || in_tlp;

@@ -8,17 +8,17 @@ module phy_driver #(
   input  logic [2:0]   fc_known,
   input  logic [23:0]  fc_hdr,
   input  logic [35:0]  fc_data,
-  output logic [127:0] phy_data,
-  output logic [3:0]   phy_valid,
-  output logic [3:0]   phy_block_start,
-  output logic [7:0]   phy_sync_hdr,
-  output logic         phy_link_up,
+  output logic [127:0] phy_data = '0,
+  output logic [3:0]   phy_valid = '0,
+  output logic [3:0]   phy_block_start = '0,
+  output logic [7:0]   phy_sync_hdr = '0,
+  output logic         phy_link_up = 1'b0,
   output logic         rx_rst_n,
-  output logic         done,
-  output logic [11:0]  stamp_tag,
-  output int           stamp_cycle,
-  output logic [11:0]  end_tag,
-  output int           end_cycle
+  output logic         done = 1'b0,
+  output logic [11:0]  stamp_tag = '0,
+  output int           stamp_cycle = 0,
+  output logic [11:0]  end_tag = '0,
+  output int           end_cycle = 0
 );
 
   localparam int DEPTH = 16384;
@@ -30,13 +30,13 @@ module phy_driver #(
   localparam logic [3:0] E_END = 4'd4;
 
   logic [175:0] stream [DEPTH];
-  int           index;
-  int           idle_words;
-  logic [11:0]  launched_tag;
-  logic [11:0]  launched_end;
-  logic         reset_level;
-  int           block_word;
-  int           valid_run;
+  int           index = 0;
+  int           idle_words = 0;
+  logic [11:0]  launched_tag = '0;
+  logic [11:0]  launched_end = '0;
+  logic         reset_level = 1'b0;
+  int           block_word = 0;
+  int           valid_run = 0;
 
   // LOAD
   initial begin
@@ -96,26 +96,6 @@ module phy_driver #(
   endtask
 
   // STREAM
-  initial begin
-    index = 0;
-    idle_words = 0;
-    done = 1'b0;
-    phy_data = '0;
-    phy_valid = '0;
-    phy_block_start = '0;
-    phy_sync_hdr = '0;
-    phy_link_up = 1'b0;
-    reset_level = 1'b0;
-    launched_tag = '0;
-    launched_end = '0;
-    stamp_tag = '0;
-    stamp_cycle = 0;
-    end_tag = '0;
-    end_cycle = 0;
-    block_word = 0;
-    valid_run = 0;
-  end
-
   assign rx_rst_n = start & reset_level;
 
   always @(posedge rx_clk) begin

@@ -27,18 +27,29 @@ module rx_strip_tb;
   localparam int WINDOW_MIN = 2000;
   localparam int MAX_MESSAGES = 64;
 
+  function automatic real period_plusarg();
+    real value;
+
+    if (!$value$plusargs("period_ns=%f", value)) begin
+      value = 1.0;
+    end
+    return value;
+  endfunction
+
   // CLOCKS AND RESETS
-  logic         core_clk;
-  logic         apb_clk;
-  logic         core_rst_n;
+  // Start-up values are set in the declarations, which run ahead of every initial block, so no
+  // thread reads a random start value at time 0.
+  logic         core_clk = 1'b0;
+  logic         apb_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
   logic         apb_rst_n;
-  logic         apb_rst_n_ctrl;
+  logic         apb_rst_n_ctrl = 1'b0;
   logic         apb_rst_n_master;
-  logic [PORTS-1:0] start;
-  logic         rx_clk [PORTS];
+  logic [PORTS-1:0] start = '0;
+  logic         rx_clk [PORTS] = '{default: 1'b0};
   logic         rx_rst_n [PORTS];
-  real          period_ns;
-  int           cycle;
+  real          period_ns = period_plusarg();
+  int           cycle = 0;
 
   // NORTH EDGE
   logic         scan_clk;
@@ -59,7 +70,7 @@ module rx_strip_tb;
   logic         xb_msg_valid;
   logic [1:0]   xb_msg_sev;
   logic [2:0]   xb_msg_port;
-  logic         xb_msg_ready;
+  logic         xb_msg_ready = 1'b0;
 
   // PORTS
   logic [127:0] phy_data [PORTS];
@@ -90,15 +101,15 @@ module rx_strip_tb;
   logic [47:0]  tx_dllp1_data [PORTS];
 
   // BENCH STATE
-  logic [255:0] flags;
-  logic [255:0] ctrl_flags;
+  logic [255:0] flags = '0;
+  logic [255:0] ctrl_flags = '0;
   logic [255:0] apb_flags;
-  logic [1:0]   ready_mode [PORTS];
-  logic [5:0]   gnt_mode [PORTS];
-  logic         order_mode [PORTS];
-  logic         window;
-  logic         final_check;
-  logic [1:0]   msg_ready_mode;
+  logic [1:0]   ready_mode [PORTS] = '{default: 2'd1};
+  logic [5:0]   gnt_mode [PORTS] = '{default: 6'b010101};
+  logic         order_mode [PORTS] = '{default: 1'b0};
+  logic         window = 1'b0;
+  logic         final_check = 1'b0;
+  logic [1:0]   msg_ready_mode = 2'd1;
   logic         done [PORTS];
   logic         pending [PORTS];
   int           port_errors [PORTS];
@@ -106,27 +117,32 @@ module rx_strip_tb;
   int           window_short [PORTS];
   int           window_idle [PORTS];
   logic [2:0]   msg_expect [PORTS];
-  logic [2:0]   msg_seen [PORTS];
+  logic [2:0]   msg_seen [PORTS] = '{default: 3'b000};
   int           apb_errors;
-  int           egress_beats;
+  int           egress_beats = 0;
   int           apb_accesses;
-  int           top_errors;
+  int           top_errors = 0;
   logic         apb_idle;
   logic         msg_prev_valid;
   logic         msg_prev_ready;
   logic [4:0]   msg_prev;
-  logic         msg_ordered;
-  int           msg_order_count;
-  int           msg_order_ptr;
+  logic         msg_ordered = 1'b0;
+  int           msg_order_count = 0;
+  int           msg_order_ptr = 0;
   logic [2:0]   msg_order_port [MAX_MESSAGES];
   logic [1:0]   msg_order_sev [MAX_MESSAGES];
 
-  assign flags = ctrl_flags | apb_flags;
   assign apb_rst_n = apb_rst_n_ctrl & apb_rst_n_master;
   assign scan_clk = 1'b0;
   assign scan_en = 1'b0;
   assign scan_mode = 1'b0;
   assign scan_in = '0;
+
+  // A continuous assignment is evaluated at time 0 in no fixed order against the initial blocks,
+  // so flags is a variable with its own start value that follows its two sources.
+  always @(ctrl_flags, apb_flags) begin
+    flags = ctrl_flags | apb_flags;
+  end
 
   function automatic int error_count();
     int total;
@@ -145,15 +161,10 @@ module rx_strip_tb;
 
   // CLOCK GENERATION
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.0;
-    end
-    core_clk = 1'b0;
     forever #(period_ns / 2.0) core_clk = !core_clk;
   end
 
   initial begin
-    apb_clk = 1'b0;
     #3.3;
     forever #5.0 apb_clk = !apb_clk;
   end
@@ -166,7 +177,6 @@ module rx_strip_tb;
 
       slow = '{0.0, 0.005, 0.002, 0.004, 0.001, 0.005, 0.003, 0.0};
       half = period_ns * (1.0 + slow[p]) / 2.0;
-      rx_clk[p] = 1'b0;
       #(0.113 * (p + 1));
       forever #(half) rx_clk[p] = !rx_clk[p];
     end
@@ -542,7 +552,6 @@ module rx_strip_tb;
     int    c;
     int    d;
 
-    msg_order_count = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
     end
@@ -732,25 +741,7 @@ module rx_strip_tb;
     int    d;
     int    window_start;
 
-    cycle = 0;
-    egress_beats = 0;
-    core_rst_n = 1'b0;
-    apb_rst_n_ctrl = 1'b0;
-    start = '0;
-    ctrl_flags = '0;
-    msg_ordered = 1'b0;
-    msg_order_ptr = 0;
-    window = 1'b0;
-    final_check = 1'b0;
-    msg_ready_mode = 2'd1;
-    top_errors = 0;
     window_start = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      ready_mode[p] = 2'd1;
-      gnt_mode[p] = 6'b010101;
-      order_mode[p] = 1'b0;
-      msg_seen[p] = '0;
-    end
 
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
