@@ -57,10 +57,14 @@ set_output_delay {*}$core_reference -min 0 [get_ports tx_*]
 
 # CORE_CLK: SCAN PORTS
 # The scan ports carry shift data only, and nothing samples them in this mode, so they
-# keep 50 ps outside and nearly the whole cycle here. A chain may then begin or end at the
-# far end of the strip; the shift mode times them against scan_clk.
-set_input_delay {*}$core_reference -max 50 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
+# keep 50 ps outside and nearly the whole cycle here; the shift mode times them against
+# scan_clk. Each scan_in[p] enters partition p's rx_clk chain straight from the north
+# edge, up to 900 um away, so it is timed at the pin on that partition's rx_clk, as the
+# PHY pins are. Each scan_out[p] leaves a core_clk flop of the top.
+for {set p 0} {$p < 8} {incr p} {
+  set_input_delay -clock rx_clk_$p -max 50 [get_ports "scan_in\[$p\]"]
+  set_input_delay -clock rx_clk_$p -min 0 [get_ports "scan_in\[$p\]"]
+}
 set_output_delay {*}$core_reference -max 50 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
 
@@ -80,10 +84,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# Chain p enters partition p's rx_clk flops from scan_in[p], timed on core_clk here, and
-# returns from them to the partition's core_clk flops through the top, from scan_out[0] to
-# scan_in[1]. These paths carry shift data only, so they are bounded like the partition's
-# own crossings and not timed as paths of one clock.
+# The synchronized core reset enters each partition's rx_clk synchronizers, and chain p
+# leaves partition p's rx_clk flops at scan_out[0] and returns through the top to the
+# partition's core_clk flops at scan_in[1]. Both are bounded like the partition's own
+# crossings and not timed as paths of one clock.
 for {set p 0} {$p < 8} {incr p} {
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk_$p]
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk_$p] -to [get_clocks core_clk]

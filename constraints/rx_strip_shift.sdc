@@ -52,3 +52,15 @@ set reset_inputs [get_ports {core_rst_n apb_rst_n}]
 set_input_delay -clock scan_clk 0 $reset_inputs
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# APB BRIDGE
+# While shifting, both sides of the bridge take scan_clk, through trees that differ by
+# several hundred ps. Every flop's scan enable is held at 1 in this mode, so the words
+# that cross the bridge reach D pins that capture nothing, and these paths have no hold
+# check here. Setup stays timed on the shift period.
+set bridge_apb_side [get_cells {u_apb_bridge.held_live$* u_apb_bridge.held_write$* u_apb_bridge.held_addr* u_apb_bridge.held_wdata* u_apb_bridge.held_strb* u_apb_bridge.req_toggle$*}]
+set bridge_core_side [get_cells {u_apb_bridge.request_live* u_apb_bridge.req_write* u_apb_bridge.req_addr* u_apb_bridge.req_wdata* u_apb_bridge.req_strb* u_apb_bridge.u_req_sync.meta*}]
+set_false_path -hold -from $bridge_apb_side -to $bridge_core_side
+set bridge_core_launch [get_cells {u_apb_bridge.held_rdata* u_apb_bridge.held_err* u_apb_bridge.ack_toggle$*}]
+set bridge_apb_capture [get_cells {u_apb_bridge.apb_prdata* u_apb_bridge.apb_pslverr* u_apb_bridge.u_ack_sync.meta*}]
+set_false_path -hold -from $bridge_core_launch -to $bridge_apb_capture

@@ -619,19 +619,30 @@ below them.
 
 In the partition the tree is built on ``core_clk`` and on the output of the
 ``rx_clk`` test mux. The capture flops are kept off the built tree: the mux,
-in LVT, stands beside the ``rx_clk`` pin, one BUFx12f beside it drives one
-BUFx12f at the middle of each lane's column, and each data bit has one
-HB4xp67 delay cell ahead of its capture flop, placed the same way in every
-lane. Hold at the PHY pins failed by 51 ps at SS without the delay cells.
+in LVT, stands beside the ``rx_clk`` pin, one BUFx3 beside it drives one
+BUFx12f at the middle of each lane's column, and each data bit has an HB4xp67
+and an HB1xp67 delay cell in series ahead of its capture flop, placed the same
+way in every lane. The first buffer is a small one so that the capture flops
+arrive within 50 ps of the mean ``rx_clk`` register arrival at SS, which the
+FIFO rows set. With a BUFx12f there they were 59.9 ps early, and with the
+slower buffer hold at the PHY pins needs the second delay cell.
 
 At the top the trunk is built by script. A BUFx16f in LVT stands at each
 branching point on the middle line of the top channel, with a repeater
 wherever a run would exceed 200 um, so each of the eight paths from the root
 to a tap passes the same eight buffers and the same length of wire. Each tap
-drives one BUFx8 for the partition's ``core_clk`` pin and the SRAM's clock
-and one BUFx12f for the port's leaf tree, which the tree builder makes over
-the flops and gate copies beside the partition. The north cap hangs on port
-0's leaf tree. Clock nets route on M5 to M7.
+drives three buffers: a BUFx12f for the port's leaf tree, which the tree
+builder makes over the flops and gate copies beside the partition, a BUFx8
+for the partition's ``core_clk`` pin and a BUFx8 for the SRAM's clock. Port
+0's tap drives a fourth, the root of the north cap's own leaf tree.
+
+Once the leaf trees are built, each leaf root gets a chain of BUFx2 delay
+buffers from its tap until the mean arrival of its registers at SS is within
+one buffer (about 25 ps) of the latest leaf's. The partition's pin is then
+delayed until it leads its leaf's registers by the partition's own mean
+insertion, so that the flops on both sides of the partition boundary are
+clocked together, and the SRAM's clock until it leads them by 50 ps. Clock
+nets route on M5 to M7.
 
 Resets
 ------
@@ -801,6 +812,15 @@ odd.
 
 The longest chain sets the shift time of one pattern: 11,243 cycles, or
 112 us at 100 MHz.
+
+In shift mode both sides of ``apb_bridge`` take ``scan_clk``, through the
+``apb_clk`` tree in the north cap and the ``core_clk`` trunk and leaves, which
+differ by several hundred ps. The words that cross the bridge (the held
+request into the core side, the read data, error and toggles back) reach D
+pins of flops whose ``SE`` is held at 1 by ``scan_en`` throughout the mode,
+and a scan flop with ``SE`` at 1 takes SI and ignores D. These paths therefore
+have no hold check in the shift constraints, and setup on them stays timed on
+the 10 ns shift period. Every other path keeps both checks.
 
 The floorplan check walks every chain in the database. It fails on a change of
 tree without a lockup latch on the tree before it, on a partition chain that

@@ -104,7 +104,7 @@ foreach root $unbuffered_register_roots {
 # east of its flops.
 if {[info exists capture_driver]} {
   set buffer_master [$db findMaster $capture_buffer]
-  set trunk [odb::dbInst_create $block $buffer_master capture_clk_buf]
+  set trunk [odb::dbInst_create $block [$db findMaster $capture_trunk_buffer] capture_clk_buf]
   $trunk setLocation [expr {[[$mux getBBox] xMax] + $gap}] $pin_row
   $trunk setPlacementStatus PLACED
   [$trunk findITerm A] connect $capture_net
@@ -155,19 +155,21 @@ estimate_parasitics -placement
 
 # PHY HOLD
 # The capture branch leaves hold at the PHY pins short at both corners. Every data bit
-# gets the same delay cell beside its capture flop rather than what hold repair would
+# gets the same delay cells beside its capture flop rather than what hold repair would
 # choose, so that the spread of data delay less clock latency stays within a lane's
 # limit. The cells are kept out of repair.
-if {[info exists capture_delay_cell]} {
+if {[info exists capture_delay_cells]} {
   set delay_cells {}
   foreach flops $capture_flops {
     foreach flop $flops {
       lassign [[$flop findITerm D] getAvgXY] found x y
-      set name capture_hold_[llength $delay_cells]
-      insert_buffer -buffer_cell $capture_delay_cell -load_pins [get_pins [$flop getName]/D] \
-        -location [list [ord::dbu_to_microns [expr {$column_east + $gap}]] [ord::dbu_to_microns $y]] \
-        -buffer_name $name -net_name ${name}_net
-      lappend delay_cells [[[[$flop findITerm D] getNet] getFirstOutput] getInst]
+      foreach cell $capture_delay_cells {
+        set name capture_hold_[llength $delay_cells]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$flop getName]/D] \
+          -location [list [ord::dbu_to_microns [expr {$column_east + $gap}]] [ord::dbu_to_microns $y]] \
+          -buffer_name $name -net_name ${name}_net
+        lappend delay_cells [[[[$flop findITerm D] getNet] getFirstOutput] getInst]
+      }
     }
   }
   global_connect
@@ -176,7 +178,7 @@ if {[info exists capture_delay_cell]} {
     $inst setPlacementStatus FIRM
   }
   set_dont_touch [get_cells [lmap inst $delay_cells {$inst getName}]]
-  puts "[llength $delay_cells] capture flops behind $capture_delay_cell"
+  puts "[llength $delay_cells] capture delay cells: $capture_delay_cells on each flop"
   estimate_parasitics -placement
 }
 

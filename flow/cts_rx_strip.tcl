@@ -111,21 +111,28 @@ foreach half {0 1} {
 }
 
 # TAPS
-# Each tap drives two buffers: one for the partition's core_clk pin and the SRAM's clock,
-# which must lead the top's flops, and the root of the port's leaf tree in the channel.
+# Each tap drives the root of the port's leaf tree in the channel, and one buffer each for
+# the partition's core_clk pin and the SRAM's clock, which are delayed later to match the
+# leaf. Port 0's tap also drives a leaf of its own for the north cap.
 set leaf_nets {}
 for {set port 0} {$port < $ports} {incr port} {
   set y [dict get $tap_y $port]
-  dict set macro_net $port [add_clock_buffer clock_macro_$port $macro_clock_master \
-    [expr {$trunk_x - 2.0}] $y [dict get $tap_net $port]]
+  set tap [dict get $tap_net $port]
+  dict set partition_net $port [add_clock_buffer clock_partition_$port $macro_clock_master \
+    [expr {$trunk_x - 2.0}] $y $tap]
+  dict set sram_net $port [add_clock_buffer clock_sram_$port $macro_clock_master \
+    [expr {$trunk_x - 2.0}] [expr {$y - 1.0}] $tap]
   dict set leaf_net $port [add_clock_buffer clock_leaf_$port $leaf_root_master \
-    [expr {$trunk_x + 2.0}] $y [dict get $tap_net $port]]
+    [expr {$trunk_x + 2.0}] $y $tap]
   lappend leaf_nets [dict get $leaf_net $port]
 }
+set cap_net [add_clock_buffer clock_leaf_cap $leaf_root_master \
+  [expr {$trunk_x + 2.0}] [expr {[dict get $tap_y 0] + 1.0}] [dict get $tap_net 0]]
+lappend leaf_nets $cap_net
 
 # SINKS
-# Partitions and SRAMs take their port's macro net. Every other sink takes the leaf tree
-# of the port beside it, and the north cap hangs on port 0's.
+# Partitions and SRAMs take their port's own nets. Every other sink takes the leaf tree
+# of the port beside it, or the north cap's.
 set pitch [expr {([dict get $tap_y 0] - [dict get $tap_y [expr {$ports - 1}]]) / ($ports - 1)}]
 set counts {}
 foreach iterm $sinks {
@@ -133,15 +140,21 @@ foreach iterm $sinks {
   set master [[$inst getMaster] getName]
   if {$master eq "rx_port" || $master eq $sram_master} {
     regexp $sram_port_pattern [$inst getName] -> port
-    $iterm connect [dict get $macro_net $port]
-    dict incr counts macro_$port
+    set net [dict get [expr {$master eq "rx_port" ? $partition_net : $sram_net}] $port]
+    $iterm connect $net
+    dict incr counts [$net getName]
     continue
   }
   set y [center_y $inst]
+  if {$y > $cap_bottom} {
+    $iterm connect $cap_net
+    dict incr counts [$cap_net getName]
+    continue
+  }
   set port [expr {int(round(([dict get $tap_y 0] - $y) / $pitch))}]
   set port [expr {min(max($port, 0), $ports - 1)}]
   $iterm connect [dict get $leaf_net $port]
-  dict incr counts leaf_$port
+  dict incr counts [[dict get $leaf_net $port] getName]
 }
 dict for {name count} $counts {
   puts "clock sinks $name: $count"
@@ -203,12 +216,137 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF BALANCE
+# The leaf trees differ in depth and load, so each leaf root gets a chain of delay
+# buffers from its tap until its registers arrive with the latest leaf's. The partition
+# pins then arrive the partition's own insertion ahead of their leaf's registers, and
+# the SRAM clocks sram_clock_lead ahead, so that neither side of an interface needs
+# hold buffers. Arrivals are the mean at SS over the registers below each root.
+proc tree_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[tree_registers [$output getNet]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set sum [expr {$sum + [get_property [get_pins [lindex $pins $index]] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+set delay_count 0
+proc add_delay {pin count} {
+  global delay_master delay_count
+  set inst [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set name clock_delay_$delay_count
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin] -buffer_name $name \
+      -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr delay_count
+  }
+}
+
+set leaf_registers {}
+foreach net $leaf_nets {
+  set root [[$net getFirstOutput] getInst]
+  dict set leaf_registers [$root getName] [tree_registers $net]
+}
+proc leaf_means {} {
+  global leaf_registers
+  set means {}
+  dict for {root pins} $leaf_registers {
+    dict set means $root [mean_arrival $pins]
+  }
+  return $means
+}
+set means [leaf_means]
+dict for {root mean} $means {
+  puts [format "leaf %s: %d registers, mean arrival %.1f ps" $root [llength [dict get $leaf_registers $root]] $mean]
+}
+
+# One delay buffer is measured ahead of the earliest leaf, and the rest are counted from it.
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set earliest_root [lindex [lsort -stride 2 -index 1 -real $means] 0]
+add_delay $earliest_root/A 1
+estimate_parasitics -placement
+set delay_step [expr {[mean_arrival [dict get $leaf_registers $earliest_root]] - [dict get $means $earliest_root]}]
+puts [format "delay buffer %s: %.1f ps at SS" $delay_master $delay_step]
+dict set means $earliest_root [expr {[dict get $means $earliest_root] + $delay_step}]
+dict for {root mean} $means {
+  add_delay $root/A [expr {int(round(($latest - $mean) / $delay_step))}]
+}
+estimate_parasitics -placement
+set means [leaf_means]
+
+for {set port 0} {$port < $ports} {incr port} {
+  set leaf [dict get $means clock_leaf_$port]
+  set partition_pin u_port_$port/core_clk
+  set sram_pin ""
+  foreach iterm [[dict get $sram_net $port] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set partition_gap [expr {$leaf - $partition_clock_latency - [pin_arrival $partition_pin]}]
+  set sram_gap [expr {$leaf - $sram_clock_lead - [pin_arrival $sram_pin]}]
+  add_delay clock_partition_$port/A [expr {max(0, int(round($partition_gap / $delay_step)))}]
+  add_delay clock_sram_$port/A [expr {max(0, int(round($sram_gap / $delay_step)))}]
+}
+estimate_parasitics -placement
+puts "$delay_count clock delay buffers"
+dict for {root mean} [leaf_means] {
+  puts [format "leaf %s: mean arrival %.1f ps" $root $mean]
+}
+for {set port 0} {$port < $ports} {incr port} {
+  foreach iterm [[dict get $sram_net $port] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  puts [format "port %d: partition pin %.1f ps, SRAM clock %.1f ps" $port \
+    [pin_arrival u_port_$port/core_clk] [pin_arrival $sram_pin]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK REPORTS
 report_clock_latency -include_internal_latency
 report_clock_skew
 foreach port {0 3 4 7} {
   report_checks -path_delay min -through [get_pins u_port_$port/core_clk] -format full_clock_expanded -digits 1
 }
+
+# LONG NETS
+# The scan inputs run up to 900 um from the north edge to their partitions, and get
+# repeaters like every other long net.
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_design_margin \
+  -cap_margin $repair_design_margin
 
 # REPAIR
 # Setup is repaired at SS and hold at FF in one session, so that no hold buffer takes

@@ -18,7 +18,7 @@ set sdc_shift constraints/rx_port_shift.sdc
 
 # FLOORPLAN
 set partition_width 68.04
-set partition_height_min 88.02
+set partition_height_min 132.3                ;# routed cells of the first pass (5,137 um2) at 58% of the core
 set core_margin 0.27                           ;# keeps the rails' ends and their vias inside the outline
 set utilization 0.58
 set tap_distance 25
@@ -42,7 +42,7 @@ set synchronizer_first_stages {*sync*.meta*}
 
 # REPAIR AND REPORTS
 set max_fanout 24
-set repair_design_margin 10                    ;# percent of the slew and load limits
+set repair_design_margin 25                    ;# percent; routed scan_mode nets came out 18% over their estimate
 set repair_setup_margin 20                     ;# ps
 set repair_passes 100
 set repair_utilization 75
@@ -73,11 +73,12 @@ set capture_groups {
   {^u_lane_capture\.g_lane\[3\]\.}
 }
 set capture_buffer BUFx12f_ASAP7_75t_L
-set capture_delay_cell HB4xp67_ASAP7_75t_R     ;# about 80 ps at SS, which hold at the PHY pins needs
+set capture_trunk_buffer BUFx3_ASAP7_75t_L      ;# slower, to bring the capture flops within the port-skew window of the rx_clk mean
+set capture_delay_cells {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}  ;# in series, for hold at the PHY pins behind the slower trunk
 
 # REPAIR AFTER THE TREE
 set repair_corners {SS FF}
-set repair_hold_margin 8                       ;# ps
+set repair_hold_margin 15                      ;# ps; flat timing and sign-off read block hold up to 11 ps worse
 set repair_hold_buffers 30                     ;# percent of the instances, for the scan paths
 
 # GLOBAL ROUTE

@@ -60,6 +60,7 @@ set synchronizer_first_stages {*sync*.meta*}
 set max_fanout 24
 set repair_design_margin 10                    ;# percent of the slew and load limits
 set repair_setup_margin 20                     ;# ps
+set max_wire_length 200                        ;# um, repeaters on longer nets
 set repair_passes 100
 set repair_utilization 90
 set report_endpoints 20
@@ -75,6 +76,9 @@ set trunk_segment 200.0
 set macro_clock_master BUFx8_ASAP7_75t_L
 set leaf_root_master BUFx12f_ASAP7_75t_L
 set leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_master BUFx2_ASAP7_75t_L               ;# chained ahead of early leaves and the macros
+set partition_clock_latency 168.0              ;# ps, mean core_clk insertion inside the routed partition at SS
+set sram_clock_lead 50.0                       ;# ps, SRAM clock ahead of the flops that write it
 set repair_hold_margin 10                      ;# ps
 set clock_gate_pattern ICG*
 set clock_gate_master ICGx4_ASAP7_75t_L

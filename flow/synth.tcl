@@ -35,6 +35,12 @@ foreach module $blackboxes {
 read_slang --keep-hierarchy --top $design {*}$blackbox_arguments {*}$::env(RTL)
 hierarchy -check -top $design
 
+# Register arrays are mapped to flops one element at a time, before the generic passes
+# can merge them into wide words, so each flop keeps its element's name.
+yosys proc
+memory_collect
+memory_map
+
 # The wrappers stay whole until mapping is done, so synthesis cannot merge two
 # synchronizers of one signal or rebuild a clock mux.
 foreach module $keep_modules {
