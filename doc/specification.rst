@@ -533,10 +533,10 @@ core_clk
 ``core_clk`` enters at the north edge above the top channel. After the test mux
 it drives a balanced binary trunk down the top channel on M7, with a
 non-default rule and LVT repeaters. The trunk runs to the middle of the strip,
-then to the quarters, the eighths and each port's tap. Every tap is 928.8 um
-of wire from the pin (506.6 + 241.3 + 120.6 + 60.3 um). A tap feeds the
+then to the quarters, the eighths and each port's tap. Every tap is 1,046.3 um
+of wire from the pin (569.2 + 272.6 + 136.3 + 68.2 um). A tap feeds the
 partition's ``core_clk`` pin on its east edge and the port's leaf tree in the
-top channel. The north cap is clocked from a leaf of port 0's tap, so
+top channel. The north cap is clocked from a leaf of its own on port 0's tap, so
 ``err_agg``'s output register and the heads of the chains sit at the same
 latency as every other flop.
 
@@ -549,21 +549,23 @@ The insertion delay is budgeted at SS as follows.
      - Delay
    * - test mux and root (AO22 or NAND structure, the kit has no MUX2)
      - 50 ps
-   * - trunk, 928.8 um at about 33 ps per 100 um of M7 with LVT repeaters
-     - 307 ps
+   * - trunk, 1,046.3 um at about 33 ps per 100 um of M7 with LVT repeaters
+     - 345 ps
    * - partition tree
      - 180 ps
    * - sum
-     - 537 ps
+     - 575 ps
    * - with the 5% late derate
-     - 564 ps
+     - 604 ps
    * - the specification's limit
      - 595 ps
    * - margin
-     - 31 ps
+     - -9 ps
 
-The trunk rate is an estimate and is measured at the first clock tree. The
-margin lasts up to about 36 ps per 100 um. Skew is split as 40 ps between taps
+The trunk rate is an estimate and is measured at the first clock tree. With
+the partition at 132.30 um the budget no longer closes, and the top's leaf
+trees, which it leaves out, add about 200 ps more as built (Clock trees as
+built). Skew is split as 40 ps between taps
 and 50 ps within a partition, against the limit of 100 ps.
 
 The SRAM clock pins are tapped about 50 ps ahead of the top's flops at SS. The
@@ -820,7 +822,8 @@ request into the core side, the read data, error and toggles back) reach D
 pins of flops whose ``SE`` is held at 1 by ``scan_en`` throughout the mode,
 and a scan flop with ``SE`` at 1 takes SI and ignores D. These paths therefore
 have no hold check in the shift constraints, and setup on them stays timed on
-the 10 ns shift period. Every other path keeps both checks.
+the 10 ns shift period. Every other path keeps both checks, and every clocked
+port keeps its hold check in both modes.
 
 The floorplan check walks every chain in the database. It fails on a change of
 tree without a lockup latch on the tree before it, on a partition chain that
@@ -842,7 +845,7 @@ which one flop is left out of its chain.
 Floorplan
 ---------
 
-The strip is 140 um wide and 989.1 um tall (7.1:1). Coordinates are from the
+The strip is 140 um wide and 1,114.4 um tall (8.0:1). Coordinates are from the
 south-west corner.
 
 .. list-table::
@@ -854,21 +857,21 @@ south-west corner.
      - Contents
    * - north cap
      - 0 to 140
-     - 965.1 to 989.1
+     - 1,090.4 to 1,114.4
      - clock muxes, ``apb_bridge``, ``err_agg``, top registers, reset
        synchronizers. APB, clock, reset and scan pins.
    * - partitions
      - 0 to 68.04
-     - port p from 848.5 - 120.64p to 965.1 - 120.64p
-     - ``rx_port``, 68.04 x 116.64 um each, a 4 um channel below each
+     - port p from 958.1 - 136.3p to 1,090.4 - 136.3p
+     - ``rx_port``, 68.04 x 132.30 um each, a 4 um channel below each
    * - top channel
      - 69.04 to 103
-     - 0 to 965.1
+     - 0 to 1,090.4
      - ``buf_ctrl`` and egress stage of each port beside its partition, the
        ``core_clk`` trunk, ``reg_chain``
    * - SRAM column
      - 104.98 to 138.23
-     - port p from 864.8 - 120.64p to 948.8 - 120.64p
+     - port p from 982.2 - 136.3p to 1,066.2 - 136.3p
      - ``fakeram7_256x256`` (33.25 x 84 um) in R0 with its pins facing west,
        centred on its partition
 
@@ -879,7 +882,7 @@ Every pin is placed by script, each port's group at its own partition's
 height.
 
 - West edge, per port: 147 pins (128 data, 16 flags, ``rx_clk_p``,
-  ``rx_rst_n_p``, ``phy_link_up_p``) on the partition's 116.64 um, with
+  ``rx_rst_n_p``, ``phy_link_up_p``) on the partition's 132.30 um, with
   ``rx_clk_p`` in the middle.
 - East edge, per port: 278 pins (egress 137, requests and grants 6,
   transmitter requests 37, two DLLP slots of 49). The 7 pins of the shared
@@ -1051,14 +1054,13 @@ Clock budget
 ~~~~~~~~~~~~
 
 The ``core_clk`` figures are in the table under Clocking. The trunk is
-506.6 um from the north pin to the middle of the partition column at
-y = 482.6 um, then 241.3 um to a quarter, 120.6 um to an eighth and 60.3 um to
-the tap at the middle of a port's slot, 928.8 um in all, or 307 ps at about
+569.2 um from the north pin to the middle of the partition column at
+y = 545.2 um, then 272.6 um to a quarter, 136.3 um to an eighth and 68.2 um to
+the tap at the middle of a port's slot, 1,046.3 um in all, or 345 ps at about
 33 ps per 100 um. Each um that the partition grows in height adds 8 um to the
 strip and about 7.5 um, or 2.5 ps, to the trunk. The growth from the planned
-88 um to 116.64 um (see Outline) adds 214.8 um of trunk and about 71 ps. The
-budget still fits the 595 ps limit, with about 31 ps of margin after the
-derate.
+88 um to 132.30 um (see Outline) adds about 332 um of trunk and 110 ps, and
+the budget misses the 595 ps limit by 9 ps after the derate.
 
 IR drop
 ~~~~~~~
@@ -1084,15 +1086,20 @@ placement with timing repair brings it to 4,720 um2 or 60% (make
 place-rx_port). The rest of the area is left to the clock tree, hold repair
 and routing, and the outline is confirmed at routed area.
 
-Routed, the partition holds 31,032 cells in 5,137 um2, 65.5% of its core,
+Routed, the first pass held 31,032 cells in 5,137 um2, 65.5% of its core,
 because the clock tree with its gate copies, hold repair and the capture delay
-cells add about 10% to the placed area. At 58% it needs 56 more rows, an
-outline of 68.04 x 131.76 um. The strip is then 8 x 135.76 + 24 = 1,110.1 um
-tall, 7.9:1 at 140 um, and the 6:1 ratio would allow up to 185 um of width.
+cells add about 10% to the placed area. The outline was therefore set to
+68.04 x 132.30 um, which holds those cells at 58%. The second pass, with a
+second delay cell on each capture flop and more hold and design-rule margin,
+routes 33,867 cells in 5,342 um2, 60.6% of the 8,893.8 um2 core (signoff
+rx_port, runs/11_partition_second_pass.rst). 58% of that area would take
+about 18 more rows.
 
 The strip follows from the partition. Eight partitions with their 4 um
-channels under the 24 um north cap give 8 x 120.64 + 24 = 989.1 um of height.
-At this height the 6:1 minimum allows up to 164.9 um of width.
+channels under the 24 um north cap give 8 x 136.30 + 24 = 1,114.4 um of
+height, 8.0:1 at 140 um. At this height the 6:1 minimum allows up to 185.7 um
+of width. With the partitions at 58% of the second pass's cells the strip
+would be 8 x 141.16 + 24 = 1,153.3 um tall, and 6:1 would allow up to 192.2 um.
 
 The top's own cells sit in the top channel and the north cap. The estimate of
 13,000 cells, about 2,000 um2, left room for only a few 128-bit registers per
@@ -1346,6 +1353,17 @@ and ``core_clk`` insertion delay and skew, the SLVT share (at most 28% of
 cells), flat timing of the whole strip, scan shift through every chain, a
 four-state simulation in which no control output is unknown after reset, and
 the floorplan in CI.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL under rtl/ is frozen as of commit a3853c1, the last change to it. At
+that point the bench passes from a zero start, from random starts and from all
+ones, the partition's synthesized and final netlists pass it from the same
+starts, and the final netlist matches the RTL register by register (signoff
+rx_port, runs/11_partition_second_pass.rst). Coverage is 100% of lines and
+branches at both levels. From here on, a change to the RTL needs a reason from
+a report, a review row or a failing test, named in its commit.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -356,6 +356,12 @@ repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_pass
   -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
   -max_utilization $repair_utilization
+
+# One pass gives each endpoint one buffer, which leaves the scan inputs behind the
+# clock gates (up to 85 ps later than the free flops of their leaf) short, so a
+# second pass finishes them.
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
+  -max_utilization $repair_utilization
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

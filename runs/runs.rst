@@ -221,3 +221,13 @@ clock tree have no hold, overflow or DRC figures.
      -
      -
      - 10_top_clock_tree.rst
+   * - partition, second pass (make gds-rx_port abstract-rx_port final-rx_port)
+     - rx_port
+     - GDS and routed views, signoff run in full
+     - +24.4 (signoff, extracted)
+     - 0.0
+     - +25.6 SS, +3.3 FF; shift -3.2 FF
+     - 0
+     - 0 router markers, signoff drc passes
+     - 5,342 um2, 33,867 cells, 60.6%
+     - 11_partition_second_pass.rst

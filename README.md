@@ -11,43 +11,45 @@ edge, error-message aggregation and an APB4 register port.
 
 <img src="runs/pictures/rx_port_routed.png" width="160" alt="rx_port after routing">
 
-The routed partition (68.04 x 116.64 um): cells coloured by threshold voltage, with
-the M5 and M6 wiring and straps over them. The placed strip (140 x 989.1 um) is in
+The routed partition (68.04 x 132.30 um): cells coloured by threshold voltage, with
+the M5 and M6 wiring and straps over them. The placed strip (140 x 1,114.4 um) is in
 runs/pictures/rx_strip_placed.png.
 
 The design is **not signed off**. The partition is routed to GDS with its abstract
-and timing views, and `signoff run` on it fails gatesim, rtl, slack, clocks,
-electrical and record (runs/09_partition_routed.rst). Its synthesized and final
-netlists fail the bench from random starts, as the RTL does when it starts at random,
-so the RTL is not frozen. The top is
-placed with its clock trees and globally routed without overflow, but not detail-routed,
-so it has no GDS yet (runs/10_top_clock_tree.rst). Every miss stands in signoff/pending.
+and timing views, and `signoff run` on it passes 25 checks and leaves one open: hold in
+shift mode at FF misses by 3.2 ps on two paths from east inputs
+(runs/11_partition_second_pass.rst). Its synthesized and final netlists pass the bench
+from random starts and all ones, and the final netlist matches the RTL register by
+register. The RTL is frozen (specification, Reference model and verification). The top
+is placed and has its clock trees, but is not detail-routed and has no GDS yet
+(runs/12_top_second_pass.rst). Every miss stands in signoff/pending.
 
 ## Targets
 
-Figures are from the runs named, on the RTL of the commit that adds
-runs/09_partition_routed.rst. Timing is at SS with 5% OCV and 30 ps uncertainty. The
-partition's figures are signoff's, on extracted parasitics; the top's are estimates
-from placement after its clock tree. SRAM-based figures rest on the abstract
-`fakeram7_256x256` model and are estimates.
+Figures are from the runs named, on the RTL of commit a3853c1 (frozen). Timing is at
+SS with 5% OCV and 30 ps uncertainty. The partition's figures are signoff's, on
+extracted parasitics (runs/11_partition_second_pass.rst); the top's are estimates
+after its clock tree, and the own checks read the routed partitions with the top at
+its clock-tree stage. SRAM-based figures rest on the abstract `fakeram7_256x256` model
+and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | egress throughput per port | 1000 beats per 1000 cycles | 1000 | bench run workload (signoff bench) |
-| cut-through latency, FIFO read to egress pins | 9 cycles | 8 on all eight ports, every stage meeting setup (routed partitions, top after its tree) | scripts/check_cut_through.tcl |
-| partition setup and hold | 0 ps | setup +26.6 ps at SS; hold **-3.2 ps** at FF on one endpoint | signoff rx_port |
-| flat timing of the strip | 0 ps | func setup **-727.6 ps** at SS (scan inputs), functional paths to **-98.7 ps**; hold **-77.1 ps** func SS, **-83.4 ps** func FF, **-731.7 ps** shift SS (top at its clock-tree stage) | scripts/check_flat_timing.tcl |
-| top setup and hold | 0 ps | every functional path meets setup; **-386.5 ps** on the scan inputs in functional mode; hold **-57.3 ps** | make cts-rx_strip |
-| capture-flop skew | 40 ps a lane, 60 ps a port | 7.4 ps a lane and 8.9 ps a port at SS, 4.0 and 5.7 ps at FF, on all eight instances | scripts/check_capture_skew.tcl |
-| rx_clk insertion and skew | 350 ps, 80 ps | 206.3 ps, **82.6 ps** | scripts/check_clock_insertion.tcl |
-| core_clk insertion and skew | 595 ps, 100 ps | **961.4 ps**, **257.7 ps** (taps at 417 ps, leaf trees the rest) | scripts/check_clock_insertion.tcl |
-| SLVT share | at most 28% of cells | 4.2% of the partition, 4.7% of the top, 4.4% in all | scripts/check_cells.tcl |
-| static IR drop | 0.75% in a partition | 0.33% | signoff rx_port |
-| partition utilization | 58% | **65.5%** routed (68.04 x 116.64 um; 131.76 um tall at 58%) | scripts/check_cells.tcl |
-| aspect ratio of the strip | at least 6:1 | 7.07:1 (140 x 989.1 um); 7.9:1 at 1,110.1 um with the partitions at 58% | make check-floorplan-rx_strip |
-| partition cells | about 24,000 | 25,513 synthesized, 31,032 routed | signoff rx_port |
-| top's own cells | about 13,000; sign-off limit 39,000 synthesized | **92,058** synthesized, 127,144 after the clock tree | make synth-rx_strip, scripts/check_cells.tcl |
-| scan shift through every chain | every chain | 2 of 2 partition chains and 8 of 8 strip chains pass (11,243 flops at most) | make scan-shift-rx_port, make scan-shift-rx_strip (top at its stitch, 124 um strip) |
+| cut-through latency, FIFO read to egress pins | 9 cycles | 8 on all eight ports, every stage meeting setup | scripts/check_cut_through.tcl |
+| partition setup and hold | 0 ps | setup +24.4 ps at SS; hold +3.3 ps at FF in functional mode, **-3.2 ps** in shift mode on two endpoints | signoff rx_port |
+| top setup and hold | 0 ps | see runs/12_top_second_pass.rst | make cts-rx_strip |
+| flat timing of the strip | 0 ps | not run on this pass's top | scripts/check_flat_timing.tcl |
+| capture-flop skew | 40 ps a lane, 60 ps a port | 3.6 ps a lane and 5.6 ps a port at SS, 3.2 and 5.5 ps at FF, on all eight instances | scripts/check_capture_skew.tcl |
+| rx_clk insertion and skew | 350 ps, 80 ps | 200.1 ps, 69.7 ps | scripts/check_clock_insertion.tcl |
+| core_clk insertion and skew | 595 ps, 100 ps | **1,001.9 ps**, **168.5 ps** (top at its clock-tree stage, clock wires estimated at the kit's default resistance) | scripts/check_clock_insertion.tcl |
+| SLVT share | at most 28% of cells | 3.2% of the partition, 2.4% of the top, 2.9% in all | scripts/check_cells.tcl |
+| static IR drop | 0.75% in a partition | 0.43% | signoff rx_port |
+| partition utilization | 58% | **60.1%** routed (68.04 x 132.30 um; 18 more rows at 58%) | scripts/check_cells.tcl |
+| aspect ratio of the strip | at least 6:1 | 8.0:1 (140 x 1,114.4 um) | make check-floorplan-rx_strip |
+| partition cells | about 24,000 | 25,433 synthesized, 33,867 routed | signoff rx_port |
+| top's own cells | about 13,000; sign-off limit 39,000 synthesized | **91,890** synthesized | make synth-rx_strip |
+| scan shift through every chain | every chain | 2 of 2 partition chains and 8 of 8 strip chains pass (11,243 flops at most), on the netlists of the first pass | make scan-shift-rx_port, make scan-shift-rx_strip |
 | DRC, LVS, routing | clean | partition clean; top not routed | signoff rx_port |
 
 The sizing parameter `rx_pkg::DESC_ENTRIES` is 8. At 6 the partition is 24,852 cells,
@@ -55,21 +57,16 @@ nearer the estimate, but the workload figure falls to 998 (runs/01_first_synthes
 
 ## Open items
 
-- The partition's synthesized and final netlists fail the bench: runs basic and
-  workload lose TLPs from every random start (NEXT_RCV_SEQ of port 0 reads 0x016 for
-  0x038), and the rtl check leaves 976 registers unmatched in the same logic. The RTL
-  bench fails the same way when Verilator starts every variable at a random value, so
-  the cause is state that no reset defines, in the RTL or the bench; it is not found
-  yet, and the RTL is not frozen until it is.
-- The top is not detail-routed and has no GDS. Its leaf trees put core_clk at up to
-  961 ps and 258 ps of skew; the scan inputs' 900 um nets miss functional-mode setup by
-  up to 386 ps; hold misses by 57 ps after 22,950 hold buffers (runs/10_top_clock_tree.rst).
-- The partition runs at 65.5% routed, not 58%; at 58% it would be 131.76 um tall.
-- rx_clk skew is 82.6 ps (80 allowed), and the capture flops sit 59.9 ps ahead of the
-  rx_clk mean (50 allowed at the ports).
-- 32 clock-gate test enables exceed the slew limit by up to 47 ps after routing, and one
-  scan input misses hold at FF by 3.2 ps. These are to be mended by an ECO stage on the
-  routed database.
+- The top is not detail-routed and has no GDS, so it has no sign-off run. Its clock
+  tree meets setup and, after a second hold pass, hold on estimated parasitics
+  (runs/12_top_second_pass.rst); global routing of the previous tree had no overflow.
+- core_clk insertion and skew miss their limits: the trunk alone takes about 420 ps
+  at SS and the leaf trees below the taps about 200 ps more, and the partition's
+  132.30 um outline makes the trunk 1,046 um long.
+- Hold in shift mode at FF misses by 3.2 ps on two paths from the partition's east
+  inputs, because the flow repairs hold with the functional constraints only. A
+  scripted ECO on the routed database was tried and not kept.
+- The partition routes at 60.1% of its core rather than 58%.
 - The top's own logic is seven times its estimate, because full-rate buffering needs
   about 3,584 data flops of beat registers a port (signoff/pending, runs/03_top_size.rst).
 - The strip is 140 um wide rather than the planned 124 um, so that the top channel
