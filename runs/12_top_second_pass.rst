@@ -61,12 +61,32 @@ each endpoint one buffer, which is not enough there. Raising the buffer
 allowance from 30% to 50% of the instances changed nothing (24,864 again),
 so it was not kept. A second pass on that database, tried in a session of its
 own, added 2,324 buffers and ended at hold +10.0 ps and setup +0.6 ps, and the
-tree stage now runs two passes.
+tree stage now runs two passes (commit fb481f4):
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 24864 hold buffers.
+   [INFO RSZ-0032] Inserted 2367 hold buffers.
+   worst slack max 0.1
+   worst slack min 8.7
+   Design area 116470 um^2 75% utilization.
 
 Global route
 ------------
 
-Global routing of the first tree of this pass had no overflow:
+Global routing of the tree with two hold passes (commit fb481f4) has no
+overflow, and setup repair on the global routes brings setup to +20.0 ps:
+
+.. code-block:: text
+
+   Total         10079140       2150755           21.34%             0 /  0 /  0
+   worst slack max -31.5      (global routes, before repair)
+   worst slack min -10.2
+   [INFO RSZ-0094] Found 561 endpoints with setup violations.
+       final |  5 |  244 |  30 |  0 |  9 | +0.0% | 20.014 | ...
+   [INFO RSZ-0046] Found 1652 endpoints with hold violations.
+
+Global routing of the first tree of this pass had no overflow either:
 
 .. code-block:: text
 

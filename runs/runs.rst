@@ -231,3 +231,23 @@ clock tree have no hold, overflow or DRC figures.
      - 0 router markers, signoff drc passes
      - 5,342 um2, 33,867 cells, 60.6%
      - 11_partition_second_pass.rst
+   * - top, second pass, clock tree (make cts-rx_strip)
+     - rx_strip
+     - clock tree with balanced leaves, setup repair at SS, two hold passes at FF
+     - +0.1
+     - 0.0
+     - +8.7
+     -
+     -
+     - 116,470 um2 with macros, 75%
+     - 12_top_second_pass.rst
+   * - top, second pass, global route (make global-route-rx_strip)
+     - rx_strip
+     - global route, setup repaired, hold repair running
+     - -31.5 before repair, +20.0 after
+     -
+     - -10.2 before repair
+     - 0
+     -
+     -
+     - 12_top_second_pass.rst

@@ -38,7 +38,7 @@ and are estimates.
 | egress throughput per port | 1000 beats per 1000 cycles | 1000 | bench run workload (signoff bench) |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on all eight ports, every stage meeting setup | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +24.4 ps at SS; hold +3.3 ps at FF in functional mode, **-3.2 ps** in shift mode on two endpoints | signoff rx_port |
-| top setup and hold | 0 ps | see runs/12_top_second_pass.rst | make cts-rx_strip |
+| top setup and hold | 0 ps | after the tree, setup +0.1 ps and hold +8.7 ps; at global route, setup +20.0 ps after repair and hold -10.2 ps before its repair | make cts-rx_strip, make global-route-rx_strip |
 | flat timing of the strip | 0 ps | not run on this pass's top | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 3.6 ps a lane and 5.6 ps a port at SS, 3.2 and 5.5 ps at FF, on all eight instances | scripts/check_capture_skew.tcl |
 | rx_clk insertion and skew | 350 ps, 80 ps | 200.1 ps, 69.7 ps | scripts/check_clock_insertion.tcl |
@@ -49,7 +49,7 @@ and are estimates.
 | aspect ratio of the strip | at least 6:1 | 8.0:1 (140 x 1,114.4 um) | make check-floorplan-rx_strip |
 | partition cells | about 24,000 | 25,433 synthesized, 33,867 routed | signoff rx_port |
 | top's own cells | about 13,000; sign-off limit 39,000 synthesized | **91,890** synthesized | make synth-rx_strip |
-| scan shift through every chain | every chain | 2 of 2 partition chains and 8 of 8 strip chains pass (11,243 flops at most), on the netlists of the first pass | make scan-shift-rx_port, make scan-shift-rx_strip |
+| scan shift through every chain | every chain | 2 of 2 partition chains pass on the second pass's netlist (1,311 and 5,743 flops); 8 of 8 strip chains passed on the first pass's netlists, and the second pass's strip run did not finish within 30 minutes on a loaded machine | make scan-shift-rx_port, make scan-shift-rx_strip |
 | DRC, LVS, routing | clean | partition clean; top not routed | signoff rx_port |
 
 The sizing parameter `rx_pkg::DESC_ENTRIES` is 8. At 6 the partition is 24,852 cells,
@@ -58,8 +58,9 @@ nearer the estimate, but the workload figure falls to 998 (runs/01_first_synthes
 ## Open items
 
 - The top is not detail-routed and has no GDS, so it has no sign-off run. Its clock
-  tree meets setup and, after a second hold pass, hold on estimated parasitics
-  (runs/12_top_second_pass.rst); global routing of the previous tree had no overflow.
+  tree meets setup and, after a second hold pass, hold on estimated parasitics, and
+  global routing has no overflow (runs/12_top_second_pass.rst). The hold repair of
+  the global-route stage runs on one thread and is the slowest step of the top.
 - core_clk insertion and skew miss their limits: the trunk alone takes about 420 ps
   at SS and the leaf trees below the taps about 200 ps more, and the partition's
   132.30 um outline makes the trunk 1,046 um long.
