@@ -96,3 +96,24 @@ Global routing of the first tree of this pass had no overflow either:
 
 Its hold repair, single-threaded on 2,909 endpoints, had not finished its
 first iteration after 25 minutes and was stopped.
+
+Own checks
+----------
+
+``make checks CHECK_STAGE=cts`` with the routed partition's views read the
+strip flat with the top at this tree stage. Setup at func SS is -30.8 ps
+(-727.6 ps on the first pass, before the scan inputs were retimed) and hold
+-81.4 ps, but the stage's views leave 555 drivers without parasitics, and the
+clock wires are estimated there at the kit's default resistance rather than
+M7's, which puts ``core_clk`` at 833.5 to 1,001.9 ps (168.5 ps of skew) where
+the tree stage's own estimate had the leaves at 649 to 680 ps. The func FF and
+shift sessions had not finished when this record was written. rx_clk skew is
+69.7 ps against 80 ps, capture spread at most 3.6 ps a lane, SLVT 2.9% of all
+cells, and cut-through 8 cycles on every port.
+
+Not done
+--------
+
+Detailed routing, fill, GDS and the sign-off run of the top. The hold repair
+of the global-route stage was still in its first iteration 40 minutes after
+it started.

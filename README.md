@@ -39,7 +39,7 @@ and are estimates.
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on all eight ports, every stage meeting setup | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +24.4 ps at SS; hold +3.3 ps at FF in functional mode, **-3.2 ps** in shift mode on two endpoints | signoff rx_port |
 | top setup and hold | 0 ps | after the tree, setup +0.1 ps and hold +8.7 ps; at global route, setup +20.0 ps after repair and hold -10.2 ps before its repair | make cts-rx_strip, make global-route-rx_strip |
-| flat timing of the strip | 0 ps | not run on this pass's top | scripts/check_flat_timing.tcl |
+| flat timing of the strip | 0 ps | func SS setup **-30.8 ps**, hold **-81.4 ps** (top at its clock-tree stage, 555 drivers without parasitics); func FF and shift not finished | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 3.6 ps a lane and 5.6 ps a port at SS, 3.2 and 5.5 ps at FF, on all eight instances | scripts/check_capture_skew.tcl |
 | rx_clk insertion and skew | 350 ps, 80 ps | 200.1 ps, 69.7 ps | scripts/check_clock_insertion.tcl |
 | core_clk insertion and skew | 595 ps, 100 ps | **1,001.9 ps**, **168.5 ps** (top at its clock-tree stage, clock wires estimated at the kit's default resistance) | scripts/check_clock_insertion.tcl |
