@@ -59,11 +59,13 @@ set_output_delay {*}$core_reference -min 0 [get_ports tx_*]
 # The scan ports carry shift data only, and nothing samples them in this mode, so they
 # keep 50 ps outside and nearly the whole cycle here; the shift mode times them against
 # scan_clk. Each scan_in[p] enters partition p's rx_clk chain straight from the north
-# edge, up to 900 um away, so it is timed at the pin on that partition's rx_clk, as the
-# PHY pins are. Each scan_out[p] leaves a core_clk flop of the top.
+# edge, up to 900 um away, so it is timed on that partition's rx_clk and not on core_clk.
+# The top has no rx_clk register of its own, so the mean arrival is the clock pin's.
+# Each scan_out[p] leaves a core_clk flop of the top.
 for {set p 0} {$p < 8} {incr p} {
-  set_input_delay -clock rx_clk_$p -max 50 [get_ports "scan_in\[$p\]"]
-  set_input_delay -clock rx_clk_$p -min 0 [get_ports "scan_in\[$p\]"]
+  set rx_reference [at_mean_arrival rx_clk_$p]
+  set_input_delay {*}$rx_reference -max 50 [get_ports "scan_in\[$p\]"]
+  set_input_delay {*}$rx_reference -min 0 [get_ports "scan_in\[$p\]"]
 }
 set_output_delay {*}$core_reference -max 50 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]

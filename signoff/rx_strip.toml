@@ -39,12 +39,11 @@ name = "shift"
 sdc = ["constraints/rx_strip_shift.sdc"]
 
 # Nothing samples the scan ports in functional mode, so they keep 50 ps outside. Each
-# scan_in is timed at the pin on the rx_clk of the partition that it enters.
+# scan_in is timed on the rx_clk of the partition that it enters.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.05]
-against = "pin"
 
 [[timing.port]]
 name = "scan_out*"
