@@ -9,7 +9,7 @@ LEVELS := rx_port rx_strip
 STAGES := synth scan floorplan pdn global-place stitch place
 
 .PHONY: all picture ci-flow cts-rx_port global-route-rx_port detail-route-rx_port route-rx_port final-rx_port \
-  gds-rx_port global-route-rx_strip detail-route-rx_strip final-rx_strip gds-rx_strip abstract-rx_port check-design-rx_port check-floorplan-rx_port check-floorplan-rx_strip \
+  gds-rx_port shift-hold-rx_port global-route-rx_strip detail-route-rx_strip final-rx_strip gds-rx_strip abstract-rx_port check-design-rx_port check-floorplan-rx_port check-floorplan-rx_strip \
   check-floorplan-cases cts-rx_strip scan-shift-rx_port scan-shift-rx_strip scan-shift-cases FORCE \
   $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS)))
 .DELETE_ON_ERROR:
@@ -69,8 +69,17 @@ $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.inputs
 $(FLOW_BUILD)/%/global_routed.odb: $(FLOW_BUILD)/%/global_routed.inputs
 	$(call logged,$(@D)/global_route.log,LEVEL=$* $(OPENROAD) flow/global_route.tcl)
 
+# The partition's hold is repaired once more with the shift constraints before detailed
+# routing; the top routes from its global-routed database.
+$(FLOW_BUILD)/%/shift_held.odb: $(FLOW_BUILD)/%/shift_held.inputs
+	$(call logged,$(@D)/shift_hold.log,LEVEL=$* $(OPENROAD) flow/shift_hold.tcl)
+	@grep -A2 "^shift mode" $(@D)/shift_hold.log
+
+ROUTE_FROM_rx_port = shift_held
+ROUTE_FROM_rx_strip = global_routed
+
 $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/routed.inputs
-	$(call logged,$(@D)/detail_route.log,LEVEL=$* $(OPENROAD) flow/detail_route.tcl)
+	$(call logged,$(@D)/detail_route.log,LEVEL=$* ROUTE_FROM=$(ROUTE_FROM_$*) $(OPENROAD) flow/detail_route.tcl)
 	@grep "^router violations" $(@D)/detail_route.log
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
@@ -121,7 +130,9 @@ $(FLOW_BUILD)/rx_port/cts.inputs: $(FLOW_BUILD)/rx_port/placed.odb flow/cts.tcl 
   constraints/rx_port_func.sdc
 $(FLOW_BUILD)/rx_port/global_routed.inputs: $(FLOW_BUILD)/rx_port/cts.odb flow/global_route.tcl flow/kit.tcl \
   flow/rx_port.tcl constraints/rx_port_func.sdc
-$(FLOW_BUILD)/rx_port/routed.inputs: $(FLOW_BUILD)/rx_port/global_routed.odb flow/detail_route.tcl flow/kit.tcl \
+$(FLOW_BUILD)/rx_port/shift_held.inputs: $(FLOW_BUILD)/rx_port/global_routed.odb flow/shift_hold.tcl flow/kit.tcl \
+  flow/rx_port.tcl constraints/rx_port_shift.sdc
+$(FLOW_BUILD)/rx_port/routed.inputs: $(FLOW_BUILD)/rx_port/shift_held.odb flow/detail_route.tcl flow/kit.tcl \
   flow/rx_port.tcl
 $(FLOW_BUILD)/rx_port/final.inputs: $(FLOW_BUILD)/rx_port/routed.odb flow/final.tcl flow/kit.tcl flow/rx_port.tcl
 $(FLOW_BUILD)/rx_port/gds.inputs: $(FLOW_BUILD)/rx_port/final.def flow/gds.py
@@ -176,6 +187,7 @@ place-rx_strip: $(FLOW_BUILD)/rx_strip/placed.odb
 cts-rx_strip: $(FLOW_BUILD)/rx_strip/cts.odb
 cts-rx_port: $(addprefix $(FLOW_BUILD)/rx_port/cts,.odb .SS.timing .FF.timing)
 global-route-rx_port: $(addprefix $(FLOW_BUILD)/rx_port/global_routed,.odb .SS.timing .FF.timing)
+shift-hold-rx_port: $(addprefix $(FLOW_BUILD)/rx_port/shift_held,.odb .SS.timing .FF.timing)
 detail-route-rx_port: $(FLOW_BUILD)/rx_port/routed.odb
 route-rx_port: detail-route-rx_port
 final-rx_port: $(addprefix $(FLOW_BUILD)/rx_port/final,.odb .SS.timing .TT.timing .FF.timing)

@@ -825,6 +825,15 @@ have no hold check in the shift constraints, and setup on them stays timed on
 the 10 ns shift period. Every other path keeps both checks, and every clocked
 port keeps its hold check in both modes.
 
+The port budgets of the shift constraints count from the mean ``scan_clk``
+arrival over every flop of the partition, the ``rx_clk`` rows included, which
+lies earlier than the mean ``core_clk`` arrival that the functional budgets
+count from. An input that reaches a D pin of a ``core_clk`` flop through a few
+cells can therefore meet hold in functional mode and miss it in shift mode.
+After global routing the partition's flow repairs hold once more with the
+shift constraints loaded (``flow/shift_hold.tcl``), with the same 15 ps margin
+as the functional repair, and routes from that database.
+
 The floorplan check walks every chain in the database. It fails on a change of
 tree without a lockup latch on the tree before it, on a partition chain that
 does not end on one, and on a segment that ends on a synchronizer's first

@@ -2,7 +2,8 @@ source flow/$::env(LEVEL).tcl
 source flow/kit.tcl
 set output $build_root/$design
 
-read_db $output/global_routed.odb
+# The partition routes from its shift-mode hold repair, the top from global routing.
+read_db $output/$::env(ROUTE_FROM).odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # DETAILED ROUTE

@@ -14,7 +14,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 proc parasitics {stage} {
   switch $stage {
     cts { estimate_parasitics -placement }
-    global_routed { estimate_parasitics -global_routing }
+    global_routed -
+    shift_held { estimate_parasitics -global_routing }
     default { read_spef $::output/final.spef }
   }
 }
