@@ -85,6 +85,16 @@ overflow, and setup repair on the global routes brings setup to +20.0 ps:
    [INFO RSZ-0094] Found 561 endpoints with setup violations.
        final |  5 |  244 |  30 |  0 |  9 | +0.0% | 20.014 | ...
    [INFO RSZ-0046] Found 1652 endpoints with hold violations.
+       final |       0 |    1180 |            0 |    +0.1% |  10.000 |   0.000 | ...
+   [INFO RSZ-0032] Inserted 1180 hold buffers.
+   worst slack max 6.6
+   worst slack min 7.8
+   Design area 116599 um^2 75% utilization.
+
+The whole stage took 46 minutes, its hold repair on one thread. Read again in a
+session of one corner each (``global_routed.SS.timing``,
+``global_routed.FF.timing``), setup is +2.2 ps at SS, and hold +21.6 ps at SS
+and +9.6 ps at FF.
 
 Global routing of the first tree of this pass had no overflow either:
 
@@ -114,6 +124,5 @@ cells, and cut-through 8 cycles on every port.
 Not done
 --------
 
-Detailed routing, fill, GDS and the sign-off run of the top. The hold repair
-of the global-route stage was still in its first iteration 40 minutes after
-it started.
+Detailed routing, fill, GDS and the sign-off run of the top; its detailed
+routing is in ``14_top_detailed_route.rst``.

@@ -243,11 +243,21 @@ clock tree have no hold, overflow or DRC figures.
      - 12_top_second_pass.rst
    * - top, second pass, global route (make global-route-rx_strip)
      - rx_strip
-     - global route, setup repaired, hold repair running
-     - -31.5 before repair, +20.0 after
-     -
-     - -10.2 before repair
+     - global route, setup and hold repaired
+     - -31.5 before repair, +2.2 after (own session, SS)
+     - 0.0
+     - -10.2 before repair; +21.6 SS, +9.6 FF after (own sessions)
      - 0
      -
-     -
+     - 116,599 um2 with macros, 75%
      - 12_top_second_pass.rst
+   * - partition, third pass (make shift-hold-rx_port final-rx_port gds-rx_port abstract-rx_port)
+     - rx_port
+     - shift-mode hold repair, GDS and routed views, signoff run in full
+     - +24.1 (signoff, extracted)
+     - 0.0
+     - +27.7 SS, +2.2 FF in both modes
+     - 0
+     - 0 router markers, signoff drc passes
+     - 5,354 um2, 34,026 cells, 60.7%
+     - 13_partition_shift_hold.rst
