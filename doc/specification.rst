@@ -832,7 +832,10 @@ count from. An input that reaches a D pin of a ``core_clk`` flop through a few
 cells can therefore meet hold in functional mode and miss it in shift mode.
 After global routing the partition's flow repairs hold once more with the
 shift constraints loaded (``flow/shift_hold.tcl``), with the same 15 ps margin
-as the functional repair, and routes from that database.
+as the functional repair, and routes from that database. The PHY inputs' nets
+are left out of that repair: their capture flops take their scan inputs in
+this mode, and a buffer on some bits of a lane and not on others would widen
+the lane's capture spread, which the delay cells of the tree stage match.
 
 The floorplan check walks every chain in the database. It fails on a change of
 tree without a lockup latch on the tree before it, on a partition chain that
