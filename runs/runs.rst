@@ -251,9 +251,9 @@ clock tree have no hold, overflow or DRC figures.
      -
      - 116,599 um2 with macros, 75%
      - 12_top_second_pass.rst
-   * - partition, third pass (make shift-hold-rx_port final-rx_port gds-rx_port abstract-rx_port)
+   * - partition, third pass, first build (make shift-hold-rx_port final-rx_port gds-rx_port abstract-rx_port)
      - rx_port
-     - shift-mode hold repair, GDS and routed views, signoff run in full
+     - shift-mode hold repair on every port, GDS and routed views, signoff run in full
      - +24.1 (signoff, extracted)
      - 0.0
      - +27.7 SS, +2.2 FF in both modes
@@ -261,3 +261,23 @@ clock tree have no hold, overflow or DRC figures.
      - 0 router markers, signoff drc passes
      - 5,354 um2, 34,026 cells, 60.7%
      - 13_partition_shift_hold.rst
+   * - partition, third pass, kept (same targets, PHY paths out of the shift repair)
+     - rx_port
+     - GDS and routed views, SIGNOFF PASS
+     - +26.3 (signoff, extracted)
+     - 0.0
+     - +3.1 FF in both modes
+     - 0
+     - 0 router markers, signoff drc passes
+     - 5,346 um2, 33,916 cells, 60.6%
+     - 13_partition_shift_hold.rst
+   * - top, detailed route (flow/detail_route.tcl, eight threads)
+     - rx_strip
+     - first iteration of detailed routing, stopped
+     -
+     -
+     -
+     - 0
+     - 45,255 router violations after the first iteration
+     - 44.4 GB peak
+     - 14_top_detailed_route.rst

@@ -16,58 +16,64 @@ the M5 and M6 wiring and straps over them. The placed strip (140 x 1,114.4 um) i
 runs/pictures/rx_strip_placed.png.
 
 The design is **not signed off**. The partition is routed to GDS with its abstract
-and timing views, and `signoff run` on it passes 25 checks and leaves one open: hold in
-shift mode at FF misses by 3.2 ps on two paths from east inputs
-(runs/11_partition_second_pass.rst). Its synthesized and final netlists pass the bench
+and timing views; `signoff run` on it ends **SIGNOFF PASS** with 26 checks passed (runs/13_partition_shift_hold.rst). Its synthesized and final netlists pass the bench
 from random starts and all ones, and the final netlist matches the RTL register by
 register. The RTL is frozen (specification, Reference model and verification). The top
-is placed and has its clock trees, but is not detail-routed and has no GDS yet
-(runs/12_top_second_pass.rst). Every miss stands in signoff/pending.
+is globally routed with setup and hold met on the global routes, but its detailed route
+did not finish: 45,255 router violations after the first iteration, with the router at
+44 GB of the machine's 47 GB (runs/14_top_detailed_route.rst). It has no GDS and no
+sign-off run yet. Every miss stands in signoff/pending.
 
 ## Targets
 
 Figures are from the runs named, on the RTL of commit a3853c1 (frozen). Timing is at
 SS with 5% OCV and 30 ps uncertainty. The partition's figures are signoff's, on
-extracted parasitics (runs/11_partition_second_pass.rst); the top's are estimates
-after its clock tree, and the own checks read the routed partitions with the top at
-its clock-tree stage. SRAM-based figures rest on the abstract `fakeram7_256x256` model
-and are estimates.
+extracted parasitics (runs/13_partition_shift_hold.rst); the top's are the flow's, on
+its global routes, and the own checks read the routed partitions flat under the top
+at its global-route stage (runs/15_own_checks_global_route.rst). SRAM-based figures
+rest on the abstract `fakeram7_256x256` model and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | egress throughput per port | 1000 beats per 1000 cycles | 1000 | bench run workload (signoff bench) |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on all eight ports, every stage meeting setup | scripts/check_cut_through.tcl |
-| partition setup and hold | 0 ps | setup +24.4 ps at SS; hold +3.3 ps at FF in functional mode, **-3.2 ps** in shift mode on two endpoints | signoff rx_port |
-| top setup and hold | 0 ps | after the tree, setup +0.1 ps and hold +8.7 ps; at global route, setup +20.0 ps after repair and hold -10.2 ps before its repair | make cts-rx_strip, make global-route-rx_strip |
-| flat timing of the strip | 0 ps | func SS setup **-30.8 ps**, hold **-81.4 ps** (top at its clock-tree stage, 555 drivers without parasitics); func FF and shift not finished | scripts/check_flat_timing.tcl |
+| partition setup and hold | 0 ps | setup +26.3 ps at SS; hold +3.1 ps at FF in both modes | signoff rx_port |
+| top setup and hold | 0 ps | at global route after repair, setup +2.2 ps at SS and hold +9.6 ps at FF, each corner in a session of its own; not detail-routed | make global-route-rx_strip |
+| flat timing of the strip | 0 ps | func SS setup **-24.1 ps**, hold **-45.8 ps**; func FF hold **-38.0 ps**; shift hold **-470.6 ps** SS and **-333.3 ps** FF on the partitions' synchronizer D pins; 555 drivers without parasitics (top at its global-route stage) | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 3.6 ps a lane and 5.6 ps a port at SS, 3.2 and 5.5 ps at FF, on all eight instances | scripts/check_capture_skew.tcl |
-| rx_clk insertion and skew | 350 ps, 80 ps | 200.1 ps, 69.7 ps | scripts/check_clock_insertion.tcl |
-| core_clk insertion and skew | 595 ps, 100 ps | **1,001.9 ps**, **168.5 ps** (top at its clock-tree stage, clock wires estimated at the kit's default resistance) | scripts/check_clock_insertion.tcl |
-| SLVT share | at most 28% of cells | 3.2% of the partition, 2.4% of the top, 2.9% in all | scripts/check_cells.tcl |
+| rx_clk insertion and skew | 350 ps, 80 ps | 199.9 ps, 69.6 ps | scripts/check_clock_insertion.tcl |
+| core_clk insertion and skew | 595 ps, 100 ps | **829.8 ps**, **156.1 ps** (top at its global-route stage) | scripts/check_clock_insertion.tcl |
+| SLVT share | at most 28% of cells | 3.2% of the partition, 2.5% of the top, 3.0% in all | scripts/check_cells.tcl |
 | static IR drop | 0.75% in a partition | 0.43% | signoff rx_port |
-| partition utilization | 58% | **60.1%** routed (68.04 x 132.30 um; 18 more rows at 58%) | scripts/check_cells.tcl |
+| partition utilization | 58% | **60.1%** routed (68.04 x 132.30 um) | scripts/check_cells.tcl |
 | aspect ratio of the strip | at least 6:1 | 8.0:1 (140 x 1,114.4 um) | make check-floorplan-rx_strip |
-| partition cells | about 24,000 | 25,433 synthesized, 33,867 routed | signoff rx_port |
+| partition cells | about 24,000 | 25,433 synthesized, 33,916 routed | signoff rx_port |
 | top's own cells | about 13,000; sign-off limit 39,000 synthesized | **91,890** synthesized | make synth-rx_strip |
 | scan shift through every chain | every chain | 2 of 2 partition chains pass on the second pass's netlist (1,311 and 5,743 flops); 8 of 8 strip chains passed on the first pass's netlists, and the second pass's strip run did not finish within 30 minutes on a loaded machine | make scan-shift-rx_port, make scan-shift-rx_strip |
-| DRC, LVS, routing | clean | partition clean; top not routed | signoff rx_port |
+| DRC, LVS, routing | clean | partition clean; top not detail-routed | signoff rx_port |
 
 The sizing parameter `rx_pkg::DESC_ENTRIES` is 8. At 6 the partition is 24,852 cells,
 nearer the estimate, but the workload figure falls to 998 (runs/01_first_synthesis.rst).
 
 ## Open items
 
-- The top is not detail-routed and has no GDS, so it has no sign-off run. Its clock
-  tree meets setup and, after a second hold pass, hold on estimated parasitics, and
-  global routing has no overflow (runs/12_top_second_pass.rst). The hold repair of
-  the global-route stage runs on one thread and is the slowest step of the top.
+- The top is not detail-routed and has no GDS, so it has no sign-off run. Its
+  detailed route needs about 44 GB, nearly all of the machine's memory, and at the
+  partition's rate of convergence over three hours on eight threads; the first of
+  two runs was stopped by the kernel for want of memory while the partition was
+  built beside it (runs/14_top_detailed_route.rst). About 28,400 of its 143,271
+  instances are hold buffers.
+- Flat timing of the strip misses in functional mode on the partition boundary by up
+  to 45.8 ps, where the top's repair against the partition's timing model read the
+  same paths as met, and in shift mode on the partitions' synchronizer D pins, which
+  capture nothing while shifting but have no exception in the flat session
+  (runs/15_own_checks_global_route.rst).
 - core_clk insertion and skew miss their limits: the trunk alone takes about 420 ps
-  at SS and the leaf trees below the taps about 200 ps more, and the partition's
+  at SS before the leaf trees below the taps, and the partition's
   132.30 um outline makes the trunk 1,046 um long.
-- Hold in shift mode at FF misses by 3.2 ps on two paths from the partition's east
-  inputs, because the flow repairs hold with the functional constraints only. A
-  scripted ECO on the routed database was tried and not kept.
 - The partition routes at 60.1% of its core rather than 58%.
+- The top's placement ended at WNS -51.5 ps with ideal clocks, on `scan_out[7]`
+  (runs/12_top_second_pass.rst), 1.5 ps beyond the -50 ps placement target.
 - The top's own logic is seven times its estimate, because full-rate buffering needs
   about 3,584 data flops of beat registers a port (signoff/pending, runs/03_top_size.rst).
 - The strip is 140 um wide rather than the planned 124 um, so that the top channel
@@ -86,18 +92,17 @@ nearer the estimate, but the workload figure falls to 998 (runs/01_first_synthes
   element of a multi-dimensional packed array, so those declarations in `lcrc_check`,
   `buf_ctrl` and `tlp_decode` are flattened, which Yosys proves equivalent.
 - Coverage is in CI and is 100% of lines and branches at both levels.
-- The bench catches 28 of 30 mutants and 19 of 20 in control logic at the partition,
-  and 28 of 30 and 18 of 20 at the strip, against bars of 26 and 14. Three survive at
+- In the landing checks' run of commit bfefdf3 the bench catches 28 of 30 mutants and
+  19 of 20 in control logic at each level, against bars of 85% and 70%. Three survive at
   the partition: a bit of `tx_ack_seq` held wrong between requests, which the
   specification leaves undefined; a FIFO row written one entry early, which needs a
   nearly full FIFO that a legal `rx_clk` cannot cause; and the UpdateFC class turn at
-  link down, whose order the specification leaves free. Four survive at the strip, each
-  in one port's instance: the `align_buf` full compare of port 4 moved down to a fill
-  of 7, which no run reaches on that port; a high bit of the header limit restarted at
-  link down on port 6, which is set only when more header credits are held than a
-  class advertises; the end DW saved for a stored TLP cut after its start on port 5,
-  which no run cuts there; and the reset of a read-ring count of port 2, whose survival
-  was not explained.
+  link down, whose order the specification leaves free. Three survive at the strip,
+  each in one port's instance: the `align_buf` full compare of port 4 moved down to a
+  fill of 7, which no run reaches on that port; a high bit of the header limit
+  restarted at link down on port 6, which is set only when more header credits are held
+  than a class advertises; and the end DW saved for a stored TLP cut after its start on
+  port 5, which no run cuts there. None of them has a test yet.
 
 ## Layout of the repository
 
