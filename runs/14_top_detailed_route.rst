@@ -40,8 +40,9 @@ kernel instead of the router. The first iteration ended after 56 minutes:
    [INFO DRT-0195] Start 1st optimization iteration.
        elapsed time = 00:00:02, memory = 43921.53 (MB).
 
-It was stopped there, at 43.9 GB of the machine's 47 GB, because the
-iterations still to come would not end within the session.
+It was stopped there, at 43.9 GB of the machine's 47 GB, since the
+iterations still to come would take over two more hours (see below) with no
+memory to spare for anything else.
 
 Diagnosis
 ---------
@@ -82,8 +83,8 @@ router holding about 44 GB throughout.
 Next
 ----
 
-- Route the top with nothing else running on the machine, from the first
-  hour of a session.
+- Route the top with nothing else running on the machine, for about four
+  hours.
 - Fewer hold buffers would shorten the route and lower its memory: the tree
   stage's first hold pass inserted 24,864, mostly where the tree builder
   balances the clock-gate copies' subtrees against the registers' only

@@ -141,6 +141,7 @@ placement with its design and floorplan checks, the top's synthesis, and
 | `make xcheck` | the four-state simulation of the strip in Icarus Verilog (outside CI) |
 | `make xcheck-cases` | shows the four-state simulation failing on each case in tests/cases |
 | `make place-rx_port`, `make place-rx_strip` | the flow through placement of one level |
+| `make shift-hold-rx_port` | the partition's hold repair with the shift constraints, between global and detailed routing |
 | `make gds-rx_port`, `make abstract-rx_port` | the partition to GDS, and its abstract and timing views from the routed database |
 | `make cts-rx_strip`, `make global-route-rx_strip`, `make gds-rx_strip` | the top's clock tree, global route, and the rest of its flow to GDS |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every own check |
