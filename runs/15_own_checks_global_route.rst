@@ -97,3 +97,19 @@ views, under the same top views, every instance is back within a few ps:
    PASS slvt_share: strip, 8 partitions 3.0% of 404092 cells against 28%
 
 The flat timing sessions were not repeated with the kept build's views.
+
+Scan shift of the strip
+-----------------------
+
+``make scan-shift-rx_strip THREADS=8`` shifted every chain of the strip's
+stitched netlist with the partition's netlist in all eight places (the
+partition's chains are not changed by the third pass), after an earlier run
+on a loaded machine had stopped during Verilator's build:
+
+.. code-block:: text
+
+   PASS chain 0: 11239 flops, 3 lockup latches, inverting, 129 bits after the fill match
+   PASS chain 1: 11240 flops, 2 lockup latches, not inverting, 128 bits after the fill match
+   ...
+   PASS chain 7: 11240 flops, 2 lockup latches, not inverting, 128 bits after the fill match
+   scan shift rx_strip: 8 chains over 11368 cycles, 0 failed

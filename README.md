@@ -49,7 +49,7 @@ rest on the abstract `fakeram7_256x256` model and are estimates.
 | aspect ratio of the strip | at least 6:1 | 8.0:1 (140 x 1,114.4 um) | make check-floorplan-rx_strip |
 | partition cells | about 24,000 | 25,433 synthesized, 33,916 routed | signoff rx_port |
 | top's own cells | about 13,000; sign-off limit 39,000 synthesized | **91,890** synthesized | make synth-rx_strip |
-| scan shift through every chain | every chain | 2 of 2 partition chains pass on the second pass's netlist (1,311 and 5,743 flops); 8 of 8 strip chains passed on the first pass's netlists, and the second pass's strip run did not finish within 30 minutes on a loaded machine | make scan-shift-rx_port, make scan-shift-rx_strip |
+| scan shift through every chain | every chain | 2 of 2 partition chains pass on the second pass's netlist (1,311 and 5,743 flops); 8 of 8 strip chains pass on the second pass's netlists (11,239 or 11,240 flops and 2 or 3 lockup latches each, 11,368 shift cycles; 32 minutes on eight threads, most of it in Verilator's build) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | DRC, LVS, routing | clean | partition clean; top not detail-routed | signoff rx_port |
 
 The sizing parameter `rx_pkg::DESC_ENTRIES` is 8. At 6 the partition is 24,852 cells,
