@@ -180,6 +180,38 @@ if {[info exists capture_delay_cells]} {
   }
   set_dont_touch [get_cells [lmap inst $delay_cells {$inst getName}]]
   puts "[llength $delay_cells] capture delay cells: $capture_delay_cells on each flop"
+
+  # Hold repair on estimated parasitics reads the PHY paths within a picosecond of its
+  # margin and buffered all but one of them, which set that bit 28 ps apart from its
+  # lane. Every net from a PHY input to its capture flop is therefore kept out of repair
+  # too. The flag stays in the database through the global-route repair, and the
+  # shift-mode hold stage clears it once it has repaired.
+  set phy_nets {}
+  foreach bterm [$block getBTerms] {
+    if {![string match phy_* [$bterm getName]]} {
+      continue
+    }
+    set front [list [$bterm getNet]]
+    while {[llength $front]} {
+      set net [lindex $front 0]
+      set front [lrange $front 1 end]
+      lappend phy_nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} {
+          continue
+        }
+        foreach pin [[$iterm getInst] getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend front [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach net $phy_nets {
+    $net setDoNotTouch 1
+  }
+  puts "[llength $phy_nets] nets from the PHY inputs to the capture flops kept out of repair"
   estimate_parasitics -placement
 }
 

@@ -27,41 +27,21 @@ report_checks -path_delay min -group_path_count $report_endpoints -endpoint_path
 
 # The PHY inputs reach only the capture flops, through the delay cells that the tree
 # stage matched for hold at the PHY's own window, and in this mode scan_en holds those
-# flops on their scan inputs. A buffer on those paths would set some bits of a lane
-# apart from the others (on the estimated routes the capture spread grew from 8 to 27 ps
-# a lane when they were repaired too), so every net from a PHY input to its capture
-# flop is left as it is.
+# flops on their scan inputs. The tree stage keeps every net on those paths out of
+# repair, so that no bit of a lane is set apart from the others, and the flag is
+# cleared once this last repair is done.
 set phy_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![string match phy_* [$bterm getName]]} {
-    continue
-  }
-  set front [list [$bterm getNet]]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    lappend phy_nets [get_nets [$net getName]]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
-        continue
-      }
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          lappend front [$pin getNet]
-        }
-      }
-    }
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend phy_nets $net
   }
 }
 puts "[llength $phy_nets] nets from the PHY inputs to the capture flops kept out of the repair"
-set_dont_touch $phy_nets
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
   -max_utilization $repair_utilization
-unset_dont_touch $phy_nets
+foreach net $phy_nets {
+  $net setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $output/congestion_shift_hold.rpt
