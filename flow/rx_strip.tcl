@@ -41,9 +41,12 @@ set max_routing_layer M7
 # SCAN CHAINS
 # Chain p runs through partition p (joined in the RTL) and on through the top's core_clk
 # flops, cut by location from the north cap down the top channel. The APB side of the
-# register bridge joins chain 0 behind a lockup latch.
+# register bridge joins chain 0 behind a lockup latch, ahead of its core_clk flops, so
+# that every chain ends on a core_clk flop at the leaves' mean arrival. The APB flops
+# sit on a short tree of their own, and scan_out[0] missed hold by 277 ps in shift mode
+# when they ended the chain.
 set scan_chains {
-  0 {u_core_clk_mux.u_mux u_apb_clk_mux.u_mux}
+  0 {u_apb_clk_mux.u_mux u_core_clk_mux.u_mux}
   1 u_core_clk_mux.u_mux
   2 u_core_clk_mux.u_mux
   3 u_core_clk_mux.u_mux
@@ -52,7 +55,8 @@ set scan_chains {
   6 u_core_clk_mux.u_mux
   7 u_core_clk_mux.u_mux
 }
-set scan_out_lockup 0                          ;# scan_out goes to the tester
+set scan_order location                         ;# serpentine in each port's slot
+set scan_out_lockup 0                          ;# a latch would give scan_out half the cycle in func mode
 set scan_band 2.7                              ;# ten rows to a band of the serpentine
 set synchronizer_first_stages {*sync*.meta*}
 

@@ -98,6 +98,16 @@ proc by_gate_group {flops} {
   return [concat $ordered [lrange $free 1 end]]
 }
 
+# The level chooses the order within a piece: gate groups (the default), or the
+# serpentine by location alone, which keeps the chain wire short where a gate's flops
+# spread over a whole slot.
+proc piece_order {flops} {
+  if {[info exists ::scan_order] && $::scan_order eq "location"} {
+    return $flops
+  }
+  return [by_gate_group $flops]
+}
+
 # REGIONS
 # At the top, a domain that several chains share is cut by location: each chain takes the
 # flops of its own port's slot, which the clock tree puts on that port's leaf, and chain 0
@@ -179,7 +189,7 @@ foreach entry [lsort -integer -index 0 $by_sharing] {
       set parts {}
       foreach region [expr {$chain == [lindex $chains 0] ? [list $chain cap] : [list $chain]}] {
         if {[dict exists $by_region $region]} {
-          lappend parts [by_gate_group [dict get $by_region $region]]
+          lappend parts [piece_order [dict get $by_region $region]]
           dict incr assigned $chain [llength [dict get $by_region $region]]
           dict unset by_region $region
         }
@@ -203,7 +213,7 @@ foreach entry [lsort -integer -index 0 $by_sharing] {
     incr earlier [dict get $assigned $chain]
     set last [expr {$piece == $pieces - 1 ? $count : ($piece + 1) * $total / $pieces - $earlier}]
     set last [expr {min(max($last, $first), $count)}]
-    dict set segments $chain $root [list [by_gate_group [lrange $ordered $first [expr {$last - 1}]]]]
+    dict set segments $chain $root [list [piece_order [lrange $ordered $first [expr {$last - 1}]]]]
     dict incr assigned $chain [expr {$last - $first}]
     set first $last
   }
