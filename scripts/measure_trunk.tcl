@@ -9,7 +9,10 @@ file mkdir $work
 set rules {default double quadruple}
 set width_factor {default 1 double 2 quadruple 4}
 set spacing_factor {default 1 double 2 quadruple 2}
-set masters {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set masters {
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
 set spacings {100 150 200 250 300}
 set stages 6
 set first_measured 2
@@ -19,10 +22,12 @@ set trunk_layer M7
 
 # TECHNOLOGY AND CELLS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 source $platform/liberty_suppressions.tcl
-foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_$release.lib*]
+foreach {tag flavor} {L LVT SL SLVT} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_$release.lib*]
+  }
 }
 # Masters in the platform
 set available {}
@@ -472,8 +477,8 @@ puts "STAGES AT SS, late derate $derate, stage delay from repeater $first_measur
 puts "kit: extracted with the kit's rules, as the sign-off does; scaled: resistance scaled with the width"
 puts "estimate: set_wire_rc -clock -layer $trunk_layer; fitted: set_wire_rc -clock with the values below"
 puts "R and C per um between the repeaters' pins, vias included"
-puts [format "%-26s| %-33s| %-26s| %-20s| %s" "" "kit rules" "scaled" "estimate" "fitted, ps/100um"]
-puts [format "%-9s %-7s %7s | %6s %6s %5s %6s %5s | %6s %6s %5s %5s | %6s %6s %5s | %6s %6s" \
+puts [format "%-29s| %-33s| %-26s| %-20s| %s" "" "kit rules" "scaled" "estimate" "fitted, ps/100um"]
+puts [format "%-9s %-10s %7s | %6s %6s %5s %6s %5s | %6s %6s %5s %5s | %6s %6s %5s | %6s %6s" \
   rule master spacing ps ps/100 slew ohm/um fF/um ps ps/100 slew ohm/um ps ps/100 slew kit scaled]
 foreach rule $rules {
   foreach master $masters {
@@ -486,8 +491,8 @@ foreach rule $rules {
       set scaled_ohms [lindex [dict get $wire_values scaled $name] 0]
       set fitted_kit [lindex [dict get $results $name $master fitted_kit] 1]
       set fitted_scaled [lindex [dict get $results $name $master fitted_scaled] 1]
-      puts [format "%-9s %-7s %7d | %6.1f %6.1f %5.1f %6.2f %5.3f | %6.1f %6.1f %5.1f %5.2f | %6.1f %6.1f %5.1f | %6.1f %6.1f" \
-        $rule [lindex [split $master _] 0] $spacing \
+      puts [format "%-9s %-10s %7d | %6.1f %6.1f %5.1f %6.2f %5.3f | %6.1f %6.1f %5.1f %5.2f | %6.1f %6.1f %5.1f | %6.1f %6.1f" \
+        $rule [string map {_ASAP7_75t {}} $master] $spacing \
         $kit_delay $kit_rate $kit_slew $kit_ohms $kit_femtofarads \
         $scaled_delay $scaled_rate $scaled_slew $scaled_ohms \
         $estimate_delay $estimate_rate $estimate_slew $fitted_kit $fitted_scaled]
