@@ -155,6 +155,7 @@ placement with its design and floorplan checks, the top's synthesis, and
 | `make gds-rx_port`, `make abstract-rx_port` | the partition to GDS, and its abstract and timing views from the routed database |
 | `make cts-rx_strip`, `make global-route-rx_strip`, `make gds-rx_strip` | the top's clock tree, global route, and the rest of its flow to GDS |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every own check |
+| `make handoff`, `make handoff-rx_port`, `make handoff-rx_strip` | the hand-off views of both levels or one (GDS, LEF, Liberty, netlist, SPEF, SDC by mode) from the final databases into build/handoff, each read back once, with MANIFEST.txt |
 | `make scan-shift-rx_port`, `make scan-shift-rx_strip` | shifts a pattern through every chain of the level's netlist in Verilator |
 | `make scan-shift-cases` | shows the scan shift failing on a partition with a flop left out of its chain |
 | `make ci` | the landing checks |
