@@ -35,13 +35,12 @@ case $period in
 esac
 
 if [ "$period" != 2 ]; then
-  # PARTITION
+  # PARTITION AND THE TOP TO GLOBAL ROUTE
+  # The top needs only the partition's views, so it goes ahead of the partition's sign-off.
   step build-rx_port make THREADS="$threads" final-rx_port gds-rx_port abstract-rx_port
+  step global-route-rx_strip make THREADS="$threads" global-route-rx_strip
   step signoff-rx_port signoff run signoff/rx_port.toml -j "$threads"
   step scan-shift-rx_port make THREADS="$threads" scan-shift-rx_port
-
-  # TOP TO GLOBAL ROUTE
-  step global-route-rx_strip make THREADS="$threads" global-route-rx_strip
 fi
 
 if [ "$period" != 1 ]; then
