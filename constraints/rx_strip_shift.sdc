@@ -33,13 +33,19 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # SCAN_CLK: ALL PORTS
-# Every other port is timed against scan_clk at half the shift period.
+# Every other port has a delay of half the shift period against scan_clk.
 set scan_reference [at_mean_arrival scan_clk]
 set data_inputs [concat [get_ports {scan_in[*] phy_*}] [get_ports {xb_* apb_p*} -filter "direction == input"]]
 set_input_delay {*}$scan_reference -max 5000 $data_inputs
 set_input_delay {*}$scan_reference -min 0 $data_inputs
 set_output_delay {*}$scan_reference -max 5000 [all_outputs]
 set_output_delay {*}$scan_reference -min 0 [all_outputs]
+
+# FUNCTIONAL OUTPUTS
+# The xb_, tx_ and apb_p outputs are launched by chain flops that shift pattern data, and
+# nothing captures them while every block that receives them holds its scan enable at 1.
+# They are not timed in this mode, which rests on that condition. scan_out stays timed.
+set_false_path -to [get_ports {xb_* tx_* apb_p*} -filter "direction == output"]
 
 # ASYNCHRONOUS RESETS
 # The partitions' rx resets are held inactive while shifting, because they reach only

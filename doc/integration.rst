@@ -258,6 +258,15 @@ edge, because the shift constraints drop the hold check on D pins that capture
 only while it is 0. In functional mode both are 0 and ``scan_clk`` is held
 low.
 
+While the strip shifts, its functional outputs (``xb_``, ``tx_`` and
+``apb_p``) toggle with the pattern data of the chain flops that drive them.
+The shift constraints of the strip do not time these outputs, which is safe
+only under one condition: every block that receives ``xb_``, ``tx_`` or
+``apb_p`` outputs must hold its scan enable at 1 for the whole shift, so that
+none of its flops captures them. A receiving block that captures from these
+pins while the strip shifts needs them timed again in the chip's shift
+analysis. ``scan_in[p]`` and ``scan_out[p]`` stay timed against ``scan_clk``.
+
 A chain that passes from one clock tree to another does so through a
 ``DLLx1`` lockup latch, clocked from the same net as the flop ahead of it and
 transparent while that clock is low. The next flop takes the bit half a shift
@@ -312,21 +321,39 @@ View                      Levels            Constraints
 GDS                       strip, partition  none
 LEF abstract              strip, partition  none
 Liberty at SS, TT and FF  strip, partition  functional constraints of its level, one corner per session
+shift Liberty, SS to FF   partition         shift constraints of the partition, one corner per session
 final netlist             strip, partition  functional and shift constraints of its level
 SPEF, one per corner      strip, partition  as the netlist of its level
 SDC                       strip, partition  ``rx_strip_func.sdc``, ``rx_strip_shift.sdc``,
                                             ``rx_port_func.sdc`` and ``rx_port_shift.sdc``
 ========================  ================  ==========================================================
 
-The Liberty models of the partition are written from its functional
-constraints without driving cells, and they hold no shift-mode arcs (run
-record *Scan chains joined across the levels*). Shift timing across the
-hierarchy therefore reads the partitions as netlists with SPEF. In a flat
-shift session the shift exceptions of the partition (the synchronizer first
-stages and the FIFO read register) must be applied under each instance,
-because the shift constraints of the strip name only the APB bridge. Without
-them the last flat session read -470.6 ps of hold at SS on the synchronizer D
-pins (run record *Own checks with the top at global route*). The SDC files take
+The partition has one set of Liberty models for each mode, written from its
+routed database and extracted parasitics without driving cells. Each mode's
+models go with the constraints of that mode at the strip:
+
+- ``rx_port_SS.lib``, ``rx_port_TT.lib`` and ``rx_port_FF.lib`` with the
+  functional constraints, together with the LEF abstract;
+- ``rx_port_shift_SS.lib``, ``rx_port_shift_TT.lib`` and
+  ``rx_port_shift_FF.lib`` with the shift constraints.
+
+The shift models are written from the partition's shift constraints, so they
+leave out the paths that its shift exceptions remove. Their arcs refer to the
+``scan_clk`` pin for the flops behind the ``rx_clk`` test mux (chain 0 and the
+PHY capture flops) and to the ``core_clk`` pin for the rest, which the
+``core_clk`` test mux of the strip drives from ``scan_clk`` while shifting.
+Both sets name the cell ``rx_port``, and a session reads the set of its own
+mode alone. The shift models are built by ``make shift-views-rx_port``. They
+are not yet read by the top's flow, and the sign-off of the strip takes one
+Liberty set for a macro in every mode, so it times shift mode on the
+functional models.
+
+A flat shift session reads the partitions as netlists with SPEF instead. The
+shift exceptions of the partition (the synchronizer first stages and the FIFO
+read register) must then be applied under each instance, because the shift
+constraints of the strip name only the APB bridge. Without them the last flat
+session read -470.6 ps of hold at SS on the synchronizer D pins (run record
+*Own checks with the top at global route*). The SDC files take
 ``at_mean_arrival`` from the SDC library of the sign-off command, which sets
 the reference of each budget at the mean arrival of its clock.
 
@@ -342,8 +369,9 @@ Ports                                              Clock     Budget             
 ``apb_p*``                                         apb_clk   in and out 4.5 ns   mean ``apb_clk`` arrival
 =================================================  ========  ==================  ================================
 
-The shift constraints time the data ports at 5 ns against the mean
-``scan_clk`` arrival, hold ``core_clk``, ``apb_clk`` and the ``rx_clk_p`` pins
+The shift constraints time ``scan_in``, ``scan_out`` and the data inputs at
+5 ns against the mean ``scan_clk`` arrival, leave the functional outputs
+untimed (see Scan), hold ``core_clk``, ``apb_clk`` and the ``rx_clk_p`` pins
 low and the ``rx_rst_n_p`` pins high. Both modes apply 5% OCV, a
 BUFx4_ASAP7_75t_R driver on the inputs and 10 fF on the outputs. In
 functional mode the crossings between ``apb_clk``, ``core_clk`` and each

@@ -50,7 +50,8 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.05]
 
-# Shift mode times every data port against scan_clk at half its period.
+# Shift mode gives every data port a delay of half the scan_clk period. The xb_, tx_ and
+# apb_p outputs keep theirs, and the shift constraints take their paths out of timing.
 
 [[timing.port]]
 name = "phy_*"
