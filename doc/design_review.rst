@@ -403,3 +403,93 @@ partitions sit outside the top's rows.
      - Both sections now give the 78.138 um partition and the 153 um strip,
        whose parts add up to its width.
      - floorplan check in CI
+
+Review of the revision after the top's clock tree
+-------------------------------------------------
+
+The revision of the ``core_clk`` budget on the measured trunk, the top's
+density, the chain order, the shift-mode ports and the run time was read once
+more against the requirements and the plan alone, looking for failures against
+the budgets and between the parts of the plan. Five findings held. One of them
+(R32) showed that a planned change rested on a misread figure, so the change
+was dropped. A sixth finding showed no fault (R35).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - The trunk's 320 ps (R28) assumed pieces of 200 um with one load each.
+       The trunk as built runs 3 x 162, 3 x 119 and 1 x 59.5 um, and the
+       buffers at its branching points drive two pieces, which the measured
+       table puts at 338 ps or more, so 50 + 338 + 30 + 180 = 598 ps against
+       595 ps.
+     - high
+     - The trunk is budgeted at 330 ps on the extracted trunk as built, with
+       SLVT repeaters and stage lengths from the measured table, and the pin,
+       test mux and root buffer at 45 ps, 585 ps in all.
+     - scripts/check_clock_insertion.tcl, its per-stage breakdown on the
+       routed, extracted strip read flat. Open.
+   * - R31
+     - The partition's latest register is 17.6 ps after its mean. With the
+       top's free registers brought within 20 ps of the latest gated one at
+       180 ps, the partitions' mean would have to sit near 170 ps to meet the
+       leaves', which puts their latest register at 177 to 197 ps.
+     - medium
+     - Every branch has its registers' mean at most 163 ps and its latest at
+       most 180 ps from its tap, so the partitions and the top's leaves meet
+       at one mean. A partition whose gap stays at 17.6 ps keeps its mean at
+       162.4 ps or less, or narrows its gated-to-free gap.
+     - the same breakdown, with the mean and latest arrival of every branch.
+       Open.
+   * - R32
+     - The top's 76% was read as the density of its channel, and the strip
+       was to be widened. The figure is all cell area over the die, macros
+       included, and the top's own 20,490 um2 fill about half of the channel.
+       A 160 um strip would read 73.5% by the same measure, use most of the
+       6:1 margin and let the partition's locked area band break 6:1.
+     - medium
+     - The outline stays at 153 x 976.16 um, and the overflow is treated as
+       routing demand (chain wire, M2 and M3 in the channel). The top's chains
+       are stitched by location again, in a serpentine within each port's
+       slot.
+     - global route's congestion report and picture on the location stitch.
+       Open.
+   * - R33
+     - The trigger of 3% of the top's instances for hold buffers could not be
+       met by any stitch. The delay cells on the SRAM inputs at FF, counted
+       with the hold buffers, already take about 2%, and gate order over whole
+       slots still gave 4.3%.
+     - medium
+     - Hold buffers are counted by cause (shift paths, functional paths, delay
+       cells on the SRAM inputs). Shift-path buffers stay below 2% of the
+       top's instances, and the stitch is chosen on overflow and chain wire
+       first.
+     - the hold-buffer counts by cause at each stage in the runs table. Open.
+   * - R34
+     - The rebuild does not fit one working period. The partition's route and
+       the top's global and detailed routes take about five hours, which
+       leaves too little for synthesis, placement, the trees, sign-off and the
+       ECO, and a route started mid-period cannot run alone beside the
+       partition's sign-off.
+     - medium
+     - ``make signoff`` is checkpointed by stage and runs in two periods, the
+       second opening with the top's detailed route alone. The ECO on a routed
+       database joins it only once it is shown on the partition not to
+       re-route every net.
+     - the ``make signoff`` record with each stage's time and peak memory.
+       Open.
+   * - R35
+     - The shift-mode exception on the functional outputs (``xb_``, ``tx_``,
+       ``apb_p``) was questioned. No failing case was shown.
+     - none
+     - None needed. Nothing captures these outputs in shift mode, and the
+       exception holds while every block that receives them has its
+       ``scan_en`` at 1 during shift, which is a condition on the chip.
+     - the strip's shift constraints, whose exception gives that reason, and
+       the integration notes, which state the condition. Open.

@@ -530,55 +530,64 @@ Clocking
 core_clk
 ~~~~~~~~
 
-``core_clk`` enters at the north edge above the top channel. After the test mux
-it drives a balanced binary trunk down the top channel on M7, with a
-non-default rule and LVT repeaters. The trunk runs to the middle of the strip,
-then to the quarters, the eighths and each port's tap. Every tap is 902.7 um
-of wire from the root in the north cap (486.1 + 238.0 + 119.0 + 59.5 um). A tap feeds the
+``core_clk`` enters at the north edge above the top channel. Its test mux
+sits at the pin and drives one strong root buffer, and the root buffer drives
+a balanced binary trunk down the top channel on M7, with a non-default rule
+and SLVT repeaters. The trunk runs to the middle of the strip, then to the
+quarters, the eighths and each port's tap. Every tap is 902.7 um of wire from
+the root in the north cap (486.1 + 238.0 + 119.0 + 59.5 um). A tap feeds the
 partition's ``core_clk`` pin on its east edge and the port's leaf tree in the
 top channel. The north cap is clocked from a leaf of its own on port 0's tap, so
 ``err_agg``'s output register and the heads of the chains sit at the same
 latency as every other flop.
 
 The insertion delay is budgeted at SS with the 5% late derate, and counted
-from the pin to the latest register, not to the mean.
+from the pin to the latest register, not to the mean. A branch is either a
+partition, from its tap through its ``core_clk`` pin and its own tree, or a
+top leaf from its tap.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget
-   * - test mux and root (AO22 or NAND structure, the kit has no MUX2)
-     - 50 ps
+   * - pin, test mux and root buffer (the mux is an AO22 or NAND structure,
+       since the kit has no MUX2)
+     - 45 ps
    * - trunk, 902.7 um of M7 at four times the minimum width and twice the
-       spacing, with LVT repeaters
-     - 250 ps
+       spacing, with SLVT repeaters
+     - 330 ps
    * - tap buffers
      - 30 ps
-   * - partition tree from its ``core_clk`` pin, or top leaf from its tap, to
-       the latest register
+   * - branch, from the tap to its latest register
      - 180 ps
    * - sum
-     - 510 ps
+     - 585 ps
    * - the specification's limit
      - 595 ps
    * - margin
-     - 85 ps
+     - 10 ps
 
-The wide rule cuts the trunk's resistance by four for about 40% more
-capacitance. Its repeater size and spacing come from a measured run of the
-rule at SS (Clock budget). Skew is taken over every ``core_clk`` sink with the
-SRAM clock pins included, and is split as 25 ps between taps, 35 ps among the
-registers of a leaf or a partition, and an SRAM lead of at most 40 ps, against
-the limit of 100 ps. The registers on port paths (``xb_``, ``tx_``,
-``apb_p``) sit on branches at the mean arrival, within 30 ps of it, since the
-port budgets count from the mean.
+The registers of every branch have their mean arrival at most 163 ps from the
+tap and their latest arrival at most 180 ps from it, so the partitions and the
+top's leaves meet at one mean. A leaf whose gate tree would be deeper is split
+into gate-group subtrees, each fed from the tap, rather than padding every
+other root to it. The trunk's balance is carried by the delay at the nearer
+taps, not at the tap of the latest register. The trunk's figure and the
+branch's margin are derived under Sizes and margins, Clock budget.
+
+Skew is taken over every ``core_clk`` sink with the SRAM clock pins included,
+and is split as 25 ps between taps, 35 ps among the registers of a leaf or a
+partition, and an SRAM lead of at most 40 ps, against the limit of 100 ps. The
+registers on port paths (``xb_``, ``tx_``, ``apb_p``) sit on branches at the
+mean arrival, within 30 ps of it, since the port budgets count from the mean.
 
 The SRAM clock pins are tapped up to 40 ps ahead of the top's flops at SS. The
 lead covers most of the 50 ps hold time at the SRAM inputs, and the SRAM read
 paths have the setup slack for it. At FF the lead shrinks to about 22 ps, so
 SRAM input hold at FF that the lead leaves open is met with delay cells on
-those inputs, counted with the hold buffers.
+those inputs. These cells are a designed part of the SRAM interface and are
+counted apart from the hold buffers of shift and functional paths.
 
 rx_clk
 ~~~~~~
@@ -626,8 +635,9 @@ below them. The tree builder gives them a tree of their own beside the
 registers' tree, twelve copies to a buffer within 60 um, and balances the two
 without the gate's delay, so the gated registers arrive about 18 ps after the
 free ones. In the routed partition the ``core_clk`` registers arrive 153.2 ps
-after the pin on average and 170.8 ps at the latest at SS, against 150 and
-180 ps (runs/16_revised_outline.rst).
+after the pin on average and 170.8 ps at the latest at SS
+(runs/16_revised_outline.rst). With the route from the tap to the pin added,
+the branch must stay within 163 ps on average and 180 ps at the latest.
 
 In the partition the tree is built on ``core_clk`` and on the output of the
 ``rx_clk`` test mux. The capture flops are kept off the built tree: the mux,
@@ -775,11 +785,12 @@ period, and the latch adds no shift cycle.
    * - ``rx_strip``
      - p
      - partition p's chain 0, its chain 1, then the top's ``core_clk`` flops
-       of port p's slot, which its leaf clocks
+       of port p's slot, which its leaf and gate trees clock
    * - ``rx_strip``
      - 0
-     - as chain p, then a lockup latch and the north cap's ``core_clk`` flops,
-       then a lockup latch on the north cap's tree and the ``apb_clk`` flops
+     - partition 0's chains, the ``apb_clk`` flops, a lockup latch on the
+       ``apb_clk`` tree, port 0's slot as in chain p, a lockup latch on
+       that slot's tree, then the north cap's ``core_clk`` flops
 
 Each partition chain ends on a lockup latch on its own tree, so the top can
 join the two to each other and to its own flops without knowing the
@@ -787,15 +798,46 @@ partition's clock latency. The joins are made in the RTL of ``rx_strip``
 (``scan_out[0]`` to ``scan_in[1]``, and ``scan_out[1]`` on to the top's
 chain), and the partition keeps the same scan pins in RTL and layout.
 
+Every chain of the top ends on a ``core_clk`` flop of a leaf or gate tree,
+whose arrival lies at the mean that the shift budgets count from, so hold at
+``scan_out[p]``, which stays timed against ``scan_clk``, does not depend on the
+short ``apb_clk`` tree. Chain 0 therefore takes the ``apb_clk`` flops ahead of
+its ``core_clk`` flops, and the ``apb_clk`` tree is not padded for shift mode.
+A lockup latch at the end of a chain would launch ``scan_out`` on the falling
+edge, which leaves it half a cycle in functional mode, where ``scan_out``
+keeps 50 ps outside the strip, and the path from port 7's slot to the north
+edge takes most of a cycle.
+
 The stitch after global placement orders each domain's flops in a serpentine
-of bands from north to south. At the top, the ``core_clk`` flops of each port's
-slot go to that port's chain and the north cap's to chain 0, so a chain never
-passes from one leaf to another without a lockup latch. Within a piece of a
-chain the flops behind one clock gate follow each other, the gate groups in
-the order of their first flop and the free flops last. A shift path then
-joins two flops of one clock arrival except at a group's end, where a gated
-flop launches into an earlier free one, which costs setup and not hold. No
-part of a chain ends on a synchronizer's first stage.
+of bands from north to south, ten rows (2.7 um) to a band. At the top, the
+``core_clk`` flops of each port's slot go to that port's chain and the north
+cap's to chain 0, so a chain never passes from one leaf to another without a
+lockup latch. No part of a chain ends on a synchronizer's first stage.
+
+The two levels order the flops within a piece of a chain differently:
+
+- In the partition the flops behind one clock gate follow each other. A piece
+  starts on a free flop, because the scan input's budget counts from the mean
+  arrival, which the gated flops lie behind. The gate groups follow in the
+  order of their first flop, every other group reversed so that it starts
+  near where the one before it ended, and the other free flops come last. A
+  shift path then joins two flops of one clock arrival except at a group's
+  end, where a gated flop launches into an earlier free one, which costs
+  setup and not hold.
+- At the top each port's slot is stitched by location alone, in the
+  serpentine. A beat register's gate group spreads over its whole slot, and
+  gate order there made 29.8 to 35.0 mm of chain wire a port against 5.2 to
+  5.7 mm for the serpentine, which is the likely cause of the overflow that
+  stopped the top's global route (runs/17_top_global_route.rst). A shift path
+  between a gated and a free flop is then held to the skew within a leaf
+  (35 ps), because each leaf's tree balances its gate copies against its free
+  registers.
+
+The top's hold buffers are counted by cause: shift paths, functional paths,
+and the delay cells on the SRAM inputs (Clocking, core_clk). The shift-path
+buffers must stay below 2% of the top's instances. If the serpentine needs
+more, the gate groups are taken in order within bands of about 10 um. The
+stitch is chosen on global-route overflow and chain wire first.
 
 ``SDFHx1`` has only QN, so every flop inverts and the latches do not. A chain's
 output is its input delayed by its flop count, inverted when that count is
@@ -844,7 +886,16 @@ D pins carry the same exception in the partition's shift constraints and in
 the top's. So do the D pins of the FIFO read register, which the ``rx_clk``
 rows feed through the row select. The kit's scan flop checks D whatever ``SE`` is, which is why the
 exceptions are written at all. Every SI path keeps both checks, and every
-clocked port keeps its hold check in both modes.
+clocked port keeps its hold check in both modes, apart from the strip's
+functional outputs below.
+
+In shift mode the functional outputs (``xb_``, ``tx_`` and ``apb_p``) are
+launched by chain flops that shift pattern data, and nothing captures them,
+since the blocks that receive them load their own scan inputs while
+``scan_en`` is 1. The shift constraints of the strip therefore drop their
+hold check, with that reason written beside the exception. This holds only if
+every block that receives these outputs has its ``scan_en`` at 1 whenever the
+strip shifts, which is a condition on the chip.
 
 The exceptions rest on ``scan_en`` being 1 on every shift edge, which the
 shift mode's case analysis states and the shift simulation below shows at the
@@ -1096,7 +1147,10 @@ Clock budget
 The ``core_clk`` budget is in the table under Clocking. The trunk runs
 486.1 um from the root in the north cap to the middle of the partition column
 at y = 478.1 um, then 238.0 um to a quarter, 119.0 um to an eighth and 59.5 um
-to the tap at the middle of a port's partition, 902.7 um in all. Each um that
+to the tap at the middle of a port's partition, 902.7 um in all. With a
+repeater wherever a run would exceed 200 um, a path to a tap passes three
+pieces of 162.0 um, three of 119.0 um and one of 59.5 um, and the buffers at
+the middle, the quarters and the eighths each drive two pieces. Each um that
 the partition grows in height adds 8 um to the strip and about 7.5 um to the
 trunk.
 
@@ -1104,10 +1158,58 @@ The first full pass, with the partition 132.30 um tall, had 1,046 um of trunk
 with a BUFx16f every 200 um on M7, estimated at the layer's default width. The
 trunk took about 420 ps (0.40 ps per um), and the rest of the path from the
 test mux through the tap and the leaf to the latest register another 410 ps,
-830 ps in all, with 156 ps of skew. That is why the budget now counts to the
-latest register and gives each stage its own figure. At 250 ps for 902.7 um
-the trunk needs about 0.27 ps per um with its repeaters, which the wide rule
-gives (expected about 0.25 ps per um, or about 230 ps).
+830 ps in all, with 156 ps of skew. That is why the budget counts to the
+latest register and gives each stage its own figure.
+
+The trunk's figure comes from routed and extracted lines of the wide rule
+(runs/16_revised_outline.rst, core_clk trunk). The kit's extraction gives M7
+13.1 to 14.3 ohm/um at every width, so the wide rule gains only through its
+lower capacitance, and its best figure is 35.4 ps per 100 um with a BUFx16f
+every 200 um. Pieces shorter than 200 um cost more per um, because each
+carries a whole repeater delay. Read from that table with LVT repeaters, the pieces as built
+come to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pieces
+     - Rate (ps per 100 um)
+     - Delay
+   * - 3 x 162.0 um, root to middle
+     - 35.8, between the 150 and 200 um columns
+     - 174 ps
+   * - 3 x 119.0 um, middle to eighth
+     - 39.5, the 100 um column
+     - 141 ps
+   * - 1 x 59.5 um, eighth to tap
+     - 39.5, the shortest column measured
+     - 23.5 ps
+   * - trunk
+     - 
+     - 338 ps
+
+The table's repeaters each drive one piece, so the branching buffers make the
+trunk as built slower still, and it reads 338 ps or more. With the earlier
+50 ps root stage, 30 ps of tap and a 180 ps branch that is at least 598 ps,
+over the 595 ps limit. The trunk is therefore budgeted at 330 ps, which SLVT
+repeaters and stage lengths chosen from the same table must reach on the
+extracted trunk as built. SLVT has room under its limit, since the strip's
+share is 3.9% against 28%. The clock-tree stage estimates the trunk with the
+measured rule's resistance and capacitance instead of the layer's default, so
+that the balance it builds still holds after extraction, and the trunk is
+judged on the routed, extracted strip. The root stage read 84.0 ps with the
+input's driving cell in the top's clock tree on the revised outline
+(runs/17_top_global_route.rst), and falls to about 45 ps with the test mux at
+the pin driving one strong root buffer. The sum is then
+45 + 330 + 30 + 180 = 585 ps, 10 ps under the limit.
+
+The branch limits of 163 ps for the mean and 180 ps for the latest register
+leave 17 ps between the two. In the routed partition the latest register is
+17.6 ps after the mean (153.2 and 170.8 ps from the pin), so with that gap a
+partition meets both limits only with its mean at most 162.4 ps from its tap,
+which leaves 9.2 ps between the tap and the pin. A partition that needs more
+narrows the gap between its gated and free registers instead (161.7 against
+143.7 ps from the pin).
 
 IR drop
 ~~~~~~~

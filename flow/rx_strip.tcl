@@ -55,7 +55,8 @@ set scan_chains {
   6 u_core_clk_mux.u_mux
   7 u_core_clk_mux.u_mux
 }
-set scan_order location                         ;# serpentine in each port's slot
+set scan_order bands                            ;# gate groups within bands of the serpentine
+set scan_gate_band 10.0                        ;# um
 set scan_out_lockup 0                          ;# a latch would give scan_out half the cycle in func mode
 set scan_band 2.7                              ;# ten rows to a band of the serpentine
 set synchronizer_first_stages {*sync*.meta*}
@@ -75,8 +76,8 @@ set report_endpoints 20
 set clock_wire_layer M7
 set min_clock_layer M5
 set macro_clock_master BUFx8_ASAP7_75t_L
-set leaf_root_master BUFx12f_ASAP7_75t_L
-set leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_root_master BUFx12f_ASAP7_75t_SL
+set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} ;# SLVT, since every leaf adds to the insertion
 set delay_master BUFx2_ASAP7_75t_L               ;# chained ahead of early leaves and the macros
 set partition_clock_latency 154.0              ;# ps, mean core_clk insertion inside the routed partition at SS
 set sram_clock_lead 40.0                       ;# ps, SRAM clock ahead of the flops that write it

@@ -98,14 +98,34 @@ proc by_gate_group {flops} {
   return [concat $ordered [lrange $free 1 end]]
 }
 
-# The level chooses the order within a piece: gate groups (the default), or the
-# serpentine by location alone, which keeps the chain wire short where a gate's flops
-# spread over a whole slot.
+# The level chooses the order within a piece: gate groups over the whole piece (the
+# default), or gate groups within bands of scan_gate_band um along the serpentine, which
+# keeps the chain wire short where a gate's flops spread over a whole slot. By location
+# alone, a shift path joined flops of two gate copies as often as not, and three
+# quarters of the top's scan inputs missed hold.
 proc piece_order {flops} {
-  if {[info exists ::scan_order] && $::scan_order eq "location"} {
-    return $flops
+  global die_top
+  if {![info exists ::scan_order] || $::scan_order eq "gate_groups"} {
+    return [by_gate_group $flops]
   }
-  return [by_gate_group $flops]
+  set band [ord::microns_to_dbu $::scan_gate_band]
+  set ordered {}
+  set members {}
+  set current ""
+  foreach inst $flops {
+    lassign [center [$inst getBBox]] x y
+    set index [expr {($die_top - $y) / $band}]
+    if {$index != $current && [llength $members] > 0} {
+      lappend ordered {*}[by_gate_group $members]
+      set members {}
+    }
+    set current $index
+    lappend members $inst
+  }
+  if {[llength $members] > 0} {
+    lappend ordered {*}[by_gate_group $members]
+  }
+  return $ordered
 }
 
 # REGIONS

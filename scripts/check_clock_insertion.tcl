@@ -118,16 +118,21 @@ dict for {level pins} $by_level {
   }
   foreach pin $pins {
     set root [branch_root $pin]
-    if {$root eq ""} {
-      set root unknown
-    }
-    regexp {clock_(?:leaf|gates)_(\w+)} $root -> leaf
-    dict lappend groups "top leaf [expr {[info exists leaf] ? $leaf : {unknown}}]" $pin
-    unset -nocomplain leaf
+    set branch [expr {[regexp {^clock_((?:leaf|gates)_\w+)$} $root -> name] ? $name : "unknown"}]
+    dict lappend groups "top $branch" $pin
   }
 }
 set trunk_root [arrival_at clock_trunk_root/Y]
-puts [format "%-16s %9s %9s %9s %9s %9s  %s" branch "root (ps)" "trunk" "tap" "tree" "latest" "latest register"]
+proc mean_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+puts [format "%-18s %9s %9s %9s %9s %9s %9s  %s" branch "root (ps)" "trunk" "tap" "tree mean" "tree" "latest" \
+  "latest register"]
 foreach group [lsort [dict keys $groups]] {
   set pins [concat {*}[dict get $groups $group]]
   lassign [latencies $pins] count group_low group_high
@@ -136,19 +141,19 @@ foreach group [lsort [dict keys $groups]] {
     set root_buffer clock_partition_$port
   } else {
     set root_buffer [branch_root [get_pins $latest_pin]]
-    regexp {_(\d+)$} $root_buffer -> port
-    if {[string match *cap $root_buffer]} {
-      set port 0
-    }
+    set port 0
+    regexp {^clock_(?:leaf|gates)_(\d+)} $root_buffer -> port
   }
   set tap [arrival_at clock_tap_$port/Y]
   set branch [arrival_at $root_buffer/Y]
   if {$trunk_root eq "" || $tap eq "" || $branch eq ""} {
-    puts [format "%-16s %9s %9s %9s %9s %9.1f  %s (stages not found)" $group - - - - [lindex $group_high 0] $latest_pin]
+    puts [format "%-18s %9s %9s %9s %9s %9s %9.1f  %s (stages not found)" $group - - - - - [lindex $group_high 0] \
+      $latest_pin]
     continue
   }
-  puts [format "%-16s %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $group $trunk_root [expr {$tap - $trunk_root}] \
-    [expr {$branch - $tap}] [expr {[lindex $group_high 0] - $branch}] [lindex $group_high 0] $latest_pin]
+  puts [format "%-18s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $group $trunk_root [expr {$tap - $trunk_root}] \
+    [expr {$branch - $tap}] [expr {[mean_latency $pins] - $branch}] [expr {[lindex $group_high 0] - $branch}] \
+    [lindex $group_high 0] $latest_pin]
 }
 
 result [expr {[lindex $high 0] <= $core_clk_insertion_ps}] core_clk_insertion \
