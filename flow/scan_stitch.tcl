@@ -99,31 +99,27 @@ proc by_gate_group {flops} {
 }
 
 # The level chooses the order within a piece: gate groups over the whole piece (the
-# default), or gate groups within bands of scan_gate_band um along the serpentine, which
-# keeps the chain wire short where a gate's flops spread over a whole slot. By location
-# alone, a shift path joined flops of two gate copies as often as not, and three
-# quarters of the top's scan inputs missed hold.
+# default), or gate groups within tiles of scan_gate_tile um, taken band by band along
+# the serpentine, which keeps the chain wire short where a gate's flops spread over a
+# whole slot. By location alone, a shift path joined flops of two gate copies as often
+# as not, and three quarters of the top's scan inputs missed hold. In bands as wide as
+# the slot, the chains took 23 to 27 mm of wire against 6 to 7 mm by location alone.
 proc piece_order {flops} {
   global die_top
   if {![info exists ::scan_order] || $::scan_order eq "gate_groups"} {
     return [by_gate_group $flops]
   }
-  set band [ord::microns_to_dbu $::scan_gate_band]
-  set ordered {}
-  set members {}
-  set current ""
+  set tile [ord::microns_to_dbu $::scan_gate_tile]
+  set tiles {}
   foreach inst $flops {
     lassign [center [$inst getBBox]] x y
-    set index [expr {($die_top - $y) / $band}]
-    if {$index != $current && [llength $members] > 0} {
-      lappend ordered {*}[by_gate_group $members]
-      set members {}
-    }
-    set current $index
-    lappend members $inst
+    set row [expr {($die_top - $y) / $tile}]
+    set column [expr {$x / $tile}]
+    dict lappend tiles [list $row [expr {$row % 2 ? -$column : $column}]] $inst
   }
-  if {[llength $members] > 0} {
-    lappend ordered {*}[by_gate_group $members]
+  set ordered {}
+  foreach key [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $tiles]]] {
+    lappend ordered {*}[by_gate_group [dict get $tiles $key]]
   }
   return $ordered
 }
