@@ -102,8 +102,9 @@ proc by_gate_group {flops} {
 # default), or gate groups within tiles of scan_gate_tile um, taken band by band along
 # the serpentine, which keeps the chain wire short where a gate's flops spread over a
 # whole slot. By location alone, a shift path joined flops of two gate copies as often
-# as not, and three quarters of the top's scan inputs missed hold. In bands as wide as
-# the slot, the chains took 23 to 27 mm of wire against 6 to 7 mm by location alone.
+# as not, and three quarters of the top's scan inputs missed hold. Tiles of 5, 7 and
+# 10 um gave the top's chains 11 to 12, 14 to 15 and 17 to 20 mm of wire, against 6 to 7
+# mm by location alone and 23 to 27 mm in bands as wide as the slot.
 proc piece_order {flops} {
   global die_top
   if {![info exists ::scan_order] || $::scan_order eq "gate_groups"} {
