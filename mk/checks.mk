@@ -105,3 +105,14 @@ check-cases:
 	@status=0; for check in check-case-slvt-share check-case-partition-utilization check-case-cut-through \
 	  check-case-clock-insertion check-case-capture-skew check-case-flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# HOLD BUFFERS BY CAUSE
+# make hold-buffers LEVEL=rx_strip STAGE=cts counts the repair's hold buffers of one
+# checkpoint by what they feed: scan inputs, SRAM inputs or functional paths. The
+# checkpoint is read as it stands and never rebuilt.
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(CHECK_BUILD)
+	$(call logged,$(CHECK_BUILD)/hold_buffers_$(LEVEL)_$(STAGE).log,ODB=$(FLOW_BUILD)/$(LEVEL)/$(STAGE).odb \
+	  $(OPENROAD) scripts/count_hold_buffers.tcl)
+	@grep "hold buffers\|^  \|^PASS\|^FAIL" $(CHECK_BUILD)/hold_buffers_$(LEVEL)_$(STAGE).log
