@@ -456,8 +456,10 @@ was dropped. A sixth finding showed no fault (R35).
      - medium
      - The outline stays at 153 x 976.16 um, and the overflow is treated as
        routing demand (chain wire, M2 and M3 in the channel). The top's chains
-       are stitched by location again, in a serpentine within each port's
-       slot.
+       are stitched by location within each port's slot. By location alone
+       24,032 scan inputs missed hold at FF, so each tile of 5 um along the
+       serpentine takes its flops in gate-group order, 11 to 12 mm of chain
+       wire a port against 29.8 to 35.0 mm.
      - global route's congestion report and picture on the location stitch.
        Open.
    * - R33

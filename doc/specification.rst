@@ -824,20 +824,20 @@ The two levels order the flops within a piece of a chain differently:
   shift path then joins two flops of one clock arrival except at a group's
   end, where a gated flop launches into an earlier free one, which costs
   setup and not hold.
-- At the top each port's slot is stitched by location alone, in the
-  serpentine. A beat register's gate group spreads over its whole slot, and
-  gate order there made 29.8 to 35.0 mm of chain wire a port against 5.2 to
-  5.7 mm for the serpentine, which is the likely cause of the overflow that
-  stopped the top's global route (runs/17_top_global_route.rst). A shift path
-  between a gated and a free flop is then held to the skew within a leaf
-  (35 ps), because each leaf's tree balances its gate copies against its free
-  registers.
+- At the top each port's slot is cut into tiles of 5 um, taken in the
+  serpentine's order, and within a tile the flops behind one clock gate follow
+  each other as in the partition. A beat register's gate group spreads over
+  its whole slot, so gate order over the slot made 29.8 to 35.0 mm of chain
+  wire a port, the likely cause of the overflow that stopped the top's global
+  route (runs/17_top_global_route.rst). By location alone the chains took 6 to
+  7 mm, but a shift path then joined flops of two gate copies as often as not,
+  and 24,032 of the top's scan inputs missed hold at FF before repair. The
+  tiles take 11 to 12 mm a chain (runs/18_top_tiled_stitch.rst).
 
-The top's hold buffers are counted by cause: shift paths, functional paths,
-and the delay cells on the SRAM inputs (Clocking, core_clk). The shift-path
-buffers must stay below 2% of the top's instances. If the serpentine needs
-more, the gate groups are taken in order within bands of about 10 um. The
-stitch is chosen on global-route overflow and chain wire first.
+The top's hold buffers are counted by cause (``make hold-buffers``): shift
+paths, functional paths, and the delay cells on the SRAM inputs (Clocking,
+core_clk). The shift-path buffers must stay below 2% of the top's instances.
+The stitch is chosen on global-route overflow and chain wire first.
 
 ``SDFHx1`` has only QN, so every flop inverts and the latches do not. A chain's
 output is its input delayed by its flop count, inverted when that count is

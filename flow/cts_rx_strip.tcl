@@ -152,13 +152,16 @@ foreach half {0 1} {
 # TAPS
 # Each tap drives the root of the port's leaf tree in the channel, and one buffer each for
 # the partition's core_clk pin and the SRAM's clock, which are delayed later to match the
-# leaf. Port 0's tap also drives a leaf of its own for the north cap.
+# leaf. Port 0's tap also drives a leaf of its own for the north cap. The partition's
+# buffer stands at its pin: from the trunk it drove 20 um of wire into the pin, and the
+# partitions arrived up to 30 ps after the leaves' mean however short their delay chain.
 set leaf_nets {}
 for {set port 0} {$port < $ports} {incr port} {
   set y [dict get $tap_y $port]
   set tap [dict get $tap_net $port]
+  lassign [[[$block findInst u_port_$port] findITerm core_clk] getAvgXY] found pin_x pin_y
   dict set partition_net $port [add_clock_buffer clock_partition_$port $macro_clock_master \
-    [expr {$trunk_x - 2.0}] $y $tap]
+    [expr {[ord::dbu_to_microns $pin_x] + 2.0}] [ord::dbu_to_microns $pin_y] $tap]
   dict set sram_net $port [add_clock_buffer clock_sram_$port $macro_clock_master \
     [expr {$trunk_x - 2.0}] [expr {$y - 1.0}] $tap]
   dict set leaf_net $port [add_clock_buffer clock_leaf_$port $leaf_root_master \

@@ -75,7 +75,7 @@ set report_endpoints 20
 # rule, repeaters and spacing are set with the tree stage.
 set clock_wire_layer M7
 set min_clock_layer M5
-set macro_clock_master BUFx8_ASAP7_75t_L
+set macro_clock_master BUFx16f_ASAP7_75t_SL
 set leaf_root_master BUFx12f_ASAP7_75t_SL
 set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} ;# SLVT, since every leaf adds to the insertion
 set delay_master BUFx2_ASAP7_75t_L               ;# chained ahead of early leaves and the macros
