@@ -55,8 +55,8 @@ set scan_chains {
   6 u_core_clk_mux.u_mux
   7 u_core_clk_mux.u_mux
 }
-set scan_order tiles                           ;# gate groups within tiles along the serpentine
-set scan_gate_tile 5.0                         ;# um
+set scan_order gate_groups                     ;# gate groups over each port's slot
+set scan_gate_tile 5.0                         ;# um, for scan_order tiles
 set scan_out_lockup 0                          ;# a latch would give scan_out half the cycle in func mode
 set scan_band 2.7                              ;# ten rows to a band of the serpentine
 set synchronizer_first_stages {*sync*.meta*}
