@@ -100,6 +100,12 @@ set channel_east [expr {$die_width - $sram_east_gap - $sram_width - $sram_halo}]
 keep_out 0 0 $channel_west $cap_bottom
 keep_out $channel_east 0 $die_width $cap_bottom
 
+# The north cap above the partition column is kept out too. Port 0's slot is the
+# fullest, and placement spilled 650 of its buffer-control cells and 270 hold buffers
+# into that free corner, whose wires to SRAM 0 and the channel then crossed the cap
+# sideways. Global routing overflowed there alone (61,000 of 66,000 at y above 912 um).
+keep_out 0 $cap_bottom $channel_west $die_height
+
 # PINS: WEST, PHY
 # Each PHY pin of the strip lies on its partition's pin, on the same layer, so the lanes
 # run straight into the partition.
