@@ -228,7 +228,8 @@ check-floorplan-cases: $(FLOW_BUILD)/rx_port/placed.odb
 
 # LAYOUT PICTURES
 # make picture LEVEL=rx_strip STAGE=placed renders that checkpoint to
-# runs/pictures/rx_strip_placed.png (scripts/layout_picture.py). KLayout reads relative
+# runs/pictures/rx_strip_placed.png (scripts/layout_picture.py), and CONGESTION=REPORT
+# draws a global router's overflowing cells over it. KLayout reads relative
 # LEF paths from the DEF's folder, so the partition's abstract is given in full.
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -240,7 +241,8 @@ $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
 	echo "read_db $<; write_def $@" | openroad -no_init -exit > /dev/null
 
 picture: $(FLOW_BUILD)/$(LEVEL)/$(STAGE).def
-	python3 scripts/layout_picture.py runs/pictures/$(LEVEL)_$(STAGE).png $(PICTURE_WIDTH) $< $(PICTURE_LEFS)
+	python3 scripts/layout_picture.py runs/pictures/$(LEVEL)_$(STAGE).png $(PICTURE_WIDTH) $< $(PICTURE_LEFS) \
+	  $(if $(CONGESTION),--congestion $(CONGESTION))
 
 # SCAN SHIFT
 # The netlists are written from the databases and every chain is shifted in Verilator. The

@@ -1,10 +1,13 @@
 """Renders a placed or routed DEF with its LEF views to a PNG picture.
 
 Usage: python3 scripts/layout_picture.py OUT.png WIDTH_PIXELS DEF LEF [LEF ...]
+          [--congestion REPORT]
 Cells are coloured by threshold voltage, macros are outlined, and the M5 to M7
 straps are drawn over them; M8 and M9 are left out, since they would cover the rest.
+With a global router's congestion report, its overflowing cells are drawn over all.
 """
 
+import re
 import sys
 
 import klayout.db as db
@@ -20,11 +23,20 @@ STYLE = [
     ("M5", 0xc9a24a, 0xc9a24a, 0),
     ("M6", 0xb5652d, 0xb5652d, 0),
     ("M7", 0x8a4fb5, 0x8a4fb5, 0),
+    ("OVERFLOW", 0xff0000, 0xff0000, 0),
 ]
+
+BOX = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
 
 
 def main():
-    output, width, def_file, lef_files = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4:]
+    arguments = sys.argv[1:]
+    report = None
+    if "--congestion" in arguments:
+        at = arguments.index("--congestion")
+        report = arguments[at + 1]
+        del arguments[at:at + 2]
+    output, width, def_file, lef_files = arguments[0], int(arguments[1]), arguments[2], arguments[3:]
 
     # LAYOUT FROM DEF AND LEF
     options = db.LoadLayoutOptions()
@@ -35,6 +47,22 @@ def main():
     lefdef.cell_outline_layer = "OUTLINE"
     layout = db.Layout()
     layout.read(def_file, options)
+
+    # OVERFLOWING CELLS
+    if report is not None:
+        overflow = layout.layer(db.LayerInfo(1000, 0, "OVERFLOW"))
+        shapes = layout.top_cell().shapes(overflow)
+        count = 0
+        with open(report) as lines:
+            for line in lines:
+                found = BOX.search(line)
+                if found:
+                    x0, y0, x1, y1 = (float(value) for value in found.groups())
+                    shapes.insert(db.DBox(x0, y0, x1, y1))
+                    count += 1
+        if count == 0:
+            sys.exit(f"no cells in {report}")
+        print(f"{count} overflowing cells from {report}")
     names = {layout.get_info(index).name: index for index in layout.layer_indexes()}
 
     # VIEW AND STYLE
