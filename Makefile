@@ -78,8 +78,17 @@ $(FLOW_BUILD)/%/shift_held.odb: $(FLOW_BUILD)/%/shift_held.inputs
 ROUTE_FROM_rx_port = shift_held
 ROUTE_FROM_rx_strip = global_routed
 
+# Most of the detailed router's memory is what glibc's allocator keeps after each
+# worker. On the partition at 30% of the first iteration it held 7.6 GB on 4 threads
+# and 8.3 GB on 8, and 2.3 GB on 4 with jemalloc, with the same violations, so the top
+# routes with jemalloc (Debian package libjemalloc2).
+ROUTE_ALLOCATOR := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV_rx_strip = LD_PRELOAD=$(ROUTE_ALLOCATOR)
+
 $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/routed.inputs
-	$(call logged,$(@D)/detail_route.log,LEVEL=$* ROUTE_FROM=$(ROUTE_FROM_$*) $(OPENROAD) flow/detail_route.tcl)
+	@test -z "$(ROUTE_ENV_$*)" || test -f $(ROUTE_ALLOCATOR) || { echo "$(ROUTE_ALLOCATOR) is missing"; exit 1; }
+	$(call logged,$(@D)/detail_route.log,$(ROUTE_ENV_$*) LEVEL=$* ROUTE_FROM=$(ROUTE_FROM_$*) $(OPENROAD) \
+	  flow/detail_route.tcl)
 	@grep "^router violations" $(@D)/detail_route.log
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
