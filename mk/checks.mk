@@ -27,7 +27,7 @@ check_run = log=$(CHECK_BUILD)/$(1).log; mkdir -p $(CHECK_BUILD); \
     grep -q "^FAIL" $$log || echo "FAIL own_checks: $(1) ended in an error without a verdict" | tee -a $$log; \
     echo "$(1) failed, see $$log"; status=1; fi
 
-.PHONY: checks check-flat-timing check-capture-skew check-clock-insertion check-cut-through check-cells \
+.PHONY: checks check-boundary-model check-flat-timing check-capture-skew check-clock-insertion check-cut-through check-cells \
   check-cases check-case-flat-timing check-case-capture-skew check-case-clock-insertion \
   check-case-cut-through check-case-slvt-share check-case-partition-utilization
 
@@ -57,6 +57,14 @@ check-clock-insertion: $(FLAT_VIEWS)
 check-cut-through: $(FLAT_VIEWS)
 	@status=0; $(call check_run,cut_through_SS,CORNER=SS $(FLAT_INPUTS) $(STA) scripts/check_cut_through.tcl); \
 	exit $$status
+
+# The partition's timing model against the flat session, per interface, as the margin
+# that the top's repair must keep at the partition pins. A measurement: its lines are NOTE.
+check-boundary-model: $(FLAT_VIEWS)
+	@status=0; for corner in SS FF; do \
+	  $(call check_run,boundary_model_$${corner},CORNER=$$corner $(FLAT_INPUTS) \
+	    PORT_MODEL=$(FLOW_BUILD)/rx_port/rx_port_$${corner}.lib $(STA) scripts/check_boundary_model.tcl); \
+	done; exit $$status
 
 check-cells: $(PORT_ODB) $(TOP_ODB)
 	@status=0; $(call check_run,cells,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) timeout $(CHECK_TIMEOUT) \

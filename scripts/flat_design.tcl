@@ -27,13 +27,17 @@ foreach {level spef} [list rx_port $port_spef rx_strip $top_spef] {
     error "parasitics file $spef of $level does not exist"
   }
 }
+
+# The top's parasitics are read first. OpenSTA joins a partition's piece of a boundary
+# net to the top's at the pin only in that order. Read the other way, 4,028 boundary
+# drivers kept one piece each, and their loads across the pin were timed without wire.
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
 if {$port_spef ne ""} {
   for {set p 0} {$p < $ports} {incr p} {
     read_spef -path u_port_$p $port_spef
   }
-}
-if {$top_spef ne ""} {
-  read_spef $top_spef
 }
 
 # DESIGN CHANGES OF A TEST CASE
