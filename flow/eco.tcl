@@ -1,0 +1,282 @@
+source flow/$::env(LEVEL).tcl
+set corners $repair_corners
+source flow/kit.tcl
+set output $build_root/$design
+
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$output/routed.odb"}]
+set result [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$output/eco.odb"}]
+set prefix [file rootname $result]
+
+# A filled database has no free site for a new cell, so its fill is removed. The final
+# stage fills the result again.
+read_db $input
+set block [ord::get_db_block]
+remove_fillers
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use
+
+# EXTRACTION
+# Extraction rewrites every wire in its own order and drops the router's patches, and
+# the detailed router then finds violations at the wire ends all over the block. Each
+# wire is copied to its net's global wire first and put back once the parasitics are
+# written, and the extracted network is dropped from the database.
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    [odb::dbWire_create $net 1] append [$net getWire]
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef ${prefix}_input.spef
+foreach net [$block getNets] {
+  $net destroyParasitics
+  set kept [$net getGlobalWire]
+  if {$kept ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $kept
+    odb::dbWire_destroy $kept
+  }
+}
+
+# TIMING BEFORE
+proc read_parasitics {spef} {
+  foreach view_corner $::corners {
+    read_spef -corner $view_corner $spef
+  }
+}
+
+proc report_slack {when} {
+  set figures {}
+  foreach check {max min} {
+    foreach view_corner $::corners {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $view_corner] $check]]
+      lappend figures [format "%s %s %.1f ps" [expr {$check eq "max" ? "setup" : "hold"}] $view_corner $slack]
+    }
+  }
+  puts "eco slack $when: [join $figures {, }]"
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc_func
+read_parasitics ${prefix}_input.spef
+report_slack before
+
+# NETS AND CELLS BEFORE
+proc terminals {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set net_terminals [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_terminals [$net getName] [terminals $net]
+  }
+}
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [cell_state $inst]
+}
+
+# PHY PATHS
+# Every net from a PHY input to its capture flop keeps the delay cells that the tree
+# stage matched for the lane, so that no bit of a lane is set apart from the others.
+# At the top these nets end on the partitions' pins.
+set phy_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match phy_* [$bterm getName]]} {
+    continue
+  }
+  set front [list [$bterm getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend phy_nets [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend front [$pin getNet]
+        }
+      }
+    }
+  }
+}
+puts "[llength $phy_nets] nets from the PHY inputs to the capture flops kept out of the repair"
+
+# REPAIR
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set repair_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+global_route -start_incremental
+set_dont_touch $phy_nets
+repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes \
+  -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
+  -max_utilization $repair_utilization
+unset_dont_touch $phy_nets
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net is routed again when its terminals changed or one of its cells is new, moved or
+# resized. Its old wire is removed, and the detailed router's first passes route only the
+# nets without a wire.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_terminals $name] || [dict get $net_terminals $name] ne [terminals $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+
+# Every net that reaches the detailed router without a wire is routed by it, including
+# any that the global router cleared on its own.
+proc wire_signature {wire} {
+  set sum 0
+  for {set i 0} {$i < [$wire count]} {incr i} {
+    set sum [expr {($sum * 31 + [$wire getOpcode $i] * 7 + [$wire getData $i]) & 0xffffffff}]
+  }
+  return $sum
+}
+
+set rerouted {}
+set kept_wires [dict create]
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+    continue
+  }
+  incr signal_nets
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    lappend rerouted [$net getName]
+  } else {
+    dict set kept_wires [$net getName] [wire_signature $wire]
+  }
+}
+puts "eco nets touched by the repair: [dict size $touched], without a wire before routing: [llength $rerouted] of $signal_nets"
+
+# DETAILED ROUTE
+# Pin access is computed once, for the new cells too, so that a second route reuses it.
+# A routed net can stop the router with DRT-1231 where its wire meets a pin on the edge
+# of a routing window whose access points lie in the next window. Its wire is removed
+# and the route started again.
+pin_access
+file delete ${prefix}_drc.rpt
+set attempts 1
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -no_pin_access -output_drc ${prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$pins eq "" || $attempts == 3} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "eco net [$net getName] routed again for DRT-1231 on $pin"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+    dict unset kept_wires [$net getName]
+  }
+  incr attempts
+}
+set violations 0
+set report [open ${prefix}_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type*" $line]} {
+    incr violations
+  }
+}
+close $report
+puts "router violations $violations"
+puts "eco nets rerouted: [llength $rerouted] of $signal_nets in $attempts detailed routes"
+
+# The nets that kept their wires must come out of the router unchanged.
+set changed 0
+dict for {name signature} $kept_wires {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || $signature ne [wire_signature $wire]} {
+    incr changed
+  }
+}
+puts "eco nets changed by the router outside the rerouted ones: $changed of [dict size $kept_wires]"
+
+# ANTENNAS
+check_antennas -report_file ${prefix}_antenna.rpt
+set unrouted [expr {![design_is_routed]}]
+if {$violations > 0 || $unrouted} {
+  write_db ${prefix}_failed.odb
+  error "$violations router violations, unrouted nets [expr {$unrouted ? "remain" : "none"}]"
+}
+report_design_area
+
+write_db $result
+
+# TIMING AFTER
+# Extraction rewrites the wires, so it follows the database.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $prefix.spef
+read_parasitics $prefix.spef
+report_slack after
