@@ -455,13 +455,14 @@ was dropped. A sixth finding showed no fault (R35).
        6:1 margin and let the partition's locked area band break 6:1.
      - medium
      - The outline stays at 153 x 976.16 um, and the overflow is treated as
-       routing demand (chain wire, M2 and M3 in the channel). The top's chains
-       are stitched by location within each port's slot. By location alone
-       24,032 scan inputs missed hold at FF, so each tile of 5 um along the
-       serpentine takes its flops in gate-group order, 11 to 12 mm of chain
-       wire a port against 29.8 to 35.0 mm.
-     - global route's congestion report and picture on the location stitch.
-       Open.
+       routing demand. The congestion report put it at the north end: cells
+       of port 0's slot had spilled into the cap above partition 0, whose
+       wires crossed the cap sideways. The cap above the partition column is
+       now a keep-out. Chain wire was not the cause: tiles of 5 um with 11 to
+       12 mm a port overflowed as much.
+     - global route's congestion report and picture (run record *Top stitch,
+       clock tree and north cap*); the gate-ordered top then routed globally
+       without overflow at 25.3% usage.
    * - R33
      - The trigger of 3% of the top's instances for hold buffers could not be
        met by any stitch. The delay cells on the SRAM inputs at FF, counted
@@ -472,7 +473,9 @@ was dropped. A sixth finding showed no fault (R35).
        cells on the SRAM inputs). Shift-path buffers stay below 2% of the
        top's instances, and the stitch is chosen on overflow and chain wire
        first.
-     - the hold-buffer counts by cause at each stage in the runs table. Open.
+     - ``make hold-buffers`` at each stage in the runs table. Open: the
+       shift-path buffers read 3.21% at the tree stage in gate order, 15.8%
+       in tiles of 5 um, and the serpentine left 24,032 inputs short.
    * - R34
      - The rebuild does not fit one working period. The partition's route and
        the top's global and detailed routes take about five hours, which

@@ -649,23 +649,32 @@ arrive within 50 ps of the mean ``rx_clk`` register arrival at SS, which the
 FIFO rows set. With a BUFx12f there they were 59.9 ps early, and with the
 slower buffer hold at the PHY pins needs the second delay cell.
 
-At the top the trunk is built by script. A BUFx16f in LVT stands at each
-branching point on the middle line of the top channel, with a repeater
-wherever a run would exceed 200 um, so each of the eight paths from the root
-to a tap passes the same buffers and the same length of wire. The trunk runs
-on M7 at four times the minimum width and twice the spacing. Each tap drives
-four buffers: a BUFx12f for the port's leaf tree over the free flops beside
-the partition, a BUFx12f for the tree over the port's gate copies, a BUFx8 for
-the partition's ``core_clk`` pin and a BUFx8 for the SRAM's clock. Port 0's
-tap also drives the roots of the north cap's own two trees.
+At the top the trunk is built by script. The test mux takes the SLVT AO22x2
+and a BUFx16f_SL beside it at the pin is the root. A BUFx16f_SL stands at each
+branching point on the middle line of the top channel and a BUFx24_SL at each
+tap, with a BUFx12f_SL repeater wherever a run would exceed 200 um, so each of
+the eight paths from the root to a tap passes the same buffers and the same
+length of wire. The trunk runs on M7 at four times the minimum width and twice
+the spacing. A second trunk of the same build beside it carries ``scan_clk`` to
+the partitions' ``scan_clk`` pins, which clock their ``rx_clk`` flops in shift
+mode. Each tap drives a BUFx12f_SL for the port's leaf tree over the free flops
+of its slot, one for each tree over the port's gate copies (at most 45 copies to
+a tree, rooted among them), a BUFx16f_SL beside the partition's ``core_clk`` pin
+and one for the SRAM's clock. Port 0's gate trees take a second tap buffer, and
+its tap also drives the north cap's two trees. The leaf trees use SLVT buffers.
+The tree stage times the trunk by pi models from the measured rule (13.2 ohm
+and 0.117 fF per um), since the placement estimate knows no non-default rule.
 
-Once the trees are built, each tree root gets a chain of BUFx2 delay buffers
-from its tap until the mean arrival of its registers at SS is within one
-buffer (about 25 ps) of the latest root's, the gated registers counted with
-their gate. The partition's pin is then delayed until it leads its leaf's
-registers by the partition's own mean insertion (154 ps), so that the flops on
-both sides of the partition boundary are clocked together, and the SRAM's
-clock until it leads them by 40 ps. Clock nets route on M5 to M7.
+Once the trees are built, each root gets a chain of BUFx2 delay buffers from its
+tap until the mean arrival of its registers at SS matches the latest root's,
+the gated registers counted with their gate. Up to two buffers of a chain take
+the RVT or SLVT cell, a second pass takes up what the first left, and the root
+buffer's threshold voltage gives the last step, so the roots' means lie within
+about 10 ps (run record *Top stitch, clock tree and north cap*). The partition's
+pin is then delayed until it leads the leaves' registers by the partition's own
+mean insertion (154 ps), so that the flops on both sides of the partition
+boundary are clocked together, and the SRAM's clock until it leads them by
+40 ps. Clock nets route on M5 to M7.
 
 Resets
 ------

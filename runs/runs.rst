@@ -351,3 +351,43 @@ clock tree have no hold, overflow or DRC figures.
      -
      - core_clk 775.7 ps, skew 145.9 ps
      - 17_top_global_route.rst
+   * - partition rebuilt with its PHY nets kept out of repair (make final-rx_port gds-rx_port abstract-rx_port)
+     - rx_port
+     - signed off (signoff run signoff/rx_port.toml)
+     - +29.5
+     - 0.0
+     - +3.3 FF
+     -
+     - 0
+     - 5,069.7 um2 of cells, 57.1%
+     - 18_top_stitch_and_tree.rst
+   * - top stitched by location (make cts-rx_strip)
+     - rx_strip
+     - clock tree, hold repair stopped
+     -
+     -
+     - 24,032 endpoints under the margin, WNS -43.9 FF, before repair
+     -
+     -
+     - chain wire 5.9 to 7.1 mm a port
+     - 18_top_stitch_and_tree.rst
+   * - top in gate groups within 5 um tiles (make cts-rx_strip)
+     - rx_strip
+     - clock tree and repair; global route, one pass with its report
+     - +0.4
+     - 0.0
+     - +8.7 (SS and FF together); 24,449 hold buffers (20,150 shift, 2,757 functional, 1,542 SRAM)
+     - 64,669 after one pass, at the north end
+     -
+     - 116,158 um2 with macros, 78%; chain wire 10.6 to 12.4 mm a port
+     - 18_top_stitch_and_tree.rst
+   * - top in gate groups, north cap kept out above the partitions (make global-route-rx_strip)
+     - rx_strip
+     - global route with repair
+     - +7.5
+     - 0.0
+     - +7.6 (SS and FF together); 8,407 hold buffers at the tree stage (3,548 shift, 3,217 functional, 1,642 SRAM), 8,812 after global route (3,843 shift, 3,327 functional, 1,642 SRAM)
+     - 0, 25.3% usage
+     -
+     - 114,837 um2 with macros, 77%; chain wire 26.1 to 29.6 mm a port
+     - 18_top_stitch_and_tree.rst
