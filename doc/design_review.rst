@@ -434,7 +434,9 @@ was dropped. A sixth finding showed no fault (R35).
        SLVT repeaters and stage lengths from the measured table, and the pin,
        test mux and root buffer at 45 ps, 585 ps in all.
      - scripts/check_clock_insertion.tcl, its per-stage breakdown on the
-       routed, extracted strip read flat. Open.
+       routed, extracted strip read flat. Open: at the tree stage the
+       trunk reads 307 to 312 ps by the measured rule's models and the root
+       stage 57.6 ps (run record *Top stitch, clock tree and north cap*).
    * - R31
      - The partition's latest register is 17.6 ps after its mean. With the
        top's free registers brought within 20 ps of the latest gated one at
@@ -446,7 +448,9 @@ was dropped. A sixth finding showed no fault (R35).
        at one mean. A partition whose gap stays at 17.6 ps keeps its mean at
        162.4 ps or less, or narrows its gated-to-free gap.
      - the same breakdown, with the mean and latest arrival of every branch.
-       Open.
+       Open: at the tree stage the top's branches have their mean within
+       about 10 ps of each other, and the partitions arrive about 16 ps after
+       them and set the latest register.
    * - R32
      - The top's 76% was read as the density of its channel, and the strip
        was to be widened. The figure is all cell area over the die, macros
@@ -488,7 +492,9 @@ was dropped. A sixth finding showed no fault (R35).
        database joins it only once it is shown on the partition not to
        re-route every net.
      - the ``make signoff`` record with each stage's time and peak memory.
-       Open.
+       Open: the first period ran from a clean checkout, the partition to
+       its sign-off in 63 and 26 minutes and the top to global route in 75
+       minutes from its floorplan, beside other runs.
    * - R35
      - The shift-mode exception on the functional outputs (``xb_``, ``tx_``,
        ``apb_p``) was questioned. No failing case was shown.

@@ -147,6 +147,15 @@ minutes from the floorplan), and its global route has no overflow:
    worst slack max 7.5    worst slack min 7.6             (after repair, SS and FF together)
    Design area 114837 um^2 77% utilization.
 
+``make scan-shift-rx_strip`` shifts every chain of that stitch, with the
+rebuilt partition's chains, in 28 minutes on 4 threads:
+
+.. code-block:: text
+
+   PASS chain 0: 11947 flops, 4 lockup latches, inverting, 128 bits after the fill match
+   PASS chain 7: 11282 flops, 2 lockup latches, not inverting, 793 bits after the fill match
+   scan shift rx_strip: 8 chains over 12075 cycles, 0 failed
+
 Read at SS alone, the global-routed database has -10.3 ps of setup (TNS
 -145.8 ps) and +27.4 ps of hold, within the -20 ps at which detailed routing
 waits. It holds 8,812 hold buffers: 3,843 on shift paths (3.46% of 110,916
@@ -179,8 +188,22 @@ after one pass of LVT chains. The trunk reads 302 to 313 ps against its 330 ps
 share, and the root stage 52.1 ps against 45 ps. The partition pins arrive 14
 to 30 ps after the leaves' mean less the partition's 154 ps, however short
 their chains, because the BUFx8 beside the trunk drove 20 um of wire into the
-pin; the pin's buffer is now an SLVT BUFx16f beside the pin (commit 0d79213),
-not yet run.
+pin; the pin's buffer is now an SLVT BUFx16f beside the pin (commit 0d79213).
+
+In the clean checkout's rebuild (commit ce79c14: gate-group stitch, the north
+cap kept out, that pin buffer) the same stage reads:
+
+.. code-block:: text
+
+   trunk root 57.6 ps
+   tap 0 to 7: 364.0 to 369.6 ps
+   67 clock delay buffers
+   leaf clock_*: mean arrival 510.4 to 519.5 ps, latest up to 529.5 ps (clock_gates_0_4)
+   port 0 to 7: partition pin 389.7 to 396.3 ps, SRAM clock 470.9 to 477.3 ps
+
+The leaves came out about 25 ps faster than in the tiled run, and now the
+partition pins, at the tap and one buffer, arrive about 32 ps after the
+leaves' mean less the partition's 154 ps.
 
 scan_clk to the partitions
 --------------------------
@@ -245,6 +268,32 @@ reads about 40 ps more here than by the pi models of the tree stage:
      - 66.3 to 108.1
      - 565.4 to 575.7
 
+Flat timing (``scripts/check_flat_timing.tcl``, each mode and corner in a
+session of its own, the boundary nets read joined as of commit 75dd292):
+
+.. code-block:: text
+
+   Found 0 partially unannotated drivers.
+   FAIL flat_parasitics: 637 drivers without parasitics
+   FAIL flat_timing: func SS setup WNS -84.3 ps TNS -665.5 ps
+   PASS flat_timing: func SS hold WNS 24.9 ps TNS 0.0 ps
+   PASS flat_timing: func FF setup WNS 212.2 ps TNS 0.0 ps
+   PASS flat_timing: func FF hold WNS 3.3 ps TNS 0.0 ps
+   PASS flat_timing: shift SS setup WNS 948.2 ps TNS 0.0 ps
+   PASS flat_timing: shift SS hold WNS 31.7 ps TNS 0.0 ps
+   PASS flat_timing: shift FF setup WNS 972.5 ps TNS 0.0 ps
+   PASS flat_timing: shift FF hold WNS 9.4 ps TNS 0.0 ps
+
+   u_port_3/u_aer.header_log[58]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1503.7 1527.3  -23.7 (VIOLATED)
+   u_port_7/u_lane_capture.g_lane[0].data_q[29]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1077.5 1161.8  -84.3 (VIOLATED)
+
+The worst path runs from ``scan_in[7]`` on the north edge to partition 7's
+first scan input, which the functional constraints time with 50 ps outside;
+the top's repair read it through the partition's model, whose input checks
+have ideal edges. Shift mode now meets setup and hold, against -277.5 ps of
+hold before, with the functional outputs out of its timing and every chain
+ending on a core_clk flop.
+
 The partitions now set the latest register. Their pins arrive with the tap and
 one buffer, about 16 ps later on average than the top's registers less the
 partition's own insertion, because the top's leaves came out faster than the
@@ -288,6 +337,44 @@ With jemalloc the memory falls back after each batch of workers, which glibc's
 allocator kept, and both runs stood at the same 2,336 violations at 30%. The
 top's detailed route now runs with jemalloc (``ROUTE_ENV_rx_strip`` in the
 Makefile).
+
+The same bounded run of the top, on a copy of the clean checkout's
+global-routed database, sampled every minute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pin access
+     - 10%
+     - 20%
+     - 30%
+     - peak sampled
+   * - 8 threads, glibc (second pass, runs/14, 143,271 instances)
+     - 20 min 22 s, 1.3 GB
+     - 6.8 GB
+     - 32.1 GB after 9 min 22 s
+     - 32.5 GB at 40%
+     - 44.4 GB at 100%
+   * - 8 threads, jemalloc (this pass)
+     - 12 min 56 s, 1.1 GB
+     - 2.8 GB
+     - 15.1 GB after 7 min 44 s
+     - 3.0 GB after 9 min 7 s
+     - 15.3 GB
+   * - 14 threads, jemalloc (this pass)
+     - 5 min 36 s, 1.1 GB
+     - 3.1 GB
+     - 15.5 GB after 4 min 18 s
+     - 3.4 GB after 5 min 27 s
+     - 15.5 GB
+
+The stretch from 10% to 20% takes most of the first third's time and holds
+the peak, and with jemalloc the memory is returned once it ends. Where on the
+strip those workers lie was not read. Both thread counts stood at the same
+11,946 violations at 30%, and 14 threads peak no higher than 8, so the top's
+detailed route runs on 14 threads (``make THREADS=14 detail-route-rx_strip``),
+within about 16 GB by these runs.
 
 Not run or open
 ---------------

@@ -391,3 +391,13 @@ clock tree have no hold, overflow or DRC figures.
      -
      - 114,837 um2 with macros, 77%; chain wire 26.1 to 29.6 mm a port
      - 18_top_stitch_and_tree.rst
+   * - own checks, rebuilt top at its tree stage (make checks CHECK_STAGE=cts; flat timing with joined boundary nets)
+     - both
+     - the rebuilt partition read flat under the top's clock tree
+     - func SS -84.3 (flat)
+     - -665.5
+     - func +24.9 SS, +3.3 FF; shift +31.7 SS, +9.4 FF (flat)
+     -
+     -
+     - core_clk 601.8 ps, skew 83.0 ps
+     - 18_top_stitch_and_tree.rst

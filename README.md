@@ -14,44 +14,44 @@ edge, error-message aggregation and an APB4 register port.
 The routed partition (78.138 x 115.02 um): cells coloured by threshold voltage, with
 the M5 and M6 wiring and straps over them. The strip is 153 x 976.16 um (6.38:1).
 
-The design is **not signed off**. The partition is routed to GDS with its abstract and
-timing views, and `signoff run` on it ends **SIGNOFF PASS** with 27 checks passed,
-its die-area goal among them (runs/16_revised_outline.rst). The top is placed on the
-revised outline at WNS -10.2 ps and has its clock tree, with 4,683 hold buffers. Its
-global route was stopped with overflow left, so it has no detailed route, GDS or
-sign-off run (runs/17_top_global_route.rst). On the earlier outline its detailed route
-needed 44 GB and about four hours alone on the machine (runs/14_top_detailed_route.rst).
-Every miss stands in signoff/pending.
+The design is **not signed off**. The partition was rebuilt from a clean checkout with
+its PHY paths kept out of repair, and `signoff run` on it ends **SIGNOFF PASS** with 27
+checks passed (runs/18_top_stitch_and_tree.rst). The top has its revised clock tree on the
+revised outline, with the north cap above the partitions kept free of cells, and
+its global route has no overflow (25.3% usage), with setup -10.3 ps and hold +27.4 ps
+at SS on the global routes (runs/18_top_stitch_and_tree.rst). It has no detailed
+route, GDS or sign-off run yet. Every miss stands in signoff/pending.
 
 ## Targets
 
-Figures are from the runs named, on the RTL of commit a3853c1 (frozen), the partition
-built with the flow of commit 542902d and the top with that of commit c228005. Timing is at SS with 5% OCV and 30 ps uncertainty. The partition's
-figures are signoff's, on extracted parasitics. The top's are the flow's at its clock-tree
-stage, with parasitics estimated from placement, since its global route did not finish,
-and the own checks read the signed-off partitions flat under the top at that stage
-(runs/17_top_global_route.rst). SRAM-based figures rest on the abstract
+Figures are from the runs named, on the RTL of commit a3853c1 (frozen). The partition
+was built with the flow of commit 92688e0 and the top with that of commit ce79c14.
+Timing is at SS with 5% OCV and 30 ps uncertainty. The partition's figures are
+signoff's, on extracted parasitics. The top's are the flow's at its clock-tree stage,
+with parasitics estimated from placement, and the own checks read the signed-off
+partitions flat under the top at that stage (`make checks CHECK_STAGE=cts`), so the
+top's figures are estimates until it is routed. SRAM-based figures rest on the abstract
 `fakeram7_256x256` model, which has only a typical view, and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | egress throughput per port | 1000 beats per 1000 cycles | 1000 | bench run workload (signoff bench) |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on all eight ports, every stage meeting setup (top at its tree stage) | scripts/check_cut_through.tcl |
-| partition setup and hold | 0 ps | setup +30.1 ps at SS; hold +2.1 ps at FF in both modes | signoff rx_port |
-| top setup and hold | 0 ps | at the tree stage after repair, setup +18.6 ps and hold +9.3 ps (SS and FF together); not globally routed | make global-route-rx_strip |
-| flat timing of the strip | 0 ps | func SS setup **-57.1 ps** (top into partition 0), hold **-53.6 ps** (partition `bc_data` into the top's `park_beat`); func FF hold **-42.8 ps**; shift hold **-277.5 ps** SS and **-219.0 ps** FF on the APB outputs and `scan_out[0]`; the partitions' own registers meet hold in shift mode (+38.8 ps) with their exceptions applied; 654 drivers without parasitics (top at its tree stage) | scripts/check_flat_timing.tcl |
-| capture-flop skew | 40 ps a lane, 60 ps a port | 28.5 ps a lane (one bit of lane 2) and 29.8 ps a port at SS, on all eight instances; the other lanes 2.7 to 4.4 ps | scripts/check_capture_skew.tcl |
-| rx_clk insertion and skew | 350 ps, 80 ps | 200.5 ps, 71.2 ps | scripts/check_clock_insertion.tcl |
-| core_clk insertion and skew | 595 ps, 100 ps | **775.7 ps**, **145.9 ps** with the SRAM clock pins (top at its tree stage, placement estimates); mux and root 84.0, trunk 400.5 to 406.5, tap 29.0 to 98.1, tree 158.0 to 255.4 ps | scripts/check_clock_insertion.tcl |
-| SLVT share | at most 28% of cells | 3.5% of the partition, 4.9% of the top, 3.9% in all | scripts/check_cells.tcl |
+| partition setup and hold | 0 ps | setup +29.5 ps at SS; hold +3.3 ps at FF in both modes | signoff rx_port |
+| top setup and hold | 0 ps | at the tree stage after repair, setup +19.6 ps and hold +9.2 ps (SS and FF together); after global route and its repair +7.5 and +7.6 ps with no overflow, and -10.3 ps of setup read at SS alone | make global-route-rx_strip |
+| flat timing of the strip | 0 ps | func SS setup **-84.3 ps** (`scan_in[7]` into partition 7's first scan input, timed in functional mode) and -23.7 ps (the register chain into port 3's AER header log), hold +24.9 ps; func FF setup +212.2, hold +3.3 ps; shift SS setup +948.2, hold +31.7 ps; shift FF setup +972.5, hold +9.4 ps; 637 drivers without parasitics in the top's estimated views (rebuilt databases, top at its tree stage, boundary nets read joined) | scripts/check_flat_timing.tcl |
+| capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps a lane and 5.3 ps a port at SS, 3.3 and 4.6 ps at FF, on all eight instances of the rebuilt partition (28.5 and 29.8 ps before its PHY paths were kept out of repair) | scripts/check_capture_skew.tcl |
+| rx_clk insertion and skew | 350 ps, 80 ps | 199.6 ps, 70.5 ps | scripts/check_clock_insertion.tcl |
+| core_clk insertion and skew | 595 ps, 100 ps | **601.8 ps**, 83.0 ps with the SRAM clock pins (top at its tree stage, placement estimates with the trunk at M7's default rule, which the tree stage's models of the measured rule put about 45 ps lower); to the latest register, root 55.8, trunk 354.3 to 356.7, tap 25.2 to 27.6 and partition 161.4 to 161.6 ps | scripts/check_clock_insertion.tcl |
+| SLVT share | at most 28% of cells | 3.5% of the partition, 3.8% of the top, 3.6% in all | scripts/check_cells.tcl |
 | static IR drop | 0.75% in a partition | 0.30% | signoff rx_port |
-| partition utilization | 58% | 57.2% routed (78.138 x 115.02 um), within the check's one point | scripts/check_cells.tcl |
+| partition utilization | 58% | 57.1% routed (78.138 x 115.02 um), within the check's one point | scripts/check_cells.tcl |
 | partition die area | 8,900 to 9,700 um2 | 8,987 um2 | signoff rx_port (goals) |
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_port |
-| partition cells | about 24,000 | 25,433 synthesized, 30,449 routed | signoff rx_port, scripts/check_cells.tcl |
+| partition cells | about 24,000 | 25,433 synthesized, 30,305 routed | signoff rx_port, scripts/check_cells.tcl |
 | top's own cells | about 92,000; sign-off limit 184,000 synthesized | 91,890 synthesized | make synth-rx_strip |
-| top hold buffers | below 3% of the top's instances | **4,683** at the tree stage, 4.3% of the top's 108,053 cells (28,411 in the second pass) | make global-route-rx_strip |
-| scan shift through every chain | every chain | 2 of 2 partition chains pass on the new order (1,311 and 5,743 flops); 8 of 8 strip chains pass on the new order (11,009 to 12,524 flops, 2 or 4 lockup latches each, 12,652 shift cycles) | make scan-shift-rx_port, make scan-shift-rx_strip |
+| top's shift-path hold buffers | below 2% of the top's instances (design review, R33) | **3,843**, 3.46% of 110,916 after global route (3,548 at the tree stage); 1,642 delay cells on SRAM inputs and 3,327 buffers on functional paths besides | make hold-buffers |
+| scan shift through every chain | every chain | 2 of 2 partition chains pass (1,311 and 5,743 flops, 5,871 cycles); 8 of 8 strip chains pass on the rebuilt stitch (11,077 to 11,947 flops, 2 or 4 lockup latches each, 12,075 cycles) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | DRC, LVS, routing | clean | partition clean; top not detail-routed | signoff rx_port |
 
 The sizing parameter `rx_pkg::DESC_ENTRIES` is 8. At 6 the partition is 24,852 cells,
@@ -60,30 +60,39 @@ nearer the estimate, but the workload figure falls to 998 (runs/01_first_synthes
 ## Open items
 
 - The top is not detail-routed and has no GDS, so it has no sign-off run, and every
-  group of its sign-off that needs a routed database is pending. The second pass's
-  route needed about 44 GB on eight threads, in proportion to its 143,271 instances
-  (about 0.3 MB each, as in the partition); the gate-ordered chains cut the top's hold
-  buffers from 28,411 to 4,683 at the tree stage, which is the first lever on that memory.
-- core_clk: 775.7 ps of insertion and 145.9 ps of skew at the top's tree stage against 595 and 100 ps. By stage for the latest register: mux and root 84.0 ps (50 planned), trunk about 403 ps on the flow's estimate (250), tap 29 to 98 ps with the balance's delay buffers (30), and the top leaf 158 to 255 ps (180); port 0's gate tree, with 420 gate copies, sets the latest register and every other root is padded to it (runs/17_top_global_route.rst).
-- The trunk's 250 ps share cannot be met on M7 with the kit's extraction, which gives
-  M7 one resistance at every width: the best rule measured reads 35.4 ps per 100 um,
-  about 320 ps for the 902.7 um to a tap (runs/16_revised_outline.rst).
-- The partition's tree arrives at 153.2 ps on average from its pin, 3.2 ps over the
-  150 ps of the budget; its latest register (170.8 ps) meets 180 ps.
-- Flat timing misses in both modes (runs/17_top_global_route.rst). In functional mode
-  the boundary paths miss by up to 57 ps, where the top's repair against the partition's
-  timing model read them as met. In shift mode the APB outputs and `scan_out[0]` miss
-  hold by up to 277.5 ps: the APB flops sit on their own short tree, and the shift
-  budgets count from the mean `scan_clk` arrival, which the core_clk trunk sets about
-  600 ps later. Padding the APB tree to the core leaves' mean would remove it. The
-  synchronizers and FIFO read register inside the partitions, which missed by 470.6 ps
-  in the previous pass, now carry their shift-mode exception and meet hold.
-- The partition timing model's error against the flat session has not been measured
-  per interface, so the top's repair keeps no margin of its own at the partition pins.
-- Shift-mode timing at the top does not reach into the partitions, because their
-  timing views are written from the functional constraints only. The flat check applies
-  the partition's shift-mode exceptions under every instance instead.
-- The skew split leaves no share for the 25 ps step of the leaf balance (design review,
+  group of its sign-off that needs a routed database is pending. Most of the detailed
+  router's memory was allocator retention: on the partition at 30% of the first
+  iteration it held 7.6 GB with glibc's allocator and 2.3 GB with jemalloc, so the top
+  now routes with jemalloc. Bounded runs of the top's route with it peaked at 15.3 GB
+  on 8 threads and 15.5 GB on 14 to 30% of the first iteration, against 32 to 44 GB
+  with glibc on the second pass (runs/18_top_stitch_and_tree.rst). The top's
+  global-routed database is ready for its detailed route on 14 threads.
+- Stitch: no order kept the top's shift-path hold buffers under 2% on the split gate
+  trees. Gate groups over each slot give 3.21% and 26 to 30 mm of chain wire a port;
+  tiles of 5 um gave 15.8% and 11 to 12 mm; the serpentine left 24,032 scan inputs short
+  of hold before repair (runs/18_top_stitch_and_tree.rst).
+- core_clk: the partitions' pins arrive about 30 ps after the top's leaves less the
+  partition's own insertion, since the leaves' mean (510 to 520 ps at the tree stage)
+  now lies below what the tap and the pin buffer reach; the partitions then set the
+  latest register. Driving the pin straight from the tap would close the gap.
+- The partition's timing model is optimistic against the flat session by up to 69 ps
+  for setup at the `reg_` and `core_rst_n` inputs and by up to 20 ps elsewhere
+  (`make check-boundary-model` on the last pass's tree stage): its clock-to-output arcs
+  come from the late analysis only, and its input checks are written with ideal input
+  edges. The top's repair keeps no margin of its own at the partition pins yet.
+- The flat sessions read each boundary net in one piece only until this pass. Read
+  joined, the rebuilt strip at its tree stage misses only func SS setup, by 84.3 ps
+  from `scan_in[7]` to partition 7's first scan input, which the functional
+  constraints time with 50 ps outside, and by 23.7 ps into port 3's AER header log
+  from the register chain; shift mode meets setup and hold at SS and FF. 637 drivers
+  of the top's estimated views have no parasitics.
+- Sign-off takes one Liberty set for a macro in every mode, so its shift-mode timing of
+  the strip reads the partitions' functional models; the partition's shift-mode models
+  (`make shift-views-rx_port`) serve the own flat check and the chip's shift analysis.
+- The ECO stage on a routed database works on the partition (0 violations, 111 nets
+  rerouted) but is no faster than a full route and rewired the clock roots, so it has
+  not joined `make signoff` (runs/19_partition_eco.rst).
+- The skew split leaves no share for the step of the leaf balance (design review,
   R25), and SRAM output hold at FF is checked only in the flat session (R27).
 - Three surviving mutants at the partition and one at the strip cannot be reached by a
   legal stimulus; the reasons are in the design review's table of surviving mutants.
@@ -133,7 +142,8 @@ nearer the estimate, but the workload figure falls to 998 (runs/01_first_synthes
 The project needs the machine's `signoff` command (the project's sign-off), Yosys
 with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout's Python
 module, Python 3, GNU make, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, and for `make model` the Debian package rumur.
+`$FLOW_HOME`, the Debian package libjemalloc2 for the top's detailed route, and for
+`make model` the Debian package rumur.
 
 ## Commands
 
@@ -154,7 +164,11 @@ placement with its design and floorplan checks, the top's synthesis, and
 | `make shift-hold-rx_port` | the partition's hold repair with the shift constraints, between global and detailed routing |
 | `make gds-rx_port`, `make abstract-rx_port` | the partition to GDS, and its abstract and timing views from the routed database |
 | `make cts-rx_strip`, `make global-route-rx_strip`, `make gds-rx_strip` | the top's clock tree, global route, and the rest of its flow to GDS |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every own check |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at each level and every own check, with each step's time and peak memory; `PERIOD=1` stops after the top's global route and `PERIOD=2` starts at its detailed route |
+| `make shift-views-rx_port` | the partition's shift-mode timing views, one corner a session |
+| `make eco-rx_port`, `make eco-rx_strip` | the scripted ECO on the level's routed database, written as eco.odb |
+| `make hold-buffers LEVEL=... STAGE=...` | the hold buffers of one checkpoint by cause: shift paths, SRAM inputs, functional paths |
+| `make check-boundary-model` | the partition's timing model against the flat session at every `bc_`, `reg_`, `err_`, `tx_` and `core_rst_n` pin, at SS and FF |
 | `make handoff`, `make handoff-rx_port`, `make handoff-rx_strip` | the hand-off views of both levels or one (GDS, LEF, Liberty, netlist, SPEF, SDC by mode) from the final databases into build/handoff, each read back once, with MANIFEST.txt |
 | `make scan-shift-rx_port`, `make scan-shift-rx_strip` | shifts a pattern through every chain of the level's netlist in Verilator |
 | `make scan-shift-cases` | shows the scan shift failing on a partition with a flop left out of its chain |
