@@ -301,6 +301,54 @@ budget. The capture check, on the rebuilt partition under the tiled stitch's
 tree stage, reads 4.3 ps a lane and 5.3 ps a port at SS on every instance,
 against 28.5 and 29.8 ps before the fix.
 
+Partition model at the boundary
+-------------------------------
+
+``scripts/check_boundary_model.tcl`` (``make check-boundary-model``) on the
+same views times the top twice, with the partitions by their Liberty models and
+flat, and reads the worst slack through every partition pin. How optimistic the
+model is, at most (mean), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``bc_`` inputs (56)
+     - 44.5 (34.7)
+     - 11.6 (2.9)
+     - 24.1 (17.4)
+     - 7.3 (2.7)
+   * - ``bc_`` outputs (1,200)
+     - 10.9 (3.4)
+     - 15.2 (13.5)
+     - 8.3 (1.4)
+     - 9.1 (7.7)
+   * - ``reg_`` inputs (336)
+     - 76.6 (47.5)
+     - 11.3 (-6.8)
+     - 42.4 (24.8)
+     - 6.2 (-3.0)
+   * - ``reg_``, ``err_``, ``tx_`` outputs
+     - 6.6 (4.8)
+     - 19.2 (14.5)
+     - 5.1 (2.4)
+     - 11.2 (9.0)
+   * - ``core_rst_n`` inputs (8)
+     - 67.2 (62.2)
+     - -2.9 (-9.6)
+     - 37.6 (34.1)
+     - -1.8 (-5.0)
+
+The inputs' setup errors come from the model's checks, written with ideal
+input edges while the top's drivers give slews of 150 to 190 ps, and the
+outputs' hold errors from its clock-to-output arcs, which come from the late
+analysis only. Both are to be fixed in the model or kept as a margin in the
+top's repair before the top's last repair.
+
 Router memory
 -------------
 

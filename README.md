@@ -75,11 +75,12 @@ nearer the estimate, but the workload figure falls to 998 (runs/01_first_synthes
   partition's own insertion, since the leaves' mean (510 to 520 ps at the tree stage)
   now lies below what the tap and the pin buffer reach; the partitions then set the
   latest register. Driving the pin straight from the tap would close the gap.
-- The partition's timing model is optimistic against the flat session by up to 69 ps
-  for setup at the `reg_` and `core_rst_n` inputs and by up to 20 ps elsewhere
-  (`make check-boundary-model` on the last pass's tree stage): its clock-to-output arcs
-  come from the late analysis only, and its input checks are written with ideal input
-  edges. The top's repair keeps no margin of its own at the partition pins yet.
+- The partition's timing model is optimistic against the flat session by up to 77 ps
+  for setup at the `reg_` and `core_rst_n` inputs, 45 ps at the `bc_` inputs and up to
+  19 ps elsewhere (`make check-boundary-model` on the rebuilt strip's tree stage): its
+  input checks are written with ideal input edges, and its clock-to-output arcs come
+  from the late analysis only. The top's repair keeps no margin of its own at the
+  partition pins yet.
 - The flat sessions read each boundary net in one piece only until this pass. Read
   joined, the rebuilt strip at its tree stage misses only func SS setup, by 84.3 ps
   from `scan_in[7]` to partition 7's first scan input, which the functional
