@@ -67,8 +67,11 @@ $(FLOW_BUILD)/rx_strip/cts.odb: $(FLOW_BUILD)/rx_strip/cts.inputs
 $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.inputs
 	$(call logged,$(@D)/cts.log,LEVEL=$* $(OPENROAD) flow/cts.tcl)
 
+GLOBAL_ROUTE_SCRIPT_rx_port = flow/global_route.tcl
+GLOBAL_ROUTE_SCRIPT_rx_strip = flow/global_route_rx_strip.tcl
+
 $(FLOW_BUILD)/%/global_routed.odb: $(FLOW_BUILD)/%/global_routed.inputs
-	$(call logged,$(@D)/global_route.log,LEVEL=$* $(OPENROAD) flow/global_route.tcl)
+	$(call logged,$(@D)/global_route.log,LEVEL=$* $(OPENROAD) $(GLOBAL_ROUTE_SCRIPT_$*))
 
 # The partition's hold is repaired once more with the shift constraints before detailed
 # routing; the top routes from its global-routed database.
@@ -170,7 +173,8 @@ $(FLOW_BUILD)/rx_strip/placed.inputs: $(FLOW_BUILD)/rx_strip/stitched.odb flow/p
 $(FLOW_BUILD)/rx_strip/cts.inputs: $(FLOW_BUILD)/rx_strip/placed.odb flow/cts_rx_strip.tcl flow/kit.tcl flow/rx_strip.tcl \
   constraints/rx_strip_func.sdc $(addprefix $(FLOW_BUILD)/rx_port/rx_port_,SS.lib FF.lib)
 
-$(FLOW_BUILD)/rx_strip/global_routed.inputs: $(FLOW_BUILD)/rx_strip/cts.odb flow/global_route.tcl flow/kit.tcl \
+$(FLOW_BUILD)/rx_strip/global_routed.inputs: $(FLOW_BUILD)/rx_strip/cts.odb flow/global_route.tcl \
+  flow/global_route_rx_strip.tcl flow/kit.tcl \
   flow/rx_strip.tcl constraints/rx_strip_func.sdc $(addprefix $(FLOW_BUILD)/rx_port/rx_port_,SS.lib FF.lib)
 $(FLOW_BUILD)/rx_strip/routed.inputs: $(FLOW_BUILD)/rx_strip/global_routed.odb flow/detail_route.tcl \
   flow/detail_route_rx_strip.tcl flow/kit.tcl flow/rx_strip.tcl
