@@ -28,6 +28,7 @@ check_run = log=$(CHECK_BUILD)/$(1).log; mkdir -p $(CHECK_BUILD); \
     echo "$(1) failed, see $$log"; status=1; fi
 
 .PHONY: checks check-boundary-model check-flat-timing check-capture-skew check-clock-insertion check-cut-through check-cells \
+  check-phy-ports check-case-phy-ports \
   check-cases check-case-flat-timing check-case-capture-skew check-case-clock-insertion \
   check-case-cut-through check-case-slvt-share check-case-partition-utilization
 
@@ -70,12 +71,18 @@ check-cells: $(PORT_ODB) $(TOP_ODB)
 	@status=0; $(call check_run,cells,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) timeout $(CHECK_TIMEOUT) \
 	  $(OPENROAD) scripts/check_cells.tcl); exit $$status
 
+# The PHY, rx_clk and rx_rst_n ports, drawn on the partitions' pins: where sign-off's
+# electrical and parasitics items cannot see behind the partition's edge.
+check-phy-ports: $(PORT_ODB) $(TOP_ODB)
+	@status=0; $(call check_run,phy_ports,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) timeout $(CHECK_TIMEOUT) \
+	  $(OPENROAD) scripts/check_phy_ports.tcl); exit $$status
+
 # Every check runs, and the misses are gathered as rows for signoff/pending.
-CHECK_LOGS = cells.log cut_through_SS.log clock_insertion_SS.log capture_skew_SS.log capture_skew_FF.log \
+CHECK_LOGS = cells.log phy_ports.log cut_through_SS.log clock_insertion_SS.log capture_skew_SS.log capture_skew_FF.log \
   $(foreach mode,func shift,$(foreach corner,SS FF,flat_timing_$(mode)_$(corner).log))
 
 checks:
-	@status=0; for check in check-cells check-cut-through check-clock-insertion check-capture-skew \
+	@status=0; for check in check-cells check-phy-ports check-cut-through check-clock-insertion check-capture-skew \
 	  check-flat-timing; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	cd $(CHECK_BUILD) && cat $(CHECK_LOGS) | grep "^FAIL" | sed 's/^FAIL \([^:]*\): /\1  /' | sort -u \
 	  > pending_rows.txt; cd - > /dev/null; \
@@ -106,11 +113,15 @@ check-case-cut-through: $(FLAT_VIEWS)
 check-case-slvt-share: $(PORT_ODB) $(TOP_ODB)
 	@$(call check_case,slvt_share_fast_partition,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) $(OPENROAD) scripts/check_cells.tcl,'^FAIL slvt_share: rx_port')
 
+check-case-phy-ports: $(PORT_ODB) $(TOP_ODB)
+	@$(call check_case,phy_ports_moved_pin,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) $(OPENROAD) scripts/check_phy_ports.tcl,'^FAIL phy_port_joins: .*phy_data_3\[7\]' '^FAIL phy_port_buffers: .*phy_valid_0\[2\]')
+
 check-case-partition-utilization: $(PORT_ODB) $(TOP_ODB)
 	@$(call check_case,partition_utilization_sparse,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) $(OPENROAD) scripts/check_cells.tcl,'^FAIL partition_utilization: .*against 58% within')
 
 check-cases:
-	@status=0; for check in check-case-slvt-share check-case-partition-utilization check-case-cut-through \
+	@status=0; for check in check-case-slvt-share check-case-partition-utilization check-case-phy-ports \
+	  check-case-cut-through \
 	  check-case-clock-insertion check-case-capture-skew check-case-flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
