@@ -92,18 +92,23 @@ Level       Share    At 0.7 V  Last measured
 partition   0.75%    5.25 mV   0.30% on the 78.138 x 115.02 um outline
                                (sign-off, run record *Top stitch, clock tree
                                and north cap*)
-top         2.25%    15.75 mV  not available, since the top has no routed
-                               database
+top         2.25%    15.75 mV  1.61% VDD, 1.06% VSS on the routed strip
+                               (sign-off, run record *Trunk on M7 and the
+                               routed top's ECO*)
 ==========  =======  ========  ===============================================
 
-These figures assume the chip's bumps on a 50 um pitch for each rail, about 50
-per rail over the strip. Each bump feeds the M9 straps of its rail under its
-16 um pad at three points 7 um apart, and the top is fed only there. The VDD
-bumps stand at x = 25, 75 and 125 um and every 50 um from y = 25 um, and the
-VSS bumps half a pitch away in both directions. Fed at one point per bump,
-the grid reads up to 3.6% at the top, which is why the whole pad must connect
-to the straps. A bump map that differs from this needs the top's drop read
-again.
+These figures assume the chip's bumps on a regular array of a 50 um pitch for
+each rail, which runs on across the strip's edges. Each bump whose centre lies
+inside the outline feeds the M9 straps of its rail under its 16 um pad at three
+points 7 um apart, and the top is fed only there. The VDD bumps stand at x = 25,
+75 and 125 um and every 50 um from y = 25 um, and the VSS bumps half a pitch away
+in both directions, at x = 50, 100 and 150 um from y = 50 um; the column at
+x = 150 um stands over the east edge and feeds the VSS straps over the SRAM
+column. Without that column, VSS reads 2.39% at the SRAM of port 7 on the routed
+strip, against 1.06% with it, and VDD 1.61% either way (run record *Trunk on M7
+and the routed top's ECO*). Fed at one point per bump, the grid reads up to 3.6%
+at the top, which is why the whole pad must connect to the straps. A bump map
+that differs from this needs the top's drop read again.
 
 Each SRAM is assumed to draw 6 mW, about 2.15 W/mm2 over its outline, which
 makes the SRAM column the densest load of the strip. One partition draws

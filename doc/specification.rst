@@ -1025,10 +1025,13 @@ on a 50 um pitch for each rail, about 50 per rail over the strip. Each bump
 feeds the M9 straps under its 16 um pad, and the top is fed only there, because
 a grid fed at every strap shows nothing. The M8 and M9 straps are sized for the
 SRAM column. M9 carries a strap of each rail every 10 um, so every pad covers at
-least one strap of its own rail. The VDD bumps stand at x = 25, 75 and 125 um
-and every 50 um from y = 25 um, the VSS bumps half a pitch away in both
-directions, and each feeds its rail's M9 straps under the pad at three points
-7 um apart (the sign-off configuration of the strip lists them).
+least one strap of its own rail. The bump array is the chip's and runs on across
+the strip's edges, so every bump whose centre lies inside the outline feeds the
+strip. The VDD bumps stand at x = 25, 75 and 125 um and every 50 um from
+y = 25 um, the VSS bumps half a pitch away in both directions (x = 50, 100 and
+150 um, the last over the east edge), and each feeds its rail's M9 straps under
+the pad at three points 7 um apart (the sign-off configuration of the strip
+lists them).
 
 Sizes and margins
 -----------------

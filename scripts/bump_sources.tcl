@@ -1,8 +1,10 @@
 # Writes the [power] feed points of the strip for signoff/rx_strip.toml to the file
 # named by OUTPUT.
-# Each rail has bumps on a 50 um pitch, VSS offset by half a pitch in both
-# directions, and each bump's 16 um pad feeds the M9 straps of its rail under
-# it at three points along each strap.
+# Each rail has bumps on the chip's array of a 50 um pitch, VSS offset by half a
+# pitch in both directions, and each bump's 16 um pad feeds the M9 straps of its
+# rail under it at three points along each strap. The array runs on across the
+# strip's edges, so every bump whose centre lies inside the outline counts, its pad
+# standing over the edge where it is near one.
 read_db build/flow/rx_strip/pdn.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -22,13 +24,15 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
     }
   }
   set points {}
-  for {set y $offset} {$y + $pad / 2 <= $height} {set y [expr {$y + $pitch}]} {
-    for {set x $offset} {$x + $pad / 2 <= $width} {set x [expr {$x + $pitch}]} {
+  for {set y $offset} {$y < $height} {set y [expr {$y + $pitch}]} {
+    for {set x $offset} {$x < $width} {set x [expr {$x + $pitch}]} {
       set covered 0
       foreach strap $straps {
         if {abs($strap - $x) <= $pad / 2} {
           foreach along {-7.0 0.0 7.0} {
-            lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $along}]]
+            if {$y + $along <= $height} {
+              lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $along}]]
+            }
           }
           incr covered
         }

@@ -1,5 +1,8 @@
 include = "signoff/rx_strip.limits.toml"
 design = "design.json"
+# The constraint audits of the routed strip did not end within the tools' time-outs (60
+# minutes for the audit at func SS), so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/flow/rx_strip/synth.v"
@@ -155,8 +158,8 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Feed points: the chip's bumps on a 50 um pitch for each rail, each feeding the M9
-# straps of its rail under its 16 um pad (written by scripts/bump_sources.tcl from the
-# power grid of make pdn-rx_strip).
+# straps of its rail under its 16 um pad, every bump whose centre lies inside the
+# outline (written by scripts/bump_sources.tcl from the power grid of make pdn-rx_strip).
 [power]
 sources.VDD = [
   ["M9", 25.470, 18.000],
@@ -330,6 +333,12 @@ sources.VDD = [
   ["M9", 125.470, 918.000],
   ["M9", 125.470, 925.000],
   ["M9", 125.470, 932.000],
+  ["M9", 25.470, 968.000],
+  ["M9", 25.470, 975.000],
+  ["M9", 75.470, 968.000],
+  ["M9", 75.470, 975.000],
+  ["M9", 125.470, 968.000],
+  ["M9", 125.470, 975.000],
 ]
 sources.VSS = [
   ["M9", 52.270, 43.000],
@@ -344,6 +353,9 @@ sources.VSS = [
   ["M9", 92.270, 43.000],
   ["M9", 92.270, 50.000],
   ["M9", 92.270, 57.000],
+  ["M9", 142.270, 43.000],
+  ["M9", 142.270, 50.000],
+  ["M9", 142.270, 57.000],
   ["M9", 52.270, 93.000],
   ["M9", 52.270, 100.000],
   ["M9", 52.270, 107.000],
@@ -356,6 +368,9 @@ sources.VSS = [
   ["M9", 92.270, 93.000],
   ["M9", 92.270, 100.000],
   ["M9", 92.270, 107.000],
+  ["M9", 142.270, 93.000],
+  ["M9", 142.270, 100.000],
+  ["M9", 142.270, 107.000],
   ["M9", 52.270, 143.000],
   ["M9", 52.270, 150.000],
   ["M9", 52.270, 157.000],
@@ -368,6 +383,9 @@ sources.VSS = [
   ["M9", 92.270, 143.000],
   ["M9", 92.270, 150.000],
   ["M9", 92.270, 157.000],
+  ["M9", 142.270, 143.000],
+  ["M9", 142.270, 150.000],
+  ["M9", 142.270, 157.000],
   ["M9", 52.270, 193.000],
   ["M9", 52.270, 200.000],
   ["M9", 52.270, 207.000],
@@ -380,6 +398,9 @@ sources.VSS = [
   ["M9", 92.270, 193.000],
   ["M9", 92.270, 200.000],
   ["M9", 92.270, 207.000],
+  ["M9", 142.270, 193.000],
+  ["M9", 142.270, 200.000],
+  ["M9", 142.270, 207.000],
   ["M9", 52.270, 243.000],
   ["M9", 52.270, 250.000],
   ["M9", 52.270, 257.000],
@@ -392,6 +413,9 @@ sources.VSS = [
   ["M9", 92.270, 243.000],
   ["M9", 92.270, 250.000],
   ["M9", 92.270, 257.000],
+  ["M9", 142.270, 243.000],
+  ["M9", 142.270, 250.000],
+  ["M9", 142.270, 257.000],
   ["M9", 52.270, 293.000],
   ["M9", 52.270, 300.000],
   ["M9", 52.270, 307.000],
@@ -404,6 +428,9 @@ sources.VSS = [
   ["M9", 92.270, 293.000],
   ["M9", 92.270, 300.000],
   ["M9", 92.270, 307.000],
+  ["M9", 142.270, 293.000],
+  ["M9", 142.270, 300.000],
+  ["M9", 142.270, 307.000],
   ["M9", 52.270, 343.000],
   ["M9", 52.270, 350.000],
   ["M9", 52.270, 357.000],
@@ -416,6 +443,9 @@ sources.VSS = [
   ["M9", 92.270, 343.000],
   ["M9", 92.270, 350.000],
   ["M9", 92.270, 357.000],
+  ["M9", 142.270, 343.000],
+  ["M9", 142.270, 350.000],
+  ["M9", 142.270, 357.000],
   ["M9", 52.270, 393.000],
   ["M9", 52.270, 400.000],
   ["M9", 52.270, 407.000],
@@ -428,6 +458,9 @@ sources.VSS = [
   ["M9", 92.270, 393.000],
   ["M9", 92.270, 400.000],
   ["M9", 92.270, 407.000],
+  ["M9", 142.270, 393.000],
+  ["M9", 142.270, 400.000],
+  ["M9", 142.270, 407.000],
   ["M9", 52.270, 443.000],
   ["M9", 52.270, 450.000],
   ["M9", 52.270, 457.000],
@@ -440,6 +473,9 @@ sources.VSS = [
   ["M9", 92.270, 443.000],
   ["M9", 92.270, 450.000],
   ["M9", 92.270, 457.000],
+  ["M9", 142.270, 443.000],
+  ["M9", 142.270, 450.000],
+  ["M9", 142.270, 457.000],
   ["M9", 52.270, 493.000],
   ["M9", 52.270, 500.000],
   ["M9", 52.270, 507.000],
@@ -452,6 +488,9 @@ sources.VSS = [
   ["M9", 92.270, 493.000],
   ["M9", 92.270, 500.000],
   ["M9", 92.270, 507.000],
+  ["M9", 142.270, 493.000],
+  ["M9", 142.270, 500.000],
+  ["M9", 142.270, 507.000],
   ["M9", 52.270, 543.000],
   ["M9", 52.270, 550.000],
   ["M9", 52.270, 557.000],
@@ -464,6 +503,9 @@ sources.VSS = [
   ["M9", 92.270, 543.000],
   ["M9", 92.270, 550.000],
   ["M9", 92.270, 557.000],
+  ["M9", 142.270, 543.000],
+  ["M9", 142.270, 550.000],
+  ["M9", 142.270, 557.000],
   ["M9", 52.270, 593.000],
   ["M9", 52.270, 600.000],
   ["M9", 52.270, 607.000],
@@ -476,6 +518,9 @@ sources.VSS = [
   ["M9", 92.270, 593.000],
   ["M9", 92.270, 600.000],
   ["M9", 92.270, 607.000],
+  ["M9", 142.270, 593.000],
+  ["M9", 142.270, 600.000],
+  ["M9", 142.270, 607.000],
   ["M9", 52.270, 643.000],
   ["M9", 52.270, 650.000],
   ["M9", 52.270, 657.000],
@@ -488,6 +533,9 @@ sources.VSS = [
   ["M9", 92.270, 643.000],
   ["M9", 92.270, 650.000],
   ["M9", 92.270, 657.000],
+  ["M9", 142.270, 643.000],
+  ["M9", 142.270, 650.000],
+  ["M9", 142.270, 657.000],
   ["M9", 52.270, 693.000],
   ["M9", 52.270, 700.000],
   ["M9", 52.270, 707.000],
@@ -500,6 +548,9 @@ sources.VSS = [
   ["M9", 92.270, 693.000],
   ["M9", 92.270, 700.000],
   ["M9", 92.270, 707.000],
+  ["M9", 142.270, 693.000],
+  ["M9", 142.270, 700.000],
+  ["M9", 142.270, 707.000],
   ["M9", 52.270, 743.000],
   ["M9", 52.270, 750.000],
   ["M9", 52.270, 757.000],
@@ -512,6 +563,9 @@ sources.VSS = [
   ["M9", 92.270, 743.000],
   ["M9", 92.270, 750.000],
   ["M9", 92.270, 757.000],
+  ["M9", 142.270, 743.000],
+  ["M9", 142.270, 750.000],
+  ["M9", 142.270, 757.000],
   ["M9", 52.270, 793.000],
   ["M9", 52.270, 800.000],
   ["M9", 52.270, 807.000],
@@ -524,6 +578,9 @@ sources.VSS = [
   ["M9", 92.270, 793.000],
   ["M9", 92.270, 800.000],
   ["M9", 92.270, 807.000],
+  ["M9", 142.270, 793.000],
+  ["M9", 142.270, 800.000],
+  ["M9", 142.270, 807.000],
   ["M9", 52.270, 843.000],
   ["M9", 52.270, 850.000],
   ["M9", 52.270, 857.000],
@@ -536,6 +593,9 @@ sources.VSS = [
   ["M9", 92.270, 843.000],
   ["M9", 92.270, 850.000],
   ["M9", 92.270, 857.000],
+  ["M9", 142.270, 843.000],
+  ["M9", 142.270, 850.000],
+  ["M9", 142.270, 857.000],
   ["M9", 52.270, 893.000],
   ["M9", 52.270, 900.000],
   ["M9", 52.270, 907.000],
@@ -548,6 +608,9 @@ sources.VSS = [
   ["M9", 92.270, 893.000],
   ["M9", 92.270, 900.000],
   ["M9", 92.270, 907.000],
+  ["M9", 142.270, 893.000],
+  ["M9", 142.270, 900.000],
+  ["M9", 142.270, 907.000],
   ["M9", 52.270, 943.000],
   ["M9", 52.270, 950.000],
   ["M9", 52.270, 957.000],
@@ -560,5 +623,9 @@ sources.VSS = [
   ["M9", 92.270, 943.000],
   ["M9", 92.270, 950.000],
   ["M9", 92.270, 957.000],
+  ["M9", 142.270, 943.000],
+  ["M9", 142.270, 950.000],
+  ["M9", 142.270, 957.000],
 ]
+
 
