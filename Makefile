@@ -20,6 +20,15 @@ all: place-rx_strip
 # Runs a tool with its log beside the checkpoint, and shows the log's end when it fails.
 logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 
+# Runs a stage as logged does, unless its output is newer than its .inputs file ($<),
+# whose time stamp moves only when the content of the stage's inputs changes. Make 4.4
+# remakes a target whose prerequisite was remade in the same run even when that
+# prerequisite's file is unchanged, so one stage rebuilt upstream, as after an
+# interrupted run, would otherwise rerun every later stage on the same inputs. The lines
+# that print a stage's figures from its log after it stand or run never fail the stage.
+stage = if [ -f $@ ] && [ $@ -nt $< ]; then echo "$@ stands: its inputs have not changed since it was built"; \
+  else $(call logged,$(1),$(2)); fi
+
 # INPUT HASHES
 # A stage reruns only when the content of its inputs changes. Each stage's .inputs file
 # holds the hashes of its inputs and is rewritten only when they differ, so its time stamp
@@ -32,52 +41,52 @@ $(FLOW_BUILD)/%.inputs: FORCE
 
 # STAGES
 $(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.inputs
-	$(call logged,$(@D)/synth.log,LEVEL=$* OUTPUT=$(@D) RTL="$(FLOW_RTL)" yosys -c flow/synth.tcl)
-	@grep -m1 -A0 "cells" $(@D)/synth_stat.txt
+	$(call stage,$(@D)/synth.log,LEVEL=$* OUTPUT=$(@D) RTL="$(FLOW_RTL)" yosys -c flow/synth.tcl)
+	@grep -m1 -A0 "cells" $(@D)/synth_stat.txt || true
 
 $(FLOW_BUILD)/%/scan.odb: $(FLOW_BUILD)/%/scan.inputs
-	$(call logged,$(@D)/scan.log,LEVEL=$* $(OPENROAD) flow/scan_replace.tcl)
-	@grep "replaced" $(@D)/scan.log
+	$(call stage,$(@D)/scan.log,LEVEL=$* $(OPENROAD) flow/scan_replace.tcl)
+	@grep "replaced" $(@D)/scan.log || true
 
 $(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.inputs
-	$(call logged,$(@D)/floorplan.log,LEVEL=$* $(OPENROAD) flow/floorplan_$*.tcl)
+	$(call stage,$(@D)/floorplan.log,LEVEL=$* $(OPENROAD) flow/floorplan_$*.tcl)
 
 $(FLOW_BUILD)/%/pdn.odb: $(FLOW_BUILD)/%/pdn.inputs
-	$(call logged,$(@D)/pdn.log,LEVEL=$* $(OPENROAD) flow/pdn_$*.tcl)
+	$(call stage,$(@D)/pdn.log,LEVEL=$* $(OPENROAD) flow/pdn_$*.tcl)
 
 $(FLOW_BUILD)/%/global_placed.odb: $(FLOW_BUILD)/%/global_placed.inputs
-	$(call logged,$(@D)/global_place.log,LEVEL=$* $(OPENROAD) flow/global_place.tcl)
+	$(call stage,$(@D)/global_place.log,LEVEL=$* $(OPENROAD) flow/global_place.tcl)
 
 $(FLOW_BUILD)/%/stitched.odb: $(FLOW_BUILD)/%/stitched.inputs
-	$(call logged,$(@D)/stitch.log,LEVEL=$* $(OPENROAD) flow/scan_stitch.tcl)
-	@grep "^chain" $(@D)/stitch.log
+	$(call stage,$(@D)/stitch.log,LEVEL=$* $(OPENROAD) flow/scan_stitch.tcl)
+	@grep "^chain" $(@D)/stitch.log || true
 
 # The chain order is read again by the shift simulation.
 $(FLOW_BUILD)/%/scan_chains.tsv: $(FLOW_BUILD)/%/stitched.odb
 
 $(FLOW_BUILD)/%/placed.odb: $(FLOW_BUILD)/%/placed.inputs
-	$(call logged,$(@D)/place.log,LEVEL=$* $(OPENROAD) flow/place.tcl)
-	@grep "^tns\|^wns\|^worst slack" $(@D)/place.log
+	$(call stage,$(@D)/place.log,LEVEL=$* $(OPENROAD) flow/place.tcl)
+	@grep "^tns\|^wns\|^worst slack" $(@D)/place.log || true
 
 # The top's clock tree is repaired with SS and FF loaded together.
 $(FLOW_BUILD)/rx_strip/cts.odb: $(FLOW_BUILD)/rx_strip/cts.inputs
-	$(call logged,$(@D)/cts.log,LEVEL=rx_strip $(OPENROAD) flow/cts_rx_strip.tcl)
-	@grep "^tns\|^wns\|^worst slack" $(@D)/cts.log
+	$(call stage,$(@D)/cts.log,LEVEL=rx_strip $(OPENROAD) flow/cts_rx_strip.tcl)
+	@grep "^tns\|^wns\|^worst slack" $(@D)/cts.log || true
 
 $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.inputs
-	$(call logged,$(@D)/cts.log,LEVEL=$* $(OPENROAD) flow/cts.tcl)
+	$(call stage,$(@D)/cts.log,LEVEL=$* $(OPENROAD) flow/cts.tcl)
 
 GLOBAL_ROUTE_SCRIPT_rx_port = flow/global_route.tcl
 GLOBAL_ROUTE_SCRIPT_rx_strip = flow/global_route_rx_strip.tcl
 
 $(FLOW_BUILD)/%/global_routed.odb: $(FLOW_BUILD)/%/global_routed.inputs
-	$(call logged,$(@D)/global_route.log,LEVEL=$* $(OPENROAD) $(GLOBAL_ROUTE_SCRIPT_$*))
+	$(call stage,$(@D)/global_route.log,LEVEL=$* $(OPENROAD) $(GLOBAL_ROUTE_SCRIPT_$*))
 
 # The partition's hold is repaired once more with the shift constraints before detailed
 # routing; the top routes from its global-routed database.
 $(FLOW_BUILD)/%/shift_held.odb: $(FLOW_BUILD)/%/shift_held.inputs
-	$(call logged,$(@D)/shift_hold.log,LEVEL=$* $(OPENROAD) flow/shift_hold.tcl)
-	@grep -A2 "^shift mode" $(@D)/shift_hold.log
+	$(call stage,$(@D)/shift_hold.log,LEVEL=$* $(OPENROAD) flow/shift_hold.tcl)
+	@grep -A2 "^shift mode" $(@D)/shift_hold.log || true
 
 ROUTE_FROM_rx_port = shift_held
 ROUTE_FROM_rx_strip = global_routed
@@ -93,12 +102,12 @@ ROUTE_ENV_rx_strip = LD_PRELOAD=$(ROUTE_ALLOCATOR)
 
 $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/routed.inputs
 	@test -z "$(ROUTE_ENV_$*)" || test -f $(ROUTE_ALLOCATOR) || { echo "$(ROUTE_ALLOCATOR) is missing"; exit 1; }
-	$(call logged,$(@D)/detail_route.log,$(ROUTE_ENV_$*) LEVEL=$* ROUTE_FROM=$(ROUTE_FROM_$*) $(OPENROAD) \
+	$(call stage,$(@D)/detail_route.log,$(ROUTE_ENV_$*) LEVEL=$* ROUTE_FROM=$(ROUTE_FROM_$*) $(OPENROAD) \
 	  $(ROUTE_SCRIPT_$*))
-	@grep "^router violations" $(@D)/detail_route.log
+	@grep "^router violations" $(@D)/detail_route.log || true
 
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
-	$(call logged,$(@D)/final.log,LEVEL=$* $(OPENROAD) flow/final.tcl)
+	$(call stage,$(@D)/final.log,LEVEL=$* $(OPENROAD) flow/final.tcl)
 
 $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.spef $(FLOW_BUILD)/%/final.v: $(FLOW_BUILD)/%/final.odb ;
 
@@ -109,10 +118,10 @@ CELL_GDS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_22012
 PYTHON_EXE ?= python3
 
 $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/gds.inputs
-	$(call logged,$(@D)/gds.log,$(PYTHON_EXE) flow/gds.py $* $(@D)/final.def $@.part \
+	$(call stage,$(@D)/gds.log,$(PYTHON_EXE) flow/gds.py $* $(@D)/final.def $@.part \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt --top-via $(TOP_VIA_$*) $(GDS_OPTIONS_$*) --lef $(CELL_LEFS) $(MACRO_LEFS_$*) \
 	  --gds $(CELL_GDS) $(MACRO_GDS_$*))
-	@mv $@.part $@
+	@if [ -f $@.part ]; then mv $@.part $@; fi
 	@tail -n 1 $(@D)/gds.log
 
 # Each corner's timing is judged in a session with that corner alone.
@@ -125,7 +134,7 @@ $(foreach corner,SS TT FF,$(eval $(call corner_timing,$(corner))))
 # Timing views are written one corner a session from the routed database with extracted
 # parasitics, and the abstract with the slow view.
 $(FLOW_BUILD)/rx_port/rx_port_%.lib: $(FLOW_BUILD)/rx_port/abstract.inputs
-	$(call logged,$(@D)/abstract_$*.log,CORNER=$* LEVEL=rx_port $(OPENROAD) flow/abstract.tcl)
+	$(call stage,$(@D)/abstract_$*.log,CORNER=$* LEVEL=rx_port $(OPENROAD) flow/abstract.tcl)
 
 $(FLOW_BUILD)/rx_port/rx_port.lef: $(FLOW_BUILD)/rx_port/rx_port_SS.lib
 
