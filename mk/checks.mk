@@ -99,7 +99,7 @@ check_case = log=$(CHECK_BUILD)/case_$(1).log; mkdir -p $(CHECK_BUILD); \
   done
 
 check-case-flat-timing: $(FLAT_VIEWS)
-	@$(call check_case,flat_timing_slow_beat,MODE=func CORNER=SS $(FLAT_INPUTS) $(STA) scripts/check_flat_timing.tcl,'^FAIL flat_timing: func SS setup' '^u_port_5 \+-[0-9]')
+	@$(call check_case,flat_timing_slow_beat,MODE=func CORNER=SS $(FLAT_INPUTS) $(STA) scripts/check_flat_timing.tcl,'^FAIL flat_timing: func SS setup' '^u_port_5 \+-[0-9]' '^FAIL flat_parasitics: 12 drivers of a load without parasitics')
 
 check-case-capture-skew: $(FLAT_VIEWS)
 	@$(call check_case,capture_skew_late_bit,CORNER=SS $(FLAT_INPUTS) $(STA) scripts/check_capture_skew.tcl,'^FAIL capture_skew: port 3 lane 2')

@@ -1,15 +1,54 @@
 source scripts/flat_design.tcl
 
 # ANNOTATION
-# Every driver must carry parasitics once both levels have them. A net that crosses a
-# partition's pins is annotated in two pieces and counts as partial.
+# Every driver of a load must carry parasitics once both levels have them. A net that
+# crosses a partition's pins is annotated in two pieces and counts as partial. A driver
+# whose net has no other pin (the tree's dummy loads, unread inputs) has no wire, and is
+# listed apart.
+proc dangling {name} {
+  set object [get_pins -quiet $name]
+  if {$object ne ""} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "the annotation report names $name, which is neither a pin nor a port"
+  }
+  if {$net eq ""} {
+    return 1
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1}]
+}
+
 if {$port_spef ne "" && $top_spef ne ""} {
-  sta::with_output_to_variable report {report_parasitic_annotation}
-  puts $report
-  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+  sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
     error "no count of unannotated drivers in the annotation report"
   }
-  result [expr {$unannotated == 0}] flat_parasitics "$unannotated drivers without parasitics"
+  set unannotated {}
+  set without_loads 0
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+      puts $line
+      continue
+    }
+    set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} {
+      continue
+    }
+    if {[dangling $name]} {
+      incr without_loads
+    } else {
+      lappend unannotated $name
+    }
+  }
+  if {[llength $unannotated] + $without_loads != $listed} {
+    error "the annotation report lists [expr {[llength $unannotated] + $without_loads}] unannotated drivers, not $listed"
+  }
+  puts "unannotated drivers with no load on their net: $without_loads"
+  result [expr {[llength $unannotated] == 0}] flat_parasitics \
+    "[llength $unannotated] drivers of a load without parasitics [lrange $unannotated 0 4]"
 }
 
 # CONSTRAINED ENDPOINTS
