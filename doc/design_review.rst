@@ -371,9 +371,10 @@ partitions sit outside the top's rows.
        buffer's threshold voltage, which puts the roots' means within about
        10 ps of each other.
      - scripts/check_clock_insertion.tcl, SRAM clock pins among the sinks.
-       Open: on the routed strip the skew is 137.5 ps, set by the trunk,
-       which was routed on M5 (taps 24.5 ps apart) and makes the partitions
-       the latest sinks (run record *Top detailed route and sign-off*).
+       Open: on the routed strip the skew is 122.5 ps with the trunk on M7
+       (137.5 ps with it on M5), from the SRAM clock pins at 466.0 ps, 40 ps
+       ahead of their registers, to the partitions' latest register at
+       588.5 ps (run record *Trunk on M7 and the routed top's ECO*).
    * - R26
      - In shift mode the partition's ``rx_clk`` rows feed the FIFO read
        register, 144 D pins a port, while the partition's ``core_clk`` comes
@@ -439,10 +440,11 @@ was dropped. A sixth finding showed no fault (R35).
        SLVT repeaters and stage lengths from the measured table, and the pin,
        test mux and root buffer at 45 ps, 585 ps in all.
      - scripts/check_clock_insertion.tcl, its per-stage breakdown on the
-       routed, extracted strip read flat. Open: the routed trunk reads
-       426.9 to 451.4 ps and the root stage 51.1 ps, because the router took
-       the trunk on M5 at the default width, where the rule is given on M7
-       alone (run record *Top detailed route and sign-off*).
+       routed, extracted strip read flat. With the top's clock nets that
+       clock no register on M6 and M7, the routed trunk reads 323.7 to
+       333.5 ps, the root stage 52.0 ps and the latest register 588.5 ps
+       (run record *Trunk on M7 and the routed top's ECO*); on M5 at the default width the trunk had
+       read 426.9 to 451.4 ps.
    * - R31
      - The partition's latest register is 17.6 ps after its mean. With the
        top's free registers brought within 20 ps of the latest gated one at
@@ -456,8 +458,8 @@ was dropped. A sixth finding showed no fault (R35).
      - the same breakdown, with the mean and latest arrival of every branch.
        On the routed strip the partitions' branches read 158.6 to 159.1 ps
        for their mean and 175.8 to 176.3 ps for their latest register, within
-       both limits, and set the latest register of the strip (708.4 ps) on
-       the slow trunk.
+       both limits; with the trunk on M7 they read 158.6 to 159.0 ps and
+       175.7 to 176.2 ps and set the strip's latest register at 588.5 ps.
    * - R32
      - The top's 76% was read as the density of its channel, and the strip
        was to be widened. The figure is all cell area over the die, macros

@@ -146,20 +146,20 @@ derate, from the pin to the latest register (specification, Clocking).
 =====================================================  ========  ==============
 Stage                                                  Budget    Measured
 =====================================================  ========  ==============
-pin, test mux and root buffer                          45 ps     51.1 ps
-trunk, 902.7 um with repeaters                         330 ps    426.9 to 451.4 ps
-tap buffers                                            30 ps     26.5 to 29.9 ps
-branch, partition or top leaf, to the latest register  180 ps    175.8 to 176.3 ps
-sum, against the limit of 595 ps                       585 ps    708.4 ps
+pin, test mux and root buffer                          45 ps     52.0 ps
+trunk, 902.7 um with repeaters                         330 ps    323.7 to 333.5 ps
+tap buffers                                            30 ps     25.2 to 27.9 ps
+branch, partition or top leaf, to the latest register  180 ps    175.7 to 176.2 ps
+sum, against the limit of 595 ps                       585 ps    588.5 ps
 =====================================================  ========  ==============
 
 The measured column is the routed, extracted strip read flat at SS, with the
-latest register in partition 1 (run record *Top detailed route and sign-off*).
-The trunk misses its share because the router took it on M5 at the default
-width instead of M7 at the wide rule, so the insertion delay of this build is
-113 ps over the limit. Skew is taken over all ``core_clk`` sinks with the SRAM
-clock pins included, against the limit of 100 ps, and measures 137.5 ps, with
-24.5 ps between taps.
+latest register in partition 1 (run record *Trunk on M7 and the routed top's ECO*). The trunk runs on M7
+at its wide rule, since the top's clock nets that clock no register route on M6
+and M7 alone. Skew is taken over all ``core_clk`` sinks with the SRAM clock pins
+included, against the limit of 100 ps, and measures 122.5 ps: the SRAM clock
+pins, balanced 40 ps ahead of the registers that write them, arrive first
+(466.0 ps) and the partitions' registers last (588.5 ps).
 
 The ``core_clk`` budgets of the strip's ports count from the mean arrival of
 ``core_clk`` at its registers, not from the pin. The chip's clock tree must

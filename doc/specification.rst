@@ -568,13 +568,14 @@ top leaf from its tap.
    * - margin
      - 10 ps
 
-On the routed, extracted strip (run record *Top detailed route and sign-off*)
-the stages read 51.1 ps for the pin, mux and root, 426.9 to 451.4 ps for the
-trunk, 26.5 to 29.9 ps for the taps to the partitions and 175.8 to 176.3 ps for
-the partitions' branches, 708.4 ps to the latest register. The trunk is over its
-share because the router took it on M5 at the default width, which the rule on
-M7 alone does not prevent. The partitions' branches meet 163 ps for their mean
-(158.6 to 159.1 ps) and 180 ps for their latest register.
+On the routed, extracted strip (run record *Trunk on M7 and the routed top's ECO*) the stages read 52.0 ps
+for the pin, mux and root, 323.7 to 333.5 ps for the trunk, 25.2 to 27.9 ps for
+the taps to the partitions and 175.7 to 176.2 ps for the partitions' branches,
+588.5 ps to the latest register. The trunk is routed on M7 at its rule, since
+the clock nets that clock no register route on M6 and M7 alone; on M5 at the
+default width it had read 426.9 to 451.4 ps (run record *Top detailed route and
+sign-off*). The partitions' branches meet 163 ps for their mean (158.6 to
+159.0 ps) and 180 ps for their latest register.
 
 The registers of every branch have their mean arrival at most 163 ps from the
 tap and their latest arrival at most 180 ps from it, so the partitions and the
@@ -682,7 +683,9 @@ about 10 ps (run record *Top stitch, clock tree and north cap*). The partition's
 pin is then delayed until it leads the leaves' registers by the partition's own
 mean insertion (154 ps), so that the flops on both sides of the partition
 boundary are clocked together, and the SRAM's clock until it leads them by
-40 ps. Clock nets route on M5 to M7.
+40 ps. Clock nets that clock no register (trunks, taps, the gate trees' upper
+nets and the branches to the partitions and SRAMs) route on M6 and M7, and the
+leaf nets on the signal layers.
 
 Resets
 ------
