@@ -12,6 +12,21 @@ set prefix [file rootname $result]
 read_db $input
 set block [ord::get_db_block]
 remove_fillers
+
+# Nets that the routed stage left without a wire and passed (at the top, each PHY port
+# drawn on its partition's pin) stay so unless the repair touches them. Every other net
+# must come out of the ECO with a wire.
+proc routable {net} {
+  return [expr {![$net isSpecial] && ![$net isConnectedByAbutment]
+                && [$net getITermCount] + [$net getBTermCount] >= 2}]
+}
+set unwired_in_input [dict create]
+foreach net [$block getNets] {
+  if {[routable $net] && [$net getWire] eq "NULL"} {
+    dict set unwired_in_input [$net getName] 1
+  }
+}
+puts "eco nets without a wire in the routed database: [dict size $unwired_in_input]"
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
@@ -20,27 +35,11 @@ foreach {layer adjustment} $route_adjustments {
 set_dont_use $dont_use
 
 # EXTRACTION
-# Extraction rewrites every wire in its own order and drops the router's patches, and
-# the detailed router then finds violations at the wire ends all over the block. Each
-# wire is copied to its net's global wire first and put back once the parasitics are
-# written, and the extracted network is dropped from the database.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    [odb::dbWire_create $net 1] append [$net getWire]
-  }
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${prefix}_input.spef
-foreach net [$block getNets] {
-  $net destroyParasitics
-  set kept [$net getGlobalWire]
-  if {$kept ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    [odb::dbWire_create $net] append $kept
-    odb::dbWire_destroy $kept
-  }
-}
+# The input is extracted in a session of its own (scripts/write_views.tcl), since this
+# session needs each net's global wire to hold the net's detailed wire once (REPAIR): a
+# global wire made again after one was destroyed stopped the session in dbWire::destroy.
+exec env LEVEL=$design ODB=$input VIEWS=${prefix}_input openroad -no_init -exit -threads 4 \
+  scripts/write_views.tcl >@ stdout 2>@ stderr
 
 # TIMING BEFORE
 proc read_parasitics {spef} {
@@ -128,8 +127,24 @@ puts "[llength $phy_nets] nets from the PHY inputs to the capture flops kept out
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set repair_hold_margin $::env(ECO_HOLD_MARGIN)
 }
+# Slew and load are repaired first, on the extracted parasitics: at the top the test-enable
+# nets of the clock-gate copies met the limit on the estimates of global route and
+# exceeded it once routed (run record "Top detailed route and sign-off").
+# The incremental global route reads every net's detailed wire when it starts, which on
+# the routed top had not ended after 50 minutes (in grt::Net::hasStackedVias). Each wire
+# is held in its net's global wire from before the route starts (9 s then) until it
+# ends, and the repair works on the extracted parasitics meanwhile. With the wires put
+# back before the repair, repair_design stopped the session (a segmentation fault in
+# sta::ConcreteParasitics::findParasiticNetwork).
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    [odb::dbWire_create $net 1] append [$net getWire]
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -start_incremental
 set_dont_touch $phy_nets
+repair_design_rules
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes \
   -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
@@ -154,8 +169,8 @@ check_placement -verbose
 
 # TOUCHED NETS
 # A net is routed again when its terminals changed or one of its cells is new, moved or
-# resized. Its old wire is removed, and the detailed router's first passes route only the
-# nets without a wire.
+# resized. Its held wire is dropped, and the detailed router's first passes route only
+# the nets without a wire.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -178,12 +193,26 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set touched_clocks 0
 dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getGlobalWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getGlobalWire]
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr touched_clocks
   }
 }
+# The repair leaves the clock tree's cells alone; a register that it resizes brings its
+# leaf clock net here, which routes on the signal layers at every level.
+puts "eco clock nets among the touched ones: $touched_clocks"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+foreach net [$block getNets] {
+  set kept [$net getGlobalWire]
+  if {$kept ne "NULL"} {
+    [odb::dbWire_create $net] append $kept
+    odb::dbWire_destroy $kept
+  }
+}
 
 # Every net that reaches the detailed router without a wire is routed by it, including
 # any that the global router cleared on its own.
@@ -199,12 +228,15 @@ set rerouted {}
 set kept_wires [dict create]
 set signal_nets 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+  if {![routable $net]} {
     continue
   }
   incr signal_nets
   set wire [$net getWire]
   if {$wire eq "NULL"} {
+    if {[dict exists $unwired_in_input [$net getName]] && ![dict exists $touched [$net getName]]} {
+      continue
+    }
     lappend rerouted [$net getName]
   } else {
     dict set kept_wires [$net getName] [wire_signature $wire]
@@ -265,10 +297,17 @@ puts "eco nets changed by the router outside the rerouted ones: $changed of [dic
 
 # ANTENNAS
 check_antennas -report_file ${prefix}_antenna.rpt
-set unrouted [expr {![design_is_routed]}]
-if {$violations > 0 || $unrouted} {
+set unrouted {}
+foreach net [$block getNets] {
+  if {[routable $net] && [$net getWire] eq "NULL"
+      && !([dict exists $unwired_in_input [$net getName]] && ![dict exists $touched [$net getName]])} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "eco nets without a wire after routing: [llength $unrouted] [lrange $unrouted 0 19]"
+if {$violations > 0 || [llength $unrouted]} {
   write_db ${prefix}_failed.odb
-  error "$violations router violations, unrouted nets [expr {$unrouted ? "remain" : "none"}]"
+  error "$violations router violations, [llength $unrouted] unrouted nets"
 }
 report_design_area
 

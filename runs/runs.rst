@@ -411,3 +411,33 @@ clock tree have no hold, overflow or DRC figures.
      - router 0 violations
      - 114,837 um2 with macros, 77%; route 1 h 30 min, 21.2 GB peak
      - 20_top_route_and_signoff.rst
+   * - top global route with its clock nets that clock no register on M6 and M7 (make global-route-rx_strip, commit 5ea30bf)
+     - rx_strip
+     - global route with repair, on the unchanged tree stage
+     - -4.9
+     - -12.4
+     - +26.3 SS, +9.7 FF
+     - 0, M7 at 3.2%
+     -
+     - 114,853 um2 with macros, 77%; 35 min, 5.5 GB
+     - 21_trunk_on_m7_and_eco.rst
+   * - top detailed route with the trunks on M7 (make detail-route-rx_strip), final stage run from it by hand
+     - rx_strip
+     - detailed route on 14 threads with jemalloc; fill, extraction, GDS
+     - -16.8
+     - -193.6
+     - +23.1 SS, +2.5 FF
+     -
+     - router 0; drc 2 rules (M7.W.3 10, M4.S.1 2) on 314 of 1,568 windows
+     - route 1 h 37 min, 21.2 GB peak
+     - 21_trunk_on_m7_and_eco.rst
+   * - own checks on the routed top (make checks CHECK_STAGE=routed)
+     - both
+     - routed databases of both levels read flat
+     - func SS -34.2 (flat)
+     - -642.2
+     - func +23.1 SS, +2.5 FF; shift +30.5 SS, +5.9 FF (flat)
+     -
+     -
+     - core_clk 588.5 ps, skew 122.5 ps
+     - 21_trunk_on_m7_and_eco.rst

@@ -9,42 +9,48 @@ partition `rx_port`, hardened once and placed eight times along the west edge, a
 the top `rx_strip` with the per-port buffer control, the SRAM column on the east
 edge, error-message aggregation and an APB4 register port.
 
-<img src="runs/pictures/rx_strip_final.png" width="64" alt="rx_strip after routing">
+<img src="runs/pictures/rx_strip_trunk_m7.png" width="64" alt="rx_strip after routing">
 
-The routed strip, 153 x 976.16 um (north at the top): the eight partitions on the
-west edge, the top channel in the middle and the SRAM column on the east edge, with
-cells coloured by threshold voltage and the M5 to M7 wiring over them.
+The routed strip with its clock trunks on M7, 153 x 976.16 um (north at the top):
+the eight partitions on the west edge, the top channel in the middle and the SRAM
+column on the east edge, with cells coloured by threshold voltage and the M5 to M7
+wiring over them (scripts/layout_picture.py on the final stage run from the routed
+database).
 
 The design is **not signed off**. The partition ends **SIGNOFF PASS**. The top is
-routed with 0 violations and has its GDS. Its sign-off run was stopped in drc for
-time and has no verdict yet; of the groups it judged, slack, electrical and
-parasitics are open. It misses setup at SS by 16.3 ps and hold at FF by 1.0 ps,
-and its core_clk trunk, routed on M5 instead of M7, makes the insertion 708.4 ps
-against 595 ps. Every miss stands in
-signoff/pending, and the fixes are listed under Open.
+routed with 0 violations, its clock trunks now on M7, and core_clk meets its
+insertion limit (588.5 ps against 595 ps) but not its skew limit (122.5 ps against
+100 ps). The top misses setup at SS by 16.8 ps (single-corner flow report) and
+34.2 ps read flat, at one input path into a clock-gate enable; every hold is met.
+The ECO stage on the routed top and a full sign-off run of the new route have not
+ended yet. Every miss stands in signoff/pending, and the fixes are listed under
+Open.
 
 ## Targets
 
 Figures are from the runs named, on the RTL of commit a3853c1 (frozen). The partition
-was built with the flow of commit 92688e0, and the top to global route with that of
-commit ce79c14, from a clean checkout. The top's detailed route, final stage and
-sign-off ran on commit 60e99c5 (`make signoff PERIOD=2`, record
-*Top detailed route and sign-off*), whose flow stages have the same inputs. Timing is
-at SS with 5% OCV and 30 ps uncertainty, on extracted parasitics. The flat checks
-read every partition under the top from the final netlists and SPEF of both levels.
+was built with the flow of commit 92688e0, and the top to its tree stage with that of
+commit ce79c14, from a clean checkout. The top's global and detailed route with the
+clock trunks on M7 ran on commit 5ea30bf, its own checks on commit 3e891a6
+(`make checks CHECK_STAGE=routed`, record *Trunk on M7 and the routed top's ECO*),
+and the figures of the earlier routed strip come from the record *Top detailed route
+and sign-off* (commit 60e99c5). Timing is at SS with 5% OCV and 30 ps uncertainty,
+on extracted parasitics. The flat checks read every partition under the top from
+the netlists and SPEF of both levels.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | egress throughput per port | 1000 beats per 1000 cycles | 1000 | signoff rx_port and rx_strip, bench |
-| cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port; the stage into `eg_data` misses setup on ports 1, 3 and 4 | scripts/check_cut_through.tcl |
+| cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port; the stage into `eg_data` misses setup on ports 0, 3 and 4 | scripts/check_cut_through.tcl (routed) |
 | partition setup and hold | 0 ps | setup +29.5 ps at SS, hold +3.3 ps at FF | signoff rx_port |
-| top setup and hold | 0 ps | setup **-16.3 ps** at SS (14 endpoints), hold **-1.0 ps** at FF (2 endpoints), in both modes | signoff rx_strip |
-| flat timing of the strip | 0 ps | func SS setup **-31.9 ps**, func FF hold **-1.0 ps**, shift hold **-38.9 ps** at SS and **-73.9 ps** at FF; func SS hold +19.1, func FF setup +198.7 ps, shift setup met | scripts/check_flat_timing.tcl |
+| top setup and hold | 0 ps | setup **-16.8 ps** at SS (TNS -193.6 ps), hold +23.1 ps at SS and +2.5 ps at FF, by the flow's report of each corner alone on a final stage run from the routed database; sign-off of this route not run yet | flow/report.tcl |
+| flat timing of the strip | 0 ps | func SS setup **-34.2 ps**; func SS hold +23.1, func FF setup +208.3, func FF hold +2.5, shift SS hold +30.5, shift FF hold +5.9 ps, shift setup met | scripts/check_flat_timing.tcl (routed) |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF | scripts/check_capture_skew.tcl |
+| PHY ports on the partitions' pins | joined with no wire, one buffer behind each | 1,176 of 1,176 joined, 1,176 buffered (rx_clk: its test mux) | scripts/check_phy_ports.tcl |
 | rx_clk insertion and skew | 350 ps, 80 ps | 199.6 ps, 70.5 ps | scripts/check_clock_insertion.tcl |
-| core_clk insertion and skew | 595 ps, 100 ps | **708.4 ps**, **137.5 ps** with the SRAM clock pins; root 51.1, trunk 426.9 to 451.4, tap 26.5 to 29.9, partition 175.8 to 176.3 ps to its latest register | scripts/check_clock_insertion.tcl |
-| SLVT share | at most 28% of cells | 3.5% of the partition, 4.1% of the top, 3.7% in all | scripts/check_cells.tcl |
-| static IR drop | 0.75% in a partition, 2.25% at the top | 0.30% in the partition; the top not judged yet | signoff rx_port, rx_strip |
+| core_clk insertion and skew | 595 ps, 100 ps | 588.5 ps, **122.5 ps** with the SRAM clock pins; root 52.0, trunk 323.7 to 333.5, tap 25.2 to 27.9, partition 175.7 to 176.2 ps to its latest register | scripts/check_clock_insertion.tcl (routed) |
+| SLVT share | at most 28% of cells | 3.5% of the partition, 4.0% of the top, 3.7% in all | scripts/check_cells.tcl (routed) |
+| static IR drop | 0.75% in a partition, 2.25% at the top | 0.30% in the partition; top 1.61% VDD and 1.06% VSS (earlier routed strip, same grid and cells) | signoff rx_port; signoff rx_strip --only ir |
 | partition utilization | 58% | 57.1% routed, within the check's one point | scripts/check_cells.tcl |
 | partition die area | 8,900 to 9,700 um2 | 8,987 um2 | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
@@ -53,7 +59,7 @@ read every partition under the top from the final netlists and SPEF of both leve
 | top's shift-path hold buffers | below 2% of the top's instances | **3,843**, 3.46% of 110,916 (besides 3,327 functional and 1,642 on SRAM inputs) | make hold-buffers |
 | scan shift through every chain | every chain | 2 of 2 partition chains, 8 of 8 strip chains (11,077 to 11,947 flops, 12,075 cycles) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | power | none | 11.14 mW a partition | signoff rx_port |
-| DRC, LVS, routing | clean | partition clean; top routed with 0 violations, LVS and antenna clean, drc not finished | signoff rx_port, rx_strip |
+| DRC, LVS, routing | clean | partition clean; top routed with 0 violations; LVS, antenna and routing clean on the earlier route; drc not finished | signoff rx_port, rx_strip |
 
 Figures that rest on the SRAM's abstract `fakeram7_256x256` model, which has only a
 typical view, are estimates: the SRAM power (6 mW each, assumed), the top's IR drop,
@@ -63,24 +69,31 @@ and the top's setup and hold.
 ## Closed and open
 
 Closed: the partition's sign-off; the top's stitch, clock tree and global route
-without overflow; the top's detailed route with 0 violations (1 h 30 min on 14
-threads, 21.2 GB peak with jemalloc); scan shift at both levels; the hand-off views
-of the partition.
+without overflow; the top's detailed route with 0 violations and its clock trunks
+on M7 (1 h 37 min on 14 threads, 21.2 GB peak with jemalloc); core_clk insertion;
+every flat hold at both modes and corners; the top's IR drop with the chip's bump
+array; scan shift at both levels; the hand-off views of the partition.
 
 Open:
 
-- The core_clk trunk is routed on M5 at default width, because its non-default rule
-  is given on M7 alone; the extracted trunk reads 427 to 451 ps against its 330 ps
-  share, and the tree stage must hold it on M7 before the taps are balanced again.
-- Setup at SS (-16.3 ps, an `xb_ready` input into a clock-gate copy) and hold at FF
-  (-1.0 ps) at the top, and the flat paths into `eg_data` of three ports: the ECO
-  stage on the routed top, with the partition model's error at its pins as margin.
-- The PHY nets, each drawn as a top port on its partition's pin, have no wire, so
-  sign-off reads them without parasitics and without a buffer at the top's port.
-- Slew over 0.32 ns at up to 253 pins, on the test-enable net to the clock-gate
-  copies' SE pins.
-- The top's drc was not finished in this period, and the strip's power figure was
-  lost with the stopped run.
+- core_clk skew 122.5 ps: the SRAM clock pins are balanced 40 ps ahead of their
+  registers and arrive first (466.0 ps), the partitions last (588.5 ps); the tree
+  stage must bring them within 100 ps.
+- Setup at SS (-16.8 ps, `xb_ready_5` into a clock-gate copy's enable; -34.2 ps
+  read flat) and the flat paths into `eg_data` of three ports: the ECO stage on the
+  routed top (`make eco-rx_strip`), with the partition model's error at its pins as
+  margin. Its incremental global route did not start within 50 minutes on the
+  routed top, and holding the wires in the nets' global wires around it stopped the
+  session in dbWire::destroy when a global wire was made twice; the stage now
+  extracts in a session of its own.
+- The PHY ports are drawn on the partitions' pins, since the partitions abut the
+  west edge, so sign-off reads them with no buffer and no parasitics: tool rows in
+  signoff/pending, with scripts/check_phy_ports.tcl standing in.
+- Slew over 0.32 ns at up to 253 pins on the test-enable nets (earlier route), for
+  the ECO stage.
+- The top's drc and the constraint audits (which did not end within their
+  60-minute time-out; `patience = 3` now) have no verdict yet, and the strip's
+  power figure was lost with a stopped run.
 - With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
   so the read rings of two plus two beats per class do not cover every mix of
   lengths at that size (planned size 8).
