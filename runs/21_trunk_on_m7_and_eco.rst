@@ -250,8 +250,13 @@ changed by what the last one showed:
    ``sta::ConcreteParasitics::findParasiticNetwork``.
 4. Extraction in a session of its own (``scripts/write_views.tcl``), so that
    the stage makes each global wire once, and the wires held through the repair
-   as in the second run. This run was started at the end of the period and had
-   not ended when this record was written.
+   as in the second run: the session stopped with a segmentation fault in
+   ``sta::Parasitics::parasiticNodeResistorMap`` (``reduceToPi``) at its first
+   timing on the extracted parasitics, a step that the third run, on the same
+   SPEF and 12 threads, had passed. The faults are thus not tied to one step,
+   and all four lie in the database's or the timer's parasitics and wires.
+5. The same stage on 4 threads, as the partition's ECO ran, was started at the
+   end of the period and had not ended when this record was written.
 
 The final stage of the committed flow still reads the routed database; it reads
 the ECO's once the stage has ended clean on the routed top.

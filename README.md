@@ -82,10 +82,11 @@ Open:
 - Setup at SS (-16.8 ps, `xb_ready_5` into a clock-gate copy's enable; -34.2 ps
   read flat) and the flat paths into `eg_data` of three ports: the ECO stage on the
   routed top (`make eco-rx_strip`), with the partition model's error at its pins as
-  margin. Its incremental global route did not start within 50 minutes on the
-  routed top, and holding the wires in the nets' global wires around it stopped the
-  session in dbWire::destroy when a global wire was made twice; the stage now
-  extracts in a session of its own.
+  margin. On the routed top its incremental global route did not start within 50
+  minutes with the detailed wires in place, and starts in 9 s with them held aside;
+  four runs then stopped with segmentation faults in OpenROAD's wire and parasitics
+  code, at different steps, and a fifth on 4 threads had not ended when this
+  period closed (record *Trunk on M7 and the routed top's ECO*).
 - The PHY ports are drawn on the partitions' pins, since the partitions abut the
   west edge, so sign-off reads them with no buffer and no parasitics: tool rows in
   signoff/pending, with scripts/check_phy_ports.tcl standing in.
