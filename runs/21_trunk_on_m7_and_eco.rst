@@ -255,8 +255,14 @@ changed by what the last one showed:
    timing on the extracted parasitics, a step that the third run, on the same
    SPEF and 12 threads, had passed. The faults are thus not tied to one step,
    and all four lie in the database's or the timer's parasitics and wires.
-5. The same stage on 4 threads, as the partition's ECO ran, was started at the
-   end of the period and had not ended when this record was written.
+5. The same stage on 4 threads, as the partition's ECO ran: the same fault at
+   the same step as the fourth run.
+
+The third run passed the step at which the fourth and fifth stopped, on the
+same script up to that point and an extraction of the same database, so the
+fault does not follow the script's order alone. The next step is a bounded
+session that reads the routed database and the stage's SPEF and times it at SS
+and FF, repeated, to find what the fault follows before the stage runs again.
 
 The final stage of the committed flow still reads the routed database; it reads
 the ECO's once the stage has ended clean on the routed top.

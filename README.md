@@ -84,9 +84,8 @@ Open:
   routed top (`make eco-rx_strip`), with the partition model's error at its pins as
   margin. On the routed top its incremental global route did not start within 50
   minutes with the detailed wires in place, and starts in 9 s with them held aside;
-  four runs then stopped with segmentation faults in OpenROAD's wire and parasitics
-  code, at different steps, and a fifth on 4 threads had not ended when this
-  period closed (record *Trunk on M7 and the routed top's ECO*).
+  five runs then stopped with segmentation faults in OpenROAD's wire and parasitics
+  code, at different steps (record *Trunk on M7 and the routed top's ECO*).
 - The PHY ports are drawn on the partitions' pins, since the partitions abut the
   west edge, so sign-off reads them with no buffer and no parasitics: tool rows in
   signoff/pending, with scripts/check_phy_ports.tcl standing in.
