@@ -51,6 +51,16 @@ of four threads for most of its length:
 The route has 1,342,185 um of wire, with 11,599 um on M7 (8,265 um before) and
 180,603 um on M5 (192,287 um before), and 1,512,155 vias.
 
+Hold buffers by cause on the routed database (``make hold-buffers
+LEVEL=rx_strip STAGE=routed``), after the global route's repair added 134:
+
+.. code-block:: text
+
+   9020 hold buffers in 111120 instances of rx_strip (8.12%), taps and fill left out
+     shift        3733  3.36%
+     functional   3631  3.27%
+     sram         1656  1.49%
+
 core_clk on the new route
 -------------------------
 

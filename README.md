@@ -56,7 +56,7 @@ the netlists and SPEF of both levels.
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
 | partition cells | about 24,000 | 25,433 synthesized, 30,305 routed | signoff rx_port, scripts/check_cells.tcl |
 | top's own cells | about 92,000; limit 184,000 synthesized | 91,890 synthesized, 110,900 routed | signoff rx_strip, scripts/check_cells.tcl |
-| top's shift-path hold buffers | below 2% of the top's instances | **3,843**, 3.46% of 110,916 (besides 3,327 functional and 1,642 on SRAM inputs) | make hold-buffers |
+| top's shift-path hold buffers | below 2% of the top's instances | **3,733**, 3.36% of 111,120 (besides 3,631 functional and 1,656 on SRAM inputs), routed with the trunks on M7 | make hold-buffers |
 | scan shift through every chain | every chain | 2 of 2 partition chains, 8 of 8 strip chains (11,077 to 11,947 flops, 12,075 cycles) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | power | none | 11.14 mW a partition | signoff rx_port |
 | DRC, LVS, routing | clean | partition clean; top routed with 0 violations; LVS, antenna and routing clean on the earlier route; drc not finished | signoff rx_port, rx_strip |
@@ -97,7 +97,7 @@ Open:
 - With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
   so the read rings of two plus two beats per class do not cover every mix of
   lengths at that size (planned size 8).
-- Shift-path hold buffers: 3.46% against 2% after three stitch orders.
+- Shift-path hold buffers: 3.36% against 2% after three stitch orders.
 - The partition's timing model is optimistic by up to 77 ps for setup at its
   `reg_` and `core_rst_n` inputs and 19 ps for hold at its outputs
   (`make check-boundary-model`).
