@@ -21,9 +21,11 @@ The design is **not signed off**. The partition ends **SIGNOFF PASS**. The top i
 routed with 0 violations, its clock trunks now on M7, and core_clk meets its
 insertion limit (588.5 ps against 595 ps) but not its skew limit (122.5 ps against
 100 ps). The top misses setup at SS by 16.8 ps (single-corner flow report) and
-34.2 ps read flat, at one input path into a clock-gate enable; every hold is met.
-The ECO stage on the routed top and a full sign-off run of the new route have not
-ended yet. Every miss stands in signoff/pending, and the fixes are listed under
+34.2 ps read flat, on the paths from `xb_ready_5` into clock-gate enables; every
+hold is met. drc of the new route finds the trunks' width (an even multiple of
+M7's, which the deck forbids) and two M4 spacing markers. The ECO stage stops with
+segmentation faults on the routed top, and no full sign-off run of the new route
+has ended. Every miss stands in signoff/pending, and the fixes are listed under
 Open.
 
 ## Targets
@@ -91,9 +93,11 @@ Open:
   signoff/pending, with scripts/check_phy_ports.tcl standing in.
 - Slew over 0.32 ns at up to 253 pins on the test-enable nets (earlier route), for
   the ECO stage.
-- The top's drc and the constraint audits (which did not end within their
-  60-minute time-out; `patience = 3` now) have no verdict yet, and the strip's
-  power figure was lost with a stopped run.
+- drc: M7.W.3 at 10 places on the trunks, whose rule is four times M7's width
+  (three at the tree stage), and M4.S.1 at 2 places near the scan_clk trunk.
+- The constraint audits (which did not end within their 60-minute time-out;
+  `patience = 3` now) have no verdict yet, and the strip's power figure was lost
+  with a stopped run.
 - With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
   so the read rings of two plus two beats per class do not cover every mix of
   lengths at that size (planned size 8).
