@@ -254,7 +254,9 @@ puts "scan_clk trunk to [dict size $scan_pins] partition pins"
 # TRUNK RULE
 # The rule is given on M7 alone. On every layer its wide via stacks at the repeater pins
 # break M4's rectangle-only rule, which the router then fails to repair.
-create_ndr -name clock_trunk -width {M7 *4} -spacing {M7 *2}
+# The width is an odd multiple of M7's minimum, as the kit's M7.W.3 asks; at four times
+# it the routed trunk broke that rule at ten places.
+create_ndr -name clock_trunk -width {M7 *5} -spacing {M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -574,7 +576,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
-    set partition_gap [expr {$leaf - $partition_clock_latency - [pin_arrival $partition_pin]}]
+    set partition_gap [expr {$leaf - $partition_clock_latency - $partition_clock_advance - [pin_arrival $partition_pin]}]
     set sram_gap [expr {$leaf - $sram_clock_lead - [pin_arrival $sram_pin]}]
     add_delay clock_partition_$port/A [delay_chain $partition_gap]
     add_delay clock_sram_$port/A [delay_chain $sram_gap]
@@ -622,14 +624,12 @@ repair_design -max_wire_length $max_wire_length -slew_margin $repair_design_marg
 repair_design_rules
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes \
   -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
-  -max_utilization $repair_utilization
+hold_repair
 
 # One pass gives each endpoint one buffer, which leaves the scan inputs behind the
 # clock gates (up to 85 ps later than the free flops of their leaf) short, so a
 # second pass finishes them.
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
-  -max_utilization $repair_utilization
+hold_repair
 detailed_placement
 check_placement -verbose
 estimate_clock_parasitics

@@ -147,8 +147,7 @@ set_dont_touch $phy_nets
 repair_design_rules
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes \
   -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
-  -max_utilization $repair_utilization
+hold_repair
 unset_dont_touch $phy_nets
 
 # LEGALIZATION

@@ -33,8 +33,7 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $repair_setup_margin -max_passes $repair_passes \
   -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
-  -max_utilization $repair_utilization
+hold_repair
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $output/congestion_repair_timing.rpt

@@ -247,3 +247,20 @@ proc repair_design_rules {} {
   repair_design -slew_margin $repair_design_margin -cap_margin $repair_design_margin
   set_case_analysis 0 $test_ports
 }
+
+# HOLD REPAIR
+# A level that names hold_delay_cells frees them for hold repair alone, and bars them
+# again after it, so that no setup or design-rule repair takes a delay cell for a buffer.
+proc hold_repair {} {
+  global repair_hold_margin repair_hold_buffers repair_utilization hold_delay_cells
+  set cells {}
+  if {[info exists hold_delay_cells]} {
+    set cells [get_lib_cells $hold_delay_cells]
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffers \
+    -max_utilization $repair_utilization
+  if {[llength $cells] > 0} {
+    set_dont_use $cells
+  }
+}

@@ -80,7 +80,14 @@ set leaf_root_master BUFx12f_ASAP7_75t_SL
 set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} ;# SLVT, since every leaf adds to the insertion
 set delay_master BUFx2_ASAP7_75t_L               ;# chained ahead of early leaves and the macros
 set partition_clock_latency 154.0              ;# ps, mean core_clk insertion inside the routed partition at SS
-set sram_clock_lead 40.0                       ;# ps, SRAM clock ahead of the flops that write it
+set sram_clock_lead 10.0                       ;# ps, SRAM clock ahead of the flops that write it
+# On the routed strip the partitions' registers arrived after the top's leaves that the
+# tree stage had balanced them to (partitions from 543.3 ps, the top's latest register
+# 562.1 ps), and with the SRAM clocks 40 ps ahead the skew over every sink was 122.5 ps
+# against 100 (run record "Trunk on M7 and the routed top's ECO"). The SRAM lead is cut
+# to 10 ps and the partition pins are clocked 10 ps earlier than their leaf's mean less
+# the partition's own insertion.
+set partition_clock_advance 10.0               ;# ps
 set repair_hold_margin 10                      ;# ps
 set clock_gate_pattern ICG*
 set clock_gate_master ICGx4_ASAP7_75t_L
@@ -91,6 +98,10 @@ set clock_gate_cluster_diameter 60             ;# um
 # REPAIR AFTER THE TREE
 set repair_corners {SS FF}
 set repair_hold_buffers 30                     ;# percent of the instances
+# The kit's hold cells (HB*), which the flow's dont_use list bars with every *xp* cell,
+# serve hold repair alone: each gives a longer delay for its area than the BUFx2 chains,
+# and the SRAM inputs need more of it with the shorter SRAM lead.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set min_clock_routing_layer $min_clock_layer
 
 # GLOBAL ROUTE
