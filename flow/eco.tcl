@@ -59,6 +59,18 @@ proc report_slack {when} {
   puts "eco slack $when: [join $figures {, }]"
 }
 
+# THREADS
+# On the routed top the session stopped with segmentation faults in the timer's
+# parasitics: in sta::ConcreteParasitics::findParasiticNetwork during repair_design, and
+# twice in sta::Parasitics::parasiticNodeResistorMap (reduceToPi) at the first timing on
+# the SPEF read for SS and FF, on 12 and on 4 threads, a step that an earlier run on an
+# extraction of the same database had passed (run record "Trunk on M7 and the routed
+# top's ECO"). A fault that comes and goes at one thread count points to the timer's
+# threads, so timing and repair run on one thread and the detailed router on the
+# session's threads.
+set route_threads [ord::thread_count]
+set_thread_count 1
+
 set ::clock_tree_built 1
 read_constraints $sdc_func
 read_parasitics ${prefix}_input.spef
@@ -244,6 +256,7 @@ foreach net [$block getNets] {
 puts "eco nets touched by the repair: [dict size $touched], without a wire before routing: [llength $rerouted] of $signal_nets"
 
 # DETAILED ROUTE
+set_thread_count $route_threads
 # Pin access is computed once, for the new cells too, so that a second route reuses it.
 # A routed net can stop the router with DRT-1231 where its wire meets a pin on the edge
 # of a routing window whose access points lie in the next window. Its wire is removed
@@ -314,6 +327,7 @@ write_db $result
 
 # TIMING AFTER
 # Extraction rewrites the wires, so it follows the database.
+set_thread_count 1
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $prefix.spef
 read_parasitics $prefix.spef
