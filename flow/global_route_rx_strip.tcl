@@ -21,4 +21,6 @@ proc set_routing_layers {args} {
   set_routing_layers_of_level {*}$args
 }
 
+# The repairs keep a setup margin at the clock gates' enables, as at the tree stage.
+source flow/clock_gate_margin.tcl
 source flow/global_route.tcl
