@@ -441,3 +441,33 @@ clock tree have no hold, overflow or DRC figures.
      -
      - core_clk 588.5 ps, skew 122.5 ps
      - 21_trunk_on_m7_and_eco.rst
+   * - partition rebuilt from an empty build folder (make signoff PERIOD=1 THREADS=14, files of commit 680b9a7)
+     - rx_port
+     - GDS, views, sign-off
+     - +29.5
+     - 0.0
+     - +34.3 SS, +3.3 FF; 3,079 hold buffers (2,888 shift)
+     -
+     - router 0; SIGNOFF PASS
+     - 40 min to its views, 14.2 GB peak; sign-off 941 s
+     - 22_rebuild_shorter_sram_lead.rst
+   * - top tree stage with a 10 ps SRAM lead and the hold cells (same run)
+     - rx_strip
+     - clock tree with repair
+     - +19.3
+     - 0.0
+     - 0.0; 5,464 hold buffers (2,988 shift, 1,865 functional, 611 SRAM)
+     -
+     -
+     - 114,749 um2 with macros, 77%; 49 min
+     - 22_rebuild_shorter_sram_lead.rst
+   * - top global route (same run)
+     - rx_strip
+     - global route with repair
+     - +19.9
+     - 0.0
+     - +9.5 SS, +0.3 FF; 5,582 hold buffers (3,094 shift, 1,877 functional, 611 SRAM)
+     - 0, M7 at 3.1%
+     -
+     - 114,765 um2 with macros, 77%; 28 min, 5.5 GB
+     - 22_rebuild_shorter_sram_lead.rst

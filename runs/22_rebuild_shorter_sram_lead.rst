@@ -1,0 +1,148 @@
+Rebuild with the shorter SRAM lead and the hold cells
+=====================================================
+
+Both levels were rebuilt from an empty build folder by ``make signoff
+PERIOD=1 THREADS=14`` (started at commit a6d5cd7), and the top's detailed route
+opened the second period (``make signoff PERIOD=2 THREADS=14``). Commits 6e3503b
+and 680b9a7 landed while the partition was being built, before the top's tree
+stage started; they change only files that the partition and the top's stages
+before the tree do not read, so every stage of the run read the files of commit
+680b9a7.
+
+What changed against the record *Trunk on M7 and the routed top's ECO*, and why:
+
+- ``sram_clock_lead`` from 40 to 10 ps and ``partition_clock_advance`` of 10 ps
+  (``flow/rx_strip.tcl``, ``flow/cts_rx_strip.tcl``): the routed strip's
+  core_clk skew was 122.5 ps against 100, from the SRAM clock pins at 466.0 ps
+  to the partitions' latest register at 588.5 ps, and the partitions' registers
+  began at 543.3 ps where the top's ended at 562.1 ps.
+- The kit's hold cells ``HB1xp67`` to ``HB4xp67`` (RVT), which the dont_use list
+  bars with every ``*xp*`` cell, are freed for hold repair alone (``hold_repair``
+  in ``flow/kit.tcl``), since the shorter lead asks more hold delay at the SRAM
+  inputs.
+- The trunk rule at five times M7's width instead of four, an odd multiple as
+  M7.W.3 asks (ten M7.W.3 markers on the earlier route).
+- ``flow/clock_gate_margin.tcl``: the top's repairs at the tree stage and global
+  route see 30 ps more setup uncertainty at the clock gates' clock pins, since
+  the enables of port 5's skid-gate copies read -4.9 ps at global route and
+  -16.8 ps once routed. **It reached only 136 of the 1,808 clock gates**: the
+  script names each pin by its instance name, and ``get_pins`` did not find the
+  1,672 whose names hold escaped brackets (``g_east\[p\]...``, warning STA-0363
+  for each). ``get_cells -filter "ref_name =~ ICG*"`` finds all 1,808 on the
+  same database. The script is left as it ran, so that the stages of this run
+  keep their input hashes; the fix reruns the top from its tree stage.
+
+First period
+------------
+
+.. code-block:: text
+
+   STEP build-rx_port            passed in 2393 s    14.2 GB peak   router violations 0
+   STEP global-route-rx_strip    passed in 6018 s     5.5 GB peak
+   STEP signoff-rx_port          passed in  941 s     7.8 GB peak   SIGNOFF PASS rx_port: 27 passed
+   STEP scan-shift-rx_port       passed in   96 s     0.6 GB peak   chains 0 and 1 pass
+   signoff: 4 passed, 0 failed
+
+The period took 2 h 43 min (12:59 to 15:42 UTC). The top's synthesis (134 s,
+91,890 cells, ``make synth-rx_strip``) ran beside the partition's build from the
+same commit, and the period's make found it standing. Stage times, from each
+stage log's creation and last write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rx_port
+     - rx_strip
+   * - synthesis, scan, floorplan, grid
+     - 31, 11, 12, 42 s
+     - 134, 17, 25, 221 s
+   * - global placement, stitch, placement
+     - 84, 8, 46 s
+     - 450, 18, 262 s
+   * - clock tree and its repair
+     - 153 s
+     - 49 min
+   * - global route and its repair
+     - 126 s (shift hold 66 s)
+     - 28 min
+   * - detailed route, final, GDS
+     - 22 min 43 s, 86 s, 9 s
+     -
+
+The partition came out as before: setup +29.5 ps at SS, hold +3.3 ps at FF,
+router 0 violations, SIGNOFF PASS with the same figures in runs/signoff.csv.
+``make handoff-rx_port`` on it took 5 min 31 s on one thread: every read-back
+passed, and the hand-off views read the sign-off's slack within 0.21 ps.
+
+Tree stage
+----------
+
+.. code-block:: text
+
+   216 clock gates, 1592 copies added
+   trunk root 57.6 ps; taps 364.0 to 369.6 ps
+   79 clock delay buffers
+   leaves (55 roots): mean arrival 510.4 to 519.5 ps, latest 519.1 to 528.0 ps
+   port p: partition pin 389.7 to 396.3 ps, SRAM clock 493.8 to 497.0 ps
+   [INFO RSZ-0032] Inserted 1705 hold buffers.      (first pass; the second found none)
+   worst slack max 19.3   worst slack min 0.0   Design area 114749 um^2 77% utilization
+
+The SRAM clock pins now sit within 3.2 ps of each other, 10 ps ahead of the leaf
+means (against 466.0 to 495.1 ps with the 40 ps lead).
+
+Global route
+------------
+
+No overflow on any layer in the router's final report, M7 at 3.13%:
+
+.. code-block:: text
+
+   M2   31.49%   M3   44.90%   M4   32.48%   M5   18.52%   M6   14.20%   M7   3.13%   overflow 0 / 0 / 0
+   before repair:  worst slack max -19.2   worst slack min -5.1   tns max -672.7
+   after repair:   Inserted 118 hold buffers; Design area 114765 um^2 77% utilization
+   timing of global_routed at SS   wns max 0.0   worst slack max 19.9    worst slack min 9.5
+   timing of global_routed at FF   wns max 0.0   worst slack max 250.7   worst slack min 0.3
+
+The first route's congestion file (``congestion.rpt``) names four gcells in the
+trunk channel (x 97.5 to 102.0 um, at y 61.6, 299.3, 405.3 and 537.5 um) with an
+overflow of 1 or 2 tracks, which the router's extra iterations removed. Global
+route had read -4.9 ps of setup on the earlier tree; it now reads +19.9 ps.
+
+.. image:: pictures/rx_strip_global_routed_congestion.png
+   :width: 120
+
+``runs/pictures/rx_strip_global_routed_congestion.png`` (scripts/layout_picture.py
+on the global-routed database, with the four gcells of ``congestion.rpt``).
+
+Hold buffers by cause (``make hold-buffers LEVEL=rx_strip``), all of them
+``HB4xp67_ASAP7_75t_R``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checkpoint
+     - all
+     - shift
+     - functional
+     - SRAM inputs
+   * - tree stage
+     - 5,464 (5.08% of 107,548)
+     - 2,988 (2.78%)
+     - 1,865 (1.73%)
+     - 611 (0.57%)
+   * - global route
+     - 5,582 (5.18% of 107,689)
+     - 3,094 (2.87%)
+     - 1,877 (1.74%)
+     - 611 (0.57%)
+   * - earlier route (BUFx2 chains, 40 ps lead)
+     - 9,020 (8.12% of 111,120)
+     - 3,733 (3.36%)
+     - 3,631
+     - 1,656
+
+The hold cells took the top's hold buffers from 9,020 to 5,582 with a lead
+30 ps shorter, and the shift-path share from 3.36% to 2.87%, still over the 2%
+of the design review (R33). The partition's routed database holds 3,079 hold
+buffers (2,888 on shift paths), as before.
