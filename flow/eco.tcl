@@ -217,11 +217,14 @@ dict for {name net} $touched {
 # leaf clock net here, which routes on the signal layers at every level.
 puts "eco clock nets among the touched ones: $touched_clocks"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+# Each held wire is copied back into its net's detailed wire. The held copy stays: its
+# removal stopped the session with a segmentation fault in dbWire::destroy (in
+# dbTechVia::getTopLayer, while the wire's box was taken), so it stays in the database
+# as the net's global wire.
 foreach net [$block getNets] {
   set kept [$net getGlobalWire]
   if {$kept ne "NULL"} {
     [odb::dbWire_create $net] append $kept
-    odb::dbWire_destroy $kept
   }
 }
 

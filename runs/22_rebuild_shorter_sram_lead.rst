@@ -146,3 +146,63 @@ The hold cells took the top's hold buffers from 9,020 to 5,582 with a lead
 30 ps shorter, and the shift-path share from 3.36% to 2.87%, still over the 2%
 of the design review (R33). The partition's routed database holds 3,079 hold
 buffers (2,888 on shift paths), as before.
+
+Second period: detailed route and final stage
+---------------------------------------------
+
+``make signoff PERIOD=2 THREADS=14``, the route alone on the machine:
+
+.. code-block:: text
+
+   STEP detail-route-rx_strip   passed in 4409 s   21.1 GB peak   router violations 0
+   iterations 0 to 5: 52,566 (22 min 48 s), 9,195, 7,462, 220, 5, 0 violations
+   nets joined by a port drawn on a partition pin: 1176, unrouted nets: 0
+   wire: 1,338,574 um (M2 208,317, M3 510,510, M4 316,899, M5 180,052, M6 111,578, M7 11,215 um)
+   STEP build-rx_strip          passed in 1631 s    4.4 GB peak   541,374 filler cells
+
+The route took 1 h 13 min on 14 threads with jemalloc, against 1 h 37 min for
+the earlier tree. The flow's reports of the final stage, each corner in a
+session of its own:
+
+.. code-block:: text
+
+   timing of final at SS   wns max -5.2   tns max -5.2   worst slack min  6.8
+   timing of final at TT   worst slack max 183.3          worst slack min  0.8
+   timing of final at FF   worst slack max 243.8          worst slack min -3.8
+
+The setup miss is one path, from ``u_reg_chain.down_target[3][2]`` into
+``u_port_3/reg_req_valid`` (942.3 ps against 937.1 ps required): the
+partition's ``reg_`` inputs, where its timing model read up to 77 ps optimistic
+against the flat session (``make check-boundary-model``, record *Trunk on M7
+and the routed top's ECO*), and where the top's repair at global route had
+kept +19.9 ps. The hold miss at FF is a scan input,
+``u_egress_0.xb_data[39]`` to ``u_egress_0.xb_data[48]/SI``, between two flops
+of different clock-gate copies whose clocks arrive 62.7 ps apart at FF.
+Global route had read +0.3 ps of hold at FF. Both are for the ECO stage.
+
+core_clk on the routed strip
+----------------------------
+
+``scripts/check_clock_insertion.tcl`` at SS, run by hand on the routed databases
+of both levels (views written by ``scripts/write_views.tcl``, 12 min 22 s on 2
+threads beside the final stage):
+
+.. code-block:: text
+
+   core_clk    33403     493.2     562.4      69.1  top
+   core_clk     5743     545.9     580.0      34.1  u_port_5      (partitions: latest 580.0 to 589.1)
+   core_clk     5743     555.1     589.1      34.1  u_port_1
+   core_clk        8     493.2     503.9      10.7  SRAM clock pins
+   core_clk    79355     493.2     589.1      95.9  strip, SRAM clock pins included
+   PASS core_clk_insertion: 589.1 ps against 595 ps at SS
+   PASS core_clk_skew: 95.9 ps against 100 ps at SS, SRAM clock pins included
+
+By stage, for the partitions: root 51.7 ps, trunk 326.7 to 334.4 ps (budget
+330: ports 0 to 3 read 331.6 to 334.4), tap 24.7 to 27.6 ps (30), tree mean
+158.6 to 159.1 ps and latest 175.7 to 176.2 ps from the tap (163 and 180). The
+top's leaves read 62.6 to 98.0 ps mean from their taps and the gate trees 98.2
+to 107.5 ps, latest 123.0 ps. The SRAM clock pins moved from 466.0 to 495.1 ps
+to 493.2 to 503.9 ps, which brings the skew from 122.5 to 95.9 ps. The
+partitions' latest registers did not move (588.5 ps before, 589.1 ps now): the
+10 ps advance of their pins is not seen on the routed strip, and the skew is
+met by the SRAM pins alone, with 4.1 ps to spare.
