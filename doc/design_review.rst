@@ -371,10 +371,11 @@ partitions sit outside the top's rows.
        buffer's threshold voltage, which puts the roots' means within about
        10 ps of each other.
      - scripts/check_clock_insertion.tcl, SRAM clock pins among the sinks.
-       Open: on the routed strip the skew is 122.5 ps with the trunk on M7
-       (137.5 ps with it on M5), from the SRAM clock pins at 466.0 ps, 40 ps
-       ahead of their registers, to the partitions' latest register at
-       588.5 ps (run record *Trunk on M7 and the routed top's ECO*).
+       Closed on the rebuilt strip: with the SRAM lead cut to 10 ps the SRAM
+       clock pins arrive at 493.2 to 503.9 ps and the partitions' latest
+       register at 589.1 ps, a skew of 95.9 ps against 100 (run record
+       *Rebuild with the shorter SRAM lead and the hold cells*; 122.5 ps with
+       the 40 ps lead).
    * - R26
      - In shift mode the partition's ``rx_clk`` rows feed the FIFO read
        register, 144 D pins a port, while the partition's ``core_clk`` comes

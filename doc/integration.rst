@@ -146,20 +146,21 @@ derate, from the pin to the latest register (specification, Clocking).
 =====================================================  ========  ==============
 Stage                                                  Budget    Measured
 =====================================================  ========  ==============
-pin, test mux and root buffer                          45 ps     52.0 ps
-trunk, 902.7 um with repeaters                         330 ps    323.7 to 333.5 ps
-tap buffers                                            30 ps     25.2 to 27.9 ps
+pin, test mux and root buffer                          45 ps     51.7 ps
+trunk, 902.7 um with repeaters                         330 ps    326.7 to 334.4 ps
+tap buffers                                            30 ps     24.7 to 27.6 ps
 branch, partition or top leaf, to the latest register  180 ps    175.7 to 176.2 ps
-sum, against the limit of 595 ps                       585 ps    588.5 ps
+sum, against the limit of 595 ps                       585 ps    589.1 ps
 =====================================================  ========  ==============
 
 The measured column is the routed, extracted strip read flat at SS, with the
-latest register in partition 1 (run record *Trunk on M7 and the routed top's ECO*). The trunk runs on M7
-at its wide rule, since the top's clock nets that clock no register route on M6
-and M7 alone. Skew is taken over all ``core_clk`` sinks with the SRAM clock pins
-included, against the limit of 100 ps, and measures 122.5 ps: the SRAM clock
-pins, balanced 40 ps ahead of the registers that write them, arrive first
-(466.0 ps) and the partitions' registers last (588.5 ps).
+latest register in partition 1 (run record *Rebuild with the shorter SRAM lead
+and the hold cells*). The trunk runs on M7 at its wide rule, since the top's
+clock nets that clock no register route on M6 and M7 alone. Skew is taken over
+all ``core_clk`` sinks with the SRAM clock pins included, against the limit of
+100 ps, and measures 95.9 ps: the SRAM clock pins, balanced 10 ps ahead of the
+registers that write them, arrive first (493.2 to 503.9 ps) and the partitions'
+registers last (589.1 ps).
 
 The ``core_clk`` budgets of the strip's ports count from the mean arrival of
 ``core_clk`` at its registers, not from the pin. The chip's clock tree must
@@ -401,8 +402,9 @@ modes. The following figures rest on it and are estimates:
 - setup and hold at the SRAM pins at SS and FF, with the 50 ps of setup at
   the far side of the channel, the 50 ps of hold at the SRAM inputs and the
   delay cells that meet that hold at FF
-- the SRAM clock lead of up to 40 ps at SS (about 22 ps at FF), and with it
-  the ``core_clk`` skew, which counts the SRAM clock pins
+- the SRAM clock lead of 10 ps at SS, and with it the ``core_clk`` skew,
+  which counts the SRAM clock pins (95.9 ps on the rebuilt strip)
 - the setup and hold figures of the top, which include the SRAM paths
-  (setup -16.3 ps at SS and hold -1.0 ps at FF on the routed strip, run record
+  (setup -5.2 ps at SS and hold -3.8 ps at FF on the rebuilt strip, run record
+  *Rebuild with the shorter SRAM lead and the hold cells*; earlier, run record
   *Top detailed route and sign-off*), and the Liberty models of the strip

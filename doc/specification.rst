@@ -587,14 +587,16 @@ branch's margin are derived under Sizes and margins, Clock budget.
 
 Skew is taken over every ``core_clk`` sink with the SRAM clock pins included,
 and is split as 25 ps between taps, 35 ps among the registers of a leaf or a
-partition, and an SRAM lead of at most 40 ps, against the limit of 100 ps. The
+partition, and an SRAM lead of at most 40 ps, against the limit of 100 ps; the
+lead as built is 10 ps. The
 registers on port paths (``xb_``, ``tx_``, ``apb_p``) sit on branches at the
 mean arrival, within 30 ps of it, since the port budgets count from the mean.
 
-The SRAM clock pins are tapped up to 40 ps ahead of the top's flops at SS. The
-lead covers most of the 50 ps hold time at the SRAM inputs, and the SRAM read
-paths have the setup slack for it. At FF the lead shrinks to about 22 ps, so
-SRAM input hold at FF that the lead leaves open is met with delay cells on
+The SRAM clock pins are tapped 10 ps ahead of the top's flops at SS. With the
+40 ps lead first built, the SRAM clock pins were the earliest sinks and the skew
+on the routed strip was 122.5 ps; at 10 ps it is 95.9 ps (run record *Rebuild
+with the shorter SRAM lead and the hold cells*). The 50 ps hold time at the SRAM
+inputs that the lead leaves open is met with the kit's hold cells (HB4xp67) on
 those inputs. These cells are a designed part of the SRAM interface and are
 counted apart from the hold buffers of shift and functional paths.
 
@@ -683,7 +685,7 @@ about 10 ps (run record *Top stitch, clock tree and north cap*). The partition's
 pin is then delayed until it leads the leaves' registers by the partition's own
 mean insertion (154 ps), so that the flops on both sides of the partition
 boundary are clocked together, and the SRAM's clock until it leads them by
-40 ps. Clock nets that clock no register (trunks, taps, the gate trees' upper
+10 ps. Clock nets that clock no register (trunks, taps, the gate trees' upper
 nets and the branches to the partitions and SRAMs) route on M6 and M7, and the
 leaf nets on the signal layers.
 

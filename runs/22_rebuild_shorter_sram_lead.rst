@@ -206,3 +206,26 @@ to 493.2 to 503.9 ps, which brings the skew from 122.5 to 95.9 ps. The
 partitions' latest registers did not move (588.5 ps before, 589.1 ps now): the
 10 ps advance of their pins is not seen on the routed strip, and the skew is
 met by the SRAM pins alone, with 4.1 ps to spare.
+
+ECO stage on the rebuilt strip
+------------------------------
+
+``make THREADS=8 eco-rx_strip`` on the routed database, with the stage's timing
+and repair on one thread (commit 6e3503b) and beside the own checks:
+
+.. code-block:: text
+
+   eco nets without a wire in the routed database: 1176
+   eco slack before: setup SS -5.2 ps, setup FF 231.7 ps, hold SS 6.8 ps, hold FF -4.3 ps
+   [INFO RSZ-0034] Found 52 slew violations.   [INFO RSZ-0038] Inserted 68 buffers in 52 nets.
+   setup: 70 endpoints, WNS -5.164 to +21.036 ps (13 cells resized)
+   [INFO RSZ-0046] Found 318 endpoints with hold violations.
+   eco clock nets among the touched ones: 0
+   Signal 11 received ... odb::dbTechVia::getTopLayer() ... odb::dbWire::getBBox() ... odb::dbWire::destroy
+
+The first timing on the SPEF read for SS and FF, where the fourth and fifth runs
+of the earlier record had stopped, passed on one thread, and so did the repair
+of slew, setup and hold and the legalization. The session then stopped while
+each held wire was copied back into its net's detailed wire and the held copy
+destroyed. The held copies now stay as the nets' global wires (this commit), and
+the stage runs again.

@@ -9,59 +9,57 @@ partition `rx_port`, hardened once and placed eight times along the west edge, a
 the top `rx_strip` with the per-port buffer control, the SRAM column on the east
 edge, error-message aggregation and an APB4 register port.
 
-<img src="runs/pictures/rx_strip_trunk_m7.png" width="64" alt="rx_strip after routing">
+<img src="runs/pictures/rx_strip_rebuilt.png" width="64" alt="rx_strip after routing">
 
-The routed strip with its clock trunks on M7, 153 x 976.16 um (north at the top):
-the eight partitions on the west edge, the top channel in the middle and the SRAM
-column on the east edge, with cells coloured by threshold voltage and the M5 to M7
-wiring over them (scripts/layout_picture.py on the final stage run from the routed
-database).
+The rebuilt strip after routing, 153 x 976.16 um (north at the top): the eight
+partitions on the west edge, the top channel in the middle and the SRAM column on
+the east edge, with cells coloured by threshold voltage and the M5 to M7 wiring over
+them (scripts/layout_picture.py on its final stage).
 
-The design is **not signed off**. The partition ends **SIGNOFF PASS**. The top is
-routed with 0 violations, its clock trunks now on M7, and core_clk meets its
-insertion limit (588.5 ps against 595 ps) but not its skew limit (122.5 ps against
-100 ps). The top misses setup at SS by 16.8 ps (single-corner flow report) and
-34.2 ps read flat, on the paths from `xb_ready_5` into clock-gate enables; every
-hold is met. drc of the new route finds the trunks' width (an even multiple of
-M7's, which the deck forbids) and two M4 spacing markers. The ECO stage stops with
-segmentation faults on the routed top, and no full sign-off run of the new route
-has ended. Every miss stands in signoff/pending, and the fixes are listed under
-Open.
+The design is **not signed off**. The partition ends **SIGNOFF PASS**, rebuilt from
+an empty build folder. The top was rebuilt with it (record *Rebuild with the shorter
+SRAM lead and the hold cells*): routed with 0 violations in 1 h 13 min, core_clk
+meets its insertion (589.1 ps against 595 ps) and now its skew (95.9 ps against
+100 ps). The top misses setup at SS by 5.2 ps on one path into a partition's `reg_`
+input and hold at FF by 3.8 ps on one scan input (the flow's report of each corner
+alone); the ECO stage now passes its timing and repair on the routed top and stops
+later, in OpenROAD's wire code. No full sign-off run of the rebuilt top has ended.
+Every miss stands in signoff/pending, and the fixes are listed under Open.
 
 ## Targets
 
-Figures are from the runs named, on the RTL of commit a3853c1 (frozen). The partition
-was built with the flow of commit 92688e0, and the top to its tree stage with that of
-commit ce79c14, from a clean checkout. The top's global and detailed route with the
-clock trunks on M7 ran on commit 5ea30bf, its own checks on commit 3e891a6
-(`make checks CHECK_STAGE=routed`, record *Trunk on M7 and the routed top's ECO*),
-and the figures of the earlier routed strip come from the record *Top detailed route
-and sign-off* (commit 60e99c5). Timing is at SS with 5% OCV and 30 ps uncertainty,
-on extracted parasitics. The flat checks read every partition under the top from
-the netlists and SPEF of both levels.
+Figures are from the runs named, on the RTL of commit a3853c1 (frozen). Both levels
+were rebuilt from an empty build folder by `make signoff PERIOD=1` and `PERIOD=2` with
+`THREADS=14`, every stage on the files of commit 680b9a7 (record *Rebuild with the
+shorter SRAM lead and the hold cells*); the own checks ran in that period
+(`make checks CHECK_STAGE=final`). Rows marked *earlier route* keep the figures of
+the record *Trunk on M7 and the routed top's ECO* until the rebuilt top's sign-off
+has run. Timing is at SS with 5% OCV and 30 ps uncertainty, on extracted
+parasitics. The flat checks read every partition under the top from the netlists
+and SPEF of both levels.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | egress throughput per port | 1000 beats per 1000 cycles | 1000 | signoff rx_port and rx_strip, bench |
-| cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port; the stage into `eg_data` misses setup on ports 0, 3 and 4 | scripts/check_cut_through.tcl (routed) |
+| cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port; the stage into `eg_data` misses setup on port 4 | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +29.5 ps at SS, hold +3.3 ps at FF | signoff rx_port |
-| top setup and hold | 0 ps | setup **-16.8 ps** at SS (TNS -193.6 ps), hold +23.1 ps at SS and +2.5 ps at FF, by the flow's report of each corner alone on a final stage run from the routed database; sign-off of this route not run yet | flow/report.tcl |
+| top setup and hold | 0 ps | setup **-5.2 ps** at SS (one path), hold +6.8 ps at SS, +0.8 ps at TT and **-3.8 ps** at FF, by the flow's report of each corner alone on the final stage; sign-off of this route not run yet | flow/report.tcl |
 | flat timing of the strip | 0 ps | func SS setup **-34.2 ps**; func SS hold +23.1, func FF setup +208.3, func FF hold +2.5, shift SS hold +30.5, shift FF hold +5.9 ps, shift setup met | scripts/check_flat_timing.tcl (routed) |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF | scripts/check_capture_skew.tcl |
 | PHY ports on the partitions' pins | joined with no wire, one buffer behind each | 1,176 of 1,176 joined, 1,176 buffered (rx_clk: its test mux) | scripts/check_phy_ports.tcl |
 | rx_clk insertion and skew | 350 ps, 80 ps | 199.6 ps, 70.5 ps | scripts/check_clock_insertion.tcl |
-| core_clk insertion and skew | 595 ps, 100 ps | 588.5 ps, **122.5 ps** with the SRAM clock pins; root 52.0, trunk 323.7 to 333.5, tap 25.2 to 27.9, partition 175.7 to 176.2 ps to its latest register | scripts/check_clock_insertion.tcl (routed) |
-| SLVT share | at most 28% of cells | 3.5% of the partition, 4.0% of the top, 3.7% in all | scripts/check_cells.tcl (routed) |
+| core_clk insertion and skew | 595 ps, 100 ps | 589.1 ps, 95.9 ps with the SRAM clock pins (493.2 to 503.9 ps); root 51.7, trunk 326.7 to 334.4, tap 24.7 to 27.6, partition 175.7 to 176.2 ps to its latest register | scripts/check_clock_insertion.tcl |
+| SLVT share | at most 28% of cells | 3.5% of the partition, 4.5% of the top, 3.8% in all | scripts/check_cells.tcl |
 | static IR drop | 0.75% in a partition, 2.25% at the top | 0.30% in the partition; top 1.61% VDD and 1.06% VSS (earlier routed strip, same grid and cells) | signoff rx_port; signoff rx_strip --only ir |
 | partition utilization | 58% | 57.1% routed, within the check's one point | scripts/check_cells.tcl |
 | partition die area | 8,900 to 9,700 um2 | 8,987 um2 | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
 | partition cells | about 24,000 | 25,433 synthesized, 30,305 routed | signoff rx_port, scripts/check_cells.tcl |
-| top's own cells | about 92,000; limit 184,000 synthesized | 91,890 synthesized, 110,900 routed | signoff rx_strip, scripts/check_cells.tcl |
-| top's shift-path hold buffers | below 2% of the top's instances | **3,733**, 3.36% of 111,120 (besides 3,631 functional and 1,656 on SRAM inputs), routed with the trunks on M7 | make hold-buffers |
+| top's own cells | about 92,000; limit 184,000 synthesized | 91,890 synthesized, 107,673 routed | signoff rx_strip (earlier route), scripts/check_cells.tcl |
+| top's shift-path hold buffers | below 2% of the top's instances | **3,094**, 2.87% of 107,689 at global route (besides 1,877 functional and 611 on SRAM inputs), all HB4xp67 | make hold-buffers |
 | scan shift through every chain | every chain | 2 of 2 partition chains, 8 of 8 strip chains (11,077 to 11,947 flops, 12,075 cycles) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | power | none | 11.14 mW a partition | signoff rx_port |
-| DRC, LVS, routing | clean | partition clean; top routed with 0 violations; LVS, antenna and routing clean on the earlier route; drc not finished | signoff rx_port, rx_strip |
+| DRC, LVS, routing | clean | partition clean; top routed with 0 violations; LVS, antenna and routing clean on the earlier route; drc not run on the rebuilt route | signoff rx_port, rx_strip |
 
 Figures that rest on the SRAM's abstract `fakeram7_256x256` model, which has only a
 typical view, are estimates: the SRAM power (6 mW each, assumed), the top's IR drop,
@@ -70,43 +68,45 @@ and the top's setup and hold.
 
 ## Closed and open
 
-Closed: the partition's sign-off; the top's stitch, clock tree and global route
-without overflow; the top's detailed route with 0 violations and its clock trunks
-on M7 (1 h 37 min on 14 threads, 21.2 GB peak with jemalloc); core_clk insertion;
-every flat hold at both modes and corners; the top's IR drop with the chip's bump
-array; scan shift at both levels; the hand-off views of the partition.
+Closed: the partition's sign-off, rebuilt from an empty build folder with the same
+figures; the top's stitch, clock tree and global route without overflow; the top's
+detailed route with 0 violations (1 h 13 min on 14 threads, 21.1 GB peak with
+jemalloc); core_clk insertion and skew; scan shift at both levels; the top's IR
+drop with the chip's bump array (earlier route); the hand-off views of the
+partition.
 
 Open:
 
-- core_clk skew 122.5 ps: the SRAM clock pins are balanced 40 ps ahead of their
-  registers and arrive first (466.0 ps), the partitions last (588.5 ps); the tree
-  stage must bring them within 100 ps.
-- Setup at SS (-16.8 ps, `xb_ready_5` into a clock-gate copy's enable; -34.2 ps
-  read flat) and the flat paths into `eg_data` of three ports: the ECO stage on the
-  routed top (`make eco-rx_strip`), with the partition model's error at its pins as
-  margin. On the routed top its incremental global route did not start within 50
-  minutes with the detailed wires in place, and starts in 9 s with them held aside;
-  five runs then stopped with segmentation faults in OpenROAD's wire and parasitics
-  code, at different steps (record *Trunk on M7 and the routed top's ECO*).
+- Setup at SS (-5.2 ps, `u_reg_chain.down_target[3][2]` into `u_port_3/reg_req_valid`),
+  hold at FF (-3.8 ps, a scan input in `u_egress_0`) and the flat path into
+  `eg_data` of port 4: the ECO stage on the routed top (`make eco-rx_strip`), with the
+  partition model's error at its pins as margin. Its timing and repair now run on
+  one thread and pass on the routed top; the session then stopped in
+  `dbWire::destroy` while the held wires were put back (record *Rebuild with the
+  shorter SRAM lead and the hold cells*).
+- The top's clock-gate margin (`flow/clock_gate_margin.tcl`) reached 136 of the
+  1,808 clock gates in this build: it named the pins by instance name, which
+  `get_pins` does not find for names with escaped brackets. The fix reruns the top
+  from its tree stage.
 - The PHY ports are drawn on the partitions' pins, since the partitions abut the
   west edge, so sign-off reads them with no buffer and no parasitics: tool rows in
   signoff/pending, with scripts/check_phy_ports.tcl standing in.
-- Slew over 0.32 ns at up to 253 pins on the test-enable nets (earlier route), for
-  the ECO stage.
-- drc: M7.W.3 at 10 places on the trunks, whose rule is four times M7's width
-  (three at the tree stage), and M4.S.1 at 2 places near the scan_clk trunk.
-- The constraint audits (which did not end within their 60-minute time-out;
-  `patience = 3` now) have no verdict yet, and the strip's power figure was lost
-  with a stopped run.
+- Sign-off of the rebuilt top: drc (the trunk rule is now five times M7's width, as
+  M7.W.3 asks; M4.S.1 at 2 places on the earlier route), slew, and the constraint
+  audits (`patience = 3`), which had not ended within their time-out on the earlier
+  route.
 - With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
   so the read rings of two plus two beats per class do not cover every mix of
   lengths at that size (planned size 8).
-- Shift-path hold buffers: 3.36% against 2% after three stitch orders.
+- Shift-path hold buffers: 2.87% against 2%, after three stitch orders and the hold
+  cells.
+- The trunk reads 331.6 to 334.4 ps to the taps of ports 0 to 3 against its 330 ps
+  share; the whole insertion is met.
 - The partition's timing model is optimistic by up to 77 ps for setup at its
   `reg_` and `core_rst_n` inputs and 19 ps for hold at its outputs
-  (`make check-boundary-model`).
+  (`make check-boundary-model`, earlier route).
 - Sign-off takes one Liberty set for a macro in every mode, so its shift-mode timing
-  of the strip reads the partitions' functional models (tried again on signoff 1.6d);
+  of the strip reads the partitions' functional models (tried on signoff 1.6d);
   the flat shift sessions stand in for the partitions' shift paths.
 - Four surviving mutants that no legal stimulus reaches, listed in the design review.
 - Release 1.0 waits for a `make signoff` run that passes at both levels.
