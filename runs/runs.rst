@@ -471,3 +471,13 @@ clock tree have no hold, overflow or DRC figures.
      -
      - 114,765 um2 with macros, 77%; 28 min, 5.5 GB
      - 22_rebuild_shorter_sram_lead.rst
+   * - top detailed route and final stage (make signoff PERIOD=2 THREADS=14, files of commit 680b9a7)
+     - rx_strip
+     - detailed route on 14 threads with jemalloc; fill, extraction, GDS
+     - -5.2
+     - -5.2
+     - +6.8 SS, +0.8 TT, -3.8 FF
+     -
+     - router 0 violations
+     - route 1 h 13 min, 21.1 GB peak; final 27 min
+     - 22_rebuild_shorter_sram_lead.rst
