@@ -44,7 +44,7 @@ and SPEF of both levels.
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port; the stage into `eg_data` misses setup on port 4 | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +29.5 ps at SS, hold +3.3 ps at FF | signoff rx_port |
 | top setup and hold | 0 ps | setup **-5.2 ps** at SS (one path), hold +6.8 ps at SS, +0.8 ps at TT and **-3.8 ps** at FF, by the flow's report of each corner alone on the final stage; sign-off of this route not run yet | flow/report.tcl |
-| flat timing of the strip | 0 ps | func SS setup **-34.2 ps**; func SS hold +23.1, func FF setup +208.3, func FF hold +2.5, shift SS hold +30.5, shift FF hold +5.9 ps, shift setup met | scripts/check_flat_timing.tcl (routed) |
+| flat timing of the strip | 0 ps | func SS setup **-52.1 ps** inside partition 3 (`u_aer.header_log`, from the top through the partition's `reg_` inputs) and -7.3 ps inside partition 7; func SS hold +6.8 ps; FF and shift sessions of this build not ended | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF | scripts/check_capture_skew.tcl |
 | PHY ports on the partitions' pins | joined with no wire, one buffer behind each | 1,176 of 1,176 joined, 1,176 buffered (rx_clk: its test mux) | scripts/check_phy_ports.tcl |
 | rx_clk insertion and skew | 350 ps, 80 ps | 199.6 ps, 70.5 ps | scripts/check_clock_insertion.tcl |
@@ -77,13 +77,14 @@ partition.
 
 Open:
 
-- Setup at SS (-5.2 ps, `u_reg_chain.down_target[3][2]` into `u_port_3/reg_req_valid`),
-  hold at FF (-3.8 ps, a scan input in `u_egress_0`) and the flat path into
-  `eg_data` of port 4: the ECO stage on the routed top (`make eco-rx_strip`), with the
-  partition model's error at its pins as margin. Its timing and repair now run on
-  one thread and pass on the routed top; the session then stopped in
-  `dbWire::destroy` while the held wires were put back (record *Rebuild with the
-  shorter SRAM lead and the hold cells*).
+- Setup at SS (-5.2 ps, `u_reg_chain.down_target[3][2]` into `u_port_3/reg_req_valid`;
+  -52.1 ps read flat inside partition 3, since the partition's model is up to 77 ps
+  optimistic at its `reg_` inputs), hold at FF (-3.8 ps, a scan input in `u_egress_0`)
+  and the flat path into `eg_data` of port 4. The top's repair keeps no margin for
+  the model's error at the partition pins yet. The ECO stage on the routed top
+  (`make eco-rx_strip`) now passes its timing and repair on one thread and puts the
+  held wires back; it then stopped in the detailed router's pin access, reading the
+  design (record *Rebuild with the shorter SRAM lead and the hold cells*).
 - The top's clock-gate margin (`flow/clock_gate_margin.tcl`) reached 136 of the
   1,808 clock gates in this build: it named the pins by instance name, which
   `get_pins` does not find for names with escaped brackets. The fix reruns the top
