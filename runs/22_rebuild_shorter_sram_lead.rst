@@ -249,3 +249,44 @@ parasitics, as the resizer reads them: setup +21.0 ps at SS with its 20 ps
 margin, and hold -4.3 to +10.0 ps at FF with its 10 ps margin and 5 hold
 buffers. The routed database is unchanged, and the final stage
 still reads it.
+
+Own checks on the final stage
+-----------------------------
+
+``make THREADS=3 checks CHECK_STAGE=final`` in the second period, beside the
+scan shift; the sign-off run beside them was stopped after five minutes to free
+the machine for the ECO stage:
+
+.. code-block:: text
+
+   PASS slvt_share: rx_strip own 4.5% of 107673 cells; strip 3.8% of 350113 cells
+   PASS partition_utilization: 57.1% routed against 58% within 1 point
+   PASS phy_port_joins: 1176 of 1176; PASS phy_port_buffers: 1176 of 1176
+   FAIL cut_through_setup: port 4 1 of 8 stages miss setup at SS g_east[4].u_buf_ctrl.eg_data   (other ports pass)
+   PASS core_clk_insertion: 589.1 ps against 595 ps at SS
+   PASS core_clk_skew: 95.9 ps against 100 ps at SS, SRAM clock pins included
+   PASS capture_skew: 4.3 ps a lane, 5.3 ps a port at SS; 3.3 and 4.6 ps at FF
+   PASS flat_parasitics: 0 drivers of a load without parasitics
+   FAIL flat_timing: func SS setup WNS -52.1 ps TNS -1490.7 ps
+   PASS flat_timing: func SS hold WNS 6.8 ps TNS 0.0 ps
+   STEP scan-shift-rx_strip passed in 1657 s: 8 of 8 chains (11,077 to 11,947 flops)
+
+By partition instance, func SS setup reads -52.1 ps in partition 3
+(``u_aer.header_log``, fed from the top's register chain through the
+partition's ``reg_`` inputs) and -7.3 ps in partition 7, and +27.1 to +29.5 ps
+in the others. The flow's report, with the partition's model, reads -5.2 ps on
+the same interface: the model's error at ``reg_`` inputs (up to 76.6 ps at SS,
+record *Top stitch, clock tree and north cap*) is not yet kept as margin by the
+top's repair. The func FF and shift sessions had not ended when the period
+closed.
+
+Next
+----
+
+- Keep the partition model's error as setup margin at the partition pins in the
+  top's repairs, and fix ``flow/clock_gate_margin.tcl`` to take the gates by
+  library cell; both rerun the top from its tree stage.
+- Find why the detailed router's pin access stops on the ECO's database (the
+  held copies left as global wires are the first suspect).
+- Sign-off of the rebuilt top (drc with the trunk at five times M7's width, the
+  constraint audits with ``patience = 3``, and the tool rows tried again).
