@@ -269,6 +269,8 @@ the machine for the ECO stage:
    PASS flat_parasitics: 0 drivers of a load without parasitics
    FAIL flat_timing: func SS setup WNS -52.1 ps TNS -1490.7 ps
    PASS flat_timing: func SS hold WNS 6.8 ps TNS 0.0 ps
+   PASS flat_timing: func FF setup WNS 239.5 ps TNS 0.0 ps
+   FAIL flat_timing: func FF hold WNS -3.8 ps TNS -11.3 ps
    STEP scan-shift-rx_strip passed in 1657 s: 8 of 8 chains (11,077 to 11,947 flops)
 
 By partition instance, func SS setup reads -52.1 ps in partition 3
@@ -277,8 +279,10 @@ partition's ``reg_`` inputs) and -7.3 ps in partition 7, and +27.1 to +29.5 ps
 in the others. The flow's report, with the partition's model, reads -5.2 ps on
 the same interface: the model's error at ``reg_`` inputs (up to 76.6 ps at SS,
 record *Top stitch, clock tree and north cap*) is not yet kept as margin by the
-top's repair. The func FF and shift sessions had not ended when the period
-closed.
+top's repair. The shift sessions had not ended when the period
+closed. The FF hold misses are scan inputs of the egress registers, the worst
+the one of the flow's report (``u_egress_0.xb_data[48]/SI``, -3.8 ps), then
+``u_egress_2.skid_data[14]`` (-3.6 ps) and two of ``u_egress_5`` (-1.4 ps).
 
 Next
 ----

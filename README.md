@@ -44,7 +44,7 @@ and SPEF of both levels.
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port; the stage into `eg_data` misses setup on port 4 | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +29.5 ps at SS, hold +3.3 ps at FF | signoff rx_port |
 | top setup and hold | 0 ps | setup **-5.2 ps** at SS (one path), hold +6.8 ps at SS, +0.8 ps at TT and **-3.8 ps** at FF, by the flow's report of each corner alone on the final stage; sign-off of this route not run yet | flow/report.tcl |
-| flat timing of the strip | 0 ps | func SS setup **-52.1 ps** inside partition 3 (`u_aer.header_log`, from the top through the partition's `reg_` inputs) and -7.3 ps inside partition 7; func SS hold +6.8 ps; FF and shift sessions of this build not ended | scripts/check_flat_timing.tcl |
+| flat timing of the strip | 0 ps | func SS setup **-52.1 ps** inside partition 3 (`u_aer.header_log`, from the top through the partition's `reg_` inputs) and -7.3 ps inside partition 7; func SS hold +6.8 ps, func FF setup +239.5 ps and hold **-3.8 ps**; shift sessions of this build not ended | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF | scripts/check_capture_skew.tcl |
 | PHY ports on the partitions' pins | joined with no wire, one buffer behind each | 1,176 of 1,176 joined, 1,176 buffered (rx_clk: its test mux) | scripts/check_phy_ports.tcl |
 | rx_clk insertion and skew | 350 ps, 80 ps | 199.6 ps, 70.5 ps | scripts/check_clock_insertion.tcl |
