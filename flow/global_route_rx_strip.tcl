@@ -10,91 +10,6 @@
 # directly when no register clock pin is on it; only those nets get the clock layers.
 set top_clock_layers M6-M7
 
-# GATE COPIES OVER A WIDE AREA
-# The tree stage splits each clock gate into copies of at most 16 registers, taken in
-# bands from south to north. Where a gate's registers spread across its slot, as the
-# ring buffers' do, a band spans the slot's width: on the routed strip 53 copies whose
-# registers spread over 41 to 89 um of half-perimeter drove 498 register clock pins
-# over the 60 ps clock slew limit at TT (worst 82.2 ps), while no copy under 30 um read
-# more than 34.5 ps and none under 40 um more than 60.9 (run record "Clock slew at the
-# gate copies and the routed data slews"). Ahead of the global route, each copy whose
-# registers span more than gate_copy_span is cut in two at the median of its longer
-# side, and the half takes a new copy of the gate at its registers' centroid, fed from
-# the same clock, enable and test-enable nets as the copy it came from. The new copies
-# join the tree's leaf nets as loads of a few fF each, and the cells are legalized once
-# before the route.
-set gate_copy_span 36.0                        ;# um, half-perimeter of a copy's registers
-
-proc sink_span {sinks} {
-  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
-  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-  list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]
-}
-
-proc split_wide_gate_copies {pattern span} {
-  set block [ord::get_db_block]
-  set limit [expr {round($span * [$block getDbUnitsPerMicron])}]
-  set work {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      lappend work $inst
-    }
-  }
-  set cut 0
-  set count 0
-  while {[llength $work]} {
-    set gate [lindex $work 0]
-    set work [lrange $work 1 end]
-    set gated_net [[$gate findITerm GCLK] getNet]
-    if {$gated_net eq "NULL"} {
-      continue
-    }
-    set sinks {}
-    foreach iterm [$gated_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $x $y $iterm]
-      }
-    }
-    lassign [sink_span $sinks] width height
-    if {[llength $sinks] < 4 || $width + $height <= $limit} {
-      continue
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set kept [lrange $sinks 0 [expr {$half - 1}]]
-    set moved [lrange $sinks $half end]
-    set name "[$gate getName]_w"
-    set index 0
-    while {[$block findInst "$name$index"] ne "NULL" || [$block findNet "[$gated_net getName]_w$index"] ne "NULL"} {
-      incr index
-    }
-    set copy [odb::dbInst_create $block [$gate getMaster] "$name$index"]
-    foreach pin {CLK ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set copy_net [odb::dbNet_create $block "[$gated_net getName]_w$index"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_net
-    foreach sink $moved {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    foreach {inst group} [list $gate $kept $copy $moved] {
-      set x [expr {round([tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-    }
-    lappend work $gate $copy
-    incr cut
-  }
-  puts "gate copies cut for a span over $span um: $cut new copies"
-  return $cut
-}
-
 rename set_routing_layers set_routing_layers_of_level
 proc set_routing_layers {args} {
   set index [lsearch -exact $args -clock]
@@ -104,12 +19,6 @@ proc set_routing_layers {args} {
   lset args [expr {$index + 1}] $::top_clock_layers
   puts "clock nets that clock no register route on $::top_clock_layers"
   set_routing_layers_of_level {*}$args
-  # The routing layers are set once, after the tree stage's database is read and before
-  # the first global route, which is where the gate copies are cut.
-  if {[split_wide_gate_copies $::clock_gate_pattern $::gate_copy_span] > 0} {
-    detailed_placement
-    check_placement -verbose
-  }
 }
 
 # TEST-ENABLE TREE
@@ -180,22 +89,27 @@ proc repair_design {args} {
 source flow/repair_margins.tcl
 source flow/global_route.tcl
 
-# SECOND HOLD PASS
+# SECOND PASS
 # The hold repair ends at its 10 ps margin, but the legalization and incremental route
 # after it left 0.3 ps at FF on the rebuilt strip, which came out of the detailed route
 # at -3.8 ps on egress scan inputs (run record "Rebuild with the shorter SRAM lead and
 # the hold cells"). A second pass on the rerouted nets gives the margin back; its own
-# buffers are few, so the route after it moves little.
+# buffers are few, so the route after it moves little. The design rules are repaired
+# first in the same pass: after the first repairs and route the output port
+# xb_req_1[0] read 327 ps at SS against 320, its port buffer standing 65 um from the
+# port (run record "Clock slew at the gate copies and the routed data slews").
+repair_design_rules
 hold_repair
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $output/congestion_second_hold.rpt
+global_route -end_incremental -congestion_report_file $output/congestion_second_pass.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
-puts "after the second hold pass:"
+puts "after the second pass:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
