@@ -300,7 +300,7 @@ close $report
 puts "router violations $violations"
 puts "eco nets rerouted: [llength $rerouted] of $signal_nets in $attempts detailed routes"
 
-# The nets that kept their wires must come out of the router unchanged.
+# The nets that kept their wires should come out of the router unchanged.
 set changed 0
 dict for {name signature} $kept_wires {
   set wire [[$block findNet $name] getWire]
@@ -310,28 +310,24 @@ dict for {name signature} $kept_wires {
 }
 puts "eco nets changed by the router outside the rerouted ones: $changed of [dict size $kept_wires]"
 
-# ANTENNAS
-check_antennas -report_file ${prefix}_antenna.rpt
-set unrouted {}
-foreach net [$block getNets] {
-  if {[routable $net] && [$net getWire] eq "NULL"
-      && !([dict exists $unwired_in_input [$net getName]] && ![dict exists $touched [$net getName]])} {
-    lappend unrouted [$net getName]
+# HAND-OVER TO THE SECOND SESSION
+# In this session the router leaves every violation between a kept wire and a rerouted
+# or new net where it is: on the partition, 333 violations (294 of them of that kind)
+# stood unchanged from the 5th to the 64th iteration, and clearing the named nets' wires
+# and routing again in the same session gave the same 333. The same database routed in
+# a session of its own, which reads every wire afresh, ended with none in 11 minutes
+# (run record "Clock slew at the gate copies and the routed data slews"). The database
+# goes to flow/eco_route.tcl as it stands, with the nets that may stay without a wire
+# and the kept wires' signatures, so that the second session can judge both.
+write_db ${prefix}_first_route.odb
+set listing [open ${prefix}_nets.tsv w]
+dict for {name value} $unwired_in_input {
+  if {![dict exists $touched $name]} {
+    puts $listing "unwired\t$name"
   }
 }
-puts "eco nets without a wire after routing: [llength $unrouted] [lrange $unrouted 0 19]"
-if {$violations > 0 || [llength $unrouted]} {
-  write_db ${prefix}_failed.odb
-  error "$violations router violations, [llength $unrouted] unrouted nets"
+dict for {name signature} $kept_wires {
+  puts $listing "kept\t$name\t$signature"
 }
-report_design_area
-
-write_db $result
-
-# TIMING AFTER
-# Extraction rewrites the wires, so it follows the database.
-set_thread_count 1
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $prefix.spef
-read_parasitics $prefix.spef
-report_slack after
+close $listing
+puts "eco first route written with $violations router violations"

@@ -10,6 +10,94 @@
 # directly when no register clock pin is on it; only those nets get the clock layers.
 set top_clock_layers M6-M7
 
+# GATE COPIES OVER A WIDE AREA
+# The tree stage splits each clock gate into copies of at most 16 registers, taken in
+# bands from south to north. Where a gate's registers spread across its slot, as the
+# ring buffers' do, a band spans the slot's width: on the routed strip 53 copies whose
+# registers spread over 41 to 89 um of half-perimeter drove 498 register clock pins
+# over the 60 ps clock slew limit at TT (worst 82.2 ps), while no copy under 30 um read
+# more than 34.5 ps and none under 40 um more than 60.9 (run record "Clock slew at the
+# gate copies and the routed data slews"). Ahead of the global route, each copy whose
+# registers span more than gate_copy_span is cut in two at the median of its longer
+# side, and the half takes a new copy of the gate at its registers' centroid, fed from
+# the same clock, enable and test-enable nets as the copy it came from. The new copies
+# join the tree's leaf nets as loads of a few fF each, and the cells are legalized once
+# before the route. Cut at the tree stage instead, before the gate trees were built and
+# balanced, the copies took 7,410 hold buffers there (5,080 on shift paths) against
+# 5,647, and the first global route kept its overflow through 100 extra iterations
+# while it took the non-default rule off a clock net and then off a trunk net.
+set gate_copy_span 36.0                        ;# um, half-perimeter of a copy's registers
+
+proc sink_span {sinks} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc split_wide_gate_copies {pattern span} {
+  set block [ord::get_db_block]
+  set limit [expr {round($span * [$block getDbUnitsPerMicron])}]
+  set work {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend work $inst
+    }
+  }
+  set cut 0
+  set count 0
+  while {[llength $work]} {
+    set gate [lindex $work 0]
+    set work [lrange $work 1 end]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    lassign [sink_span $sinks] width height
+    if {[llength $sinks] < 4 || $width + $height <= $limit} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set kept [lrange $sinks 0 [expr {$half - 1}]]
+    set moved [lrange $sinks $half end]
+    set name "[$gate getName]_w"
+    set index 0
+    while {[$block findInst "$name$index"] ne "NULL" || [$block findNet "[$gated_net getName]_w$index"] ne "NULL"} {
+      incr index
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "$name$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated_net getName]_w$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $moved {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {inst group} [list $gate $kept $copy $moved] {
+      set x [expr {round([tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    lappend work $gate $copy
+    incr cut
+  }
+  puts "gate copies cut for a span over $span um: $cut new copies"
+  return $cut
+}
+
 rename set_routing_layers set_routing_layers_of_level
 proc set_routing_layers {args} {
   set index [lsearch -exact $args -clock]
@@ -19,6 +107,12 @@ proc set_routing_layers {args} {
   lset args [expr {$index + 1}] $::top_clock_layers
   puts "clock nets that clock no register route on $::top_clock_layers"
   set_routing_layers_of_level {*}$args
+  # The routing layers are set once, after the tree stage's database is read and before
+  # the first global route, which is where the gate copies are cut.
+  if {[split_wide_gate_copies $::clock_gate_pattern $::gate_copy_span] > 0} {
+    detailed_placement
+    check_placement -verbose
+  }
 }
 
 # TEST-ENABLE TREE
