@@ -28,7 +28,7 @@ check_run = log=$(CHECK_BUILD)/$(1).log; mkdir -p $(CHECK_BUILD); \
     echo "$(1) failed, see $$log"; status=1; fi
 
 .PHONY: checks check-boundary-model check-flat-timing check-capture-skew check-clock-insertion check-cut-through check-cells \
-  check-phy-ports check-case-phy-ports \
+  check-phy-ports check-case-phy-ports check-shift-exceptions check-case-shift-exceptions \
   check-cases check-case-flat-timing check-case-capture-skew check-case-clock-insertion \
   check-case-cut-through check-case-slvt-share check-case-partition-utilization
 
@@ -77,13 +77,23 @@ check-phy-ports: $(PORT_ODB) $(TOP_ODB)
 	@status=0; $(call check_run,phy_ports,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) timeout $(CHECK_TIMEOUT) \
 	  $(OPENROAD) scripts/check_phy_ports.tcl); exit $$status
 
+# The shift constraints' false paths that end on register pins lie inside scan_clk; the
+# check proves on each level's database that every such pin is the D pin of a scan flop
+# whose SE the shift constraints hold at 1.
+check-shift-exceptions: $(PORT_ODB) $(TOP_ODB)
+	@status=0; for level in rx_port rx_strip; do \
+	  odb=$$( [ $$level = rx_port ] && echo $(PORT_ODB) || echo $(TOP_ODB) ); \
+	  $(call check_run,shift_exceptions_$${level},LEVEL=$$level ODB=$$odb timeout $(CHECK_TIMEOUT) \
+	    $(OPENROAD) scripts/check_shift_exceptions.tcl); \
+	done; exit $$status
+
 # Every check runs, and the misses are gathered as rows for signoff/pending.
-CHECK_LOGS = cells.log phy_ports.log cut_through_SS.log clock_insertion_SS.log capture_skew_SS.log capture_skew_FF.log \
+CHECK_LOGS = cells.log phy_ports.log shift_exceptions_rx_port.log shift_exceptions_rx_strip.log cut_through_SS.log clock_insertion_SS.log capture_skew_SS.log capture_skew_FF.log \
   $(foreach mode,func shift,$(foreach corner,SS FF,flat_timing_$(mode)_$(corner).log))
 
 checks:
-	@status=0; for check in check-cells check-phy-ports check-cut-through check-clock-insertion check-capture-skew \
-	  check-flat-timing; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	@status=0; for check in check-cells check-phy-ports check-shift-exceptions check-cut-through check-clock-insertion \
+	  check-capture-skew check-flat-timing; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	cd $(CHECK_BUILD) && cat $(CHECK_LOGS) | grep "^FAIL" | sed 's/^FAIL \([^:]*\): /\1  /' | sort -u \
 	  > pending_rows.txt; cd - > /dev/null; \
 	echo "rows for signoff/pending in $(CHECK_BUILD)/pending_rows.txt:"; cat $(CHECK_BUILD)/pending_rows.txt; \
@@ -116,12 +126,16 @@ check-case-slvt-share: $(PORT_ODB) $(TOP_ODB)
 check-case-phy-ports: $(PORT_ODB) $(TOP_ODB)
 	@$(call check_case,phy_ports_moved_pin,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) $(OPENROAD) scripts/check_phy_ports.tcl,'^FAIL phy_port_joins: .*phy_data_3\[7\]' '^FAIL phy_port_buffers: .*phy_valid_0\[2\]')
 
+check-case-shift-exceptions: $(PORT_ODB)
+	@$(call check_case,shift_exceptions_scan_en_low,LEVEL=rx_port ODB=$(PORT_ODB) $(OPENROAD) scripts/check_shift_exceptions.tcl,'^FAIL shift_exceptions: set_false_path at constraints/rx_port_shift.sdc:52: 9 of 9 pins unproved')
+	@$(call check_case,shift_exceptions_si_pin,LEVEL=rx_port ODB=$(PORT_ODB) $(OPENROAD) scripts/check_shift_exceptions.tcl,'^FAIL shift_exceptions: set_false_path at tests/cases/shift_exceptions_si_pin.tcl:4: .* is not the D pin of a scan flop')
+
 check-case-partition-utilization: $(PORT_ODB) $(TOP_ODB)
 	@$(call check_case,partition_utilization_sparse,PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) $(OPENROAD) scripts/check_cells.tcl,'^FAIL partition_utilization: .*against 58% within')
 
 check-cases:
 	@status=0; for check in check-case-slvt-share check-case-partition-utilization check-case-phy-ports \
-	  check-case-cut-through \
+	  check-case-shift-exceptions check-case-cut-through \
 	  check-case-clock-insertion check-case-capture-skew check-case-flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
