@@ -531,3 +531,43 @@ clock tree have no hold, overflow or DRC figures.
      - router 0 violations
      - route 51 min, 21.0 GB peak; final 6 min 32 s
      - 23_repair_margins_and_eco_allocator.rst
+   * - top tree stage with the hold uncertainty kept (make cts-rx_strip, commit ef4a56c)
+     - rx_strip
+     - clock tree with repair
+     - +33.0
+     - 0.0
+     - +9.5; 5,647 hold buffers (3,151 shift = 2.92%, 1,885 functional, 611 SRAM)
+     -
+     -
+     - 114,771 um2 with macros, 77%; 11 min 46 s, 3.1 GB
+     - 24_gate_copy_slew_and_eco_second_session.rst
+   * - top global route with 1,075 gate copies cut (commit d5bd09d; tree stage rerun, same figures)
+     - rx_strip
+     - global route with repair
+     - +31.7
+     - 0.0
+     - +23.7 SS, +10.0 FF; 7,099 hold buffers (4,377 shift = 3.96%, 2,111 functional, 611 SRAM)
+     - 0, M3 at 45.1%, M7 at 3.4%
+     -
+     - 115,344 um2 with macros, 78%; 53 min 27 s with the tree stage, 5.9 GB
+     - 24_gate_copy_slew_and_eco_second_session.rst
+   * - partition ECO in two sessions (make THREADS=4 eco-rx_port, commit d050c1c)
+     - rx_port
+     - ECO on the routed database
+     - +29.8
+     - 0.0
+     - +13.1 FF; 461 hold buffers, 13 slew buffers
+     -
+     - router 333 after the first session, 0 after the second
+     - 42 min 18 s, 12.4 GB
+     - 24_gate_copy_slew_and_eco_second_session.rst
+   * - top route, final and sign-off (make signoff PERIOD=2 THREADS=14, commit 0866154)
+     - rx_strip
+     - detailed route on 14 threads with jemalloc; fill, extraction, GDS; sign-off
+     - +10.3
+     - 0.0
+     - +17.6 SS, +5.3 TT, -7.2 FF (8 endpoints, scan inputs on port 0's gate tree gates_0_1)
+     -
+     - router 0 violations; drc and routing clean
+     - route 46 min, 21.4 GB peak; final 13 min; sign-off 98 min, 21.6 GB
+     - 24_gate_copy_slew_and_eco_second_session.rst
