@@ -497,7 +497,11 @@ was dropped. A sixth finding showed no fault (R35).
      - ``make hold-buffers`` at each stage in the runs table. Open: the
        shift-path buffers read 3.21% at the tree stage in gate order and
        3.46% from global route on, 15.8% in tiles of 5 um, and the
-       serpentine left 24,032 inputs short.
+       serpentine left 24,032 inputs short. With the hold uncertainty kept
+       during the repairs, gate order reads 2.92% at the tree stage and,
+       with the wide clock-gate copies cut after the tree, 3.96% at global
+       route (record *Clock slew at the gate copies and the routed data
+       slews*).
    * - R34
      - The rebuild does not fit one working period. The partition's route and
        the top's global and detailed routes take about five hours, which
