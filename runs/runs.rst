@@ -571,3 +571,23 @@ clock tree have no hold, overflow or DRC figures.
      - router 0 violations; drc and routing clean
      - route 46 min, 21.4 GB peak; final 13 min; sign-off 98 min, 21.6 GB
      - 24_gate_copy_slew_and_eco_second_session.rst
+   * - top global route with the cut copies on leaf-buffer copies, ICGx5 over 30 um and full routes after the repairs (make THREADS=14 global-route-rx_strip, commit 7113f19)
+     - rx_strip
+     - global route with repair, from the standing tree stage
+     - +28.2
+     - 0.0
+     - +7.2 FF; 7,715 hold buffers (5,091 shift = 4.57%, 2,013 functional, 611 SRAM)
+     - 0, M3 at 45.1%, M7 at 3.3%; trunk nets on M6 and M7
+     -
+     - 115,460 um2 with macros, 78%; 41 min, peak memory not measured
+     - 25_leaf_clones_and_trunk_layers.rst
+   * - top route, final and sign-off (make signoff PERIOD=2 THREADS=14, commit 7113f19)
+     - rx_strip
+     - detailed route on 14 threads with jemalloc; fill, extraction, GDS; sign-off
+     - +7.8
+     - 0.0
+     - +19.2 SS, +13.0 TT, +1.0 FF in func; -0.556 FF in shift (1 endpoint)
+     -
+     - router 0 violations; drc, routing and clock slew clean; core_clk 593.7 ps, skew 94.7 ps
+     - route 36 min, 21.4 GB peak; final 12 min; sign-off 115 min, 21.6 GB
+     - 25_leaf_clones_and_trunk_layers.rst

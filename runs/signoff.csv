@@ -14,16 +14,16 @@ rx_port,synth_cells,25433
 rx_port,timed_endpoints,29385
 rx_port,wire_length_um,187772
 rx_strip,bench_egress_beats_per_kcycle,1000
-rx_strip,cell_area_um2,20835.5
+rx_strip,cell_area_um2,20951.7
 rx_strip,core_area_um2,148709
 rx_strip,die_area_um2,149352
 rx_strip,excepted_endpoints,2544
 rx_strip,exceptions,23
-rx_strip,hold_slack_ns,-0.007179
+rx_strip,hold_slack_ns,-0.000556
 rx_strip,max_delays_ns,1
 rx_strip,period_ns,1
-rx_strip,power_mw,206.77
-rx_strip,setup_slack_ns,0.010345
+rx_strip,power_mw,207.939
+rx_strip,setup_slack_ns,0.007842
 rx_strip,synth_cells,91874
 rx_strip,timed_endpoints,147866
-rx_strip,wire_length_um,1.35679e+06
+rx_strip,wire_length_um,1.35781e+06
