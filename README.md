@@ -12,33 +12,31 @@ edge, error-message aggregation and an APB4 register port.
 <img src="runs/pictures/rx_strip_final.png" width="64" alt="rx_strip after routing">
 
 The strip after routing, 153 x 976.16 um (north at the top; the route of the record
-*Clock slew at the gate copies and the routed data slews*): the eight partitions on
-the west edge, the top channel in the middle and the SRAM column on the east edge,
-with cells coloured by threshold voltage and the M5 to M7 wiring over them
-(scripts/layout_picture.py on its final stage).
+*Leaf buffers for the cut gate copies and the trunk's layers*): the eight partitions on the west edge, the top channel in the middle and the
+SRAM column on the east edge, with cells coloured by threshold voltage and the M5 to
+M7 wiring over them (scripts/layout_picture.py on its final stage).
 
 The design is **not signed off**. The partition ends **SIGNOFF PASS**. The top was
-rebuilt from its tree stage with the SDC's hold uncertainty kept during every hold
-repair and with the clock-gate copies whose registers spread over more than 36 um cut
-in two after the tree (record *Clock slew at the gate copies and the routed data
-slews*). It routed with 0 violations in 46 min and meets setup at every corner
-(+10.3 ps at SS by the flow, +5.8 ps read flat), hold at SS and TT, and the
-cut-through stage on every port. It misses hold by 7.2 ps at FF, and core_clk
-insertion (621.1 ps) and skew (125.3 ps) on one gate tree of port 0, whose leaf
-buffer the cut gave 56 gate copies. Every miss stands in signoff/pending, and the
-fixes are listed under Open. The top's sign-off run ended SIGNOFF FAIL with 22 items
-passed; its three failed items failed only on pending rows that it no longer needs,
-since removed.
+rebuilt from its global route with the cut clock-gate copies hung on copies of their
+leaf buffer, the copies still over 30 um given the larger gate, and every net routed
+in full after the repairs so that the core_clk trunk stays on M6 and M7 (record
+*Leaf buffers for the cut gate copies and the trunk's layers*). It routed with 0 violations in 36 min and meets setup and hold in func mode at
+every corner (setup +7.8 ps at SS, hold +1.0 ps at FF), core_clk insertion
+(593.7 ps) and skew (94.7 ps), the clock slew limit (52.3 ps at TT) and every own
+check. Its sign-off run ended SIGNOFF FAIL with 23 items passed: hold in shift mode
+at FF misses by 0.556 ps at one endpoint, the final netlist's simulation fails three
+tests from one random start (seed3), and the clocks item failed only on the pending
+row that it no longer needs, since removed. Every miss stands in signoff/pending,
+and the fixes are listed under Open.
 
 ## Targets
 
 Figures are from the runs named, on the RTL of commit a3853c1 (frozen). The partition
 was rebuilt from an empty build folder by `make signoff PERIOD=1 THREADS=14` (commit
 eac072f; record *Repair margins at the partition pins and the ECO's allocator*). The
-top was rebuilt from its tree stage by `make THREADS=14 global-route-rx_strip` (commit
-d5bd09d) and `make signoff PERIOD=2 THREADS=14` (commit 0866154), with its sign-off
-and the own checks (`make checks CHECK_STAGE=final`) in that second period (record
-*Clock slew at the gate copies and the routed data slews*). Timing is at SS with 5%
+top was rebuilt from its global route by `make THREADS=14 global-route-rx_strip` and
+`make signoff PERIOD=2 THREADS=14` (both at commit 7113f19), with its sign-off and the
+own checks (`make checks CHECK_STAGE=final`) in that second period (record *Leaf buffers for the cut gate copies and the trunk's layers*). Timing is at SS with 5%
 OCV and 30 ps uncertainty, on extracted parasitics. The flat checks read every
 partition under the top from the netlists and SPEF of both levels.
 
@@ -47,20 +45,20 @@ partition under the top from the netlists and SPEF of both levels.
 | egress throughput per port | 1000 beats per 1000 cycles | 1000 | signoff rx_port and rx_strip, bench |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port, every stage meets setup at SS | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +29.5 ps at SS, hold +3.3 ps at FF | signoff rx_port |
-| top setup and hold | 0 ps | setup met at every corner (+10.3 ps at SS); hold +17.6 ps at SS, +5.3 ps at TT, **-7.2 ps** at FF (8 of 73,378 endpoints, scan inputs on port 0's gate tree `gates_0_1`) | signoff rx_strip (slack), flow/report.tcl |
-| flat timing of the strip | 0 ps | func SS setup +5.8 ps, hold +17.6 ps; func FF setup +227.3 ps, hold **-7.2 ps** (TNS -31.0 ps); shift SS and FF setup and hold met (hold +30.0 and +6.4 ps); SRAM output hold +119.9 ps at FF | scripts/check_flat_timing.tcl |
+| top setup and hold | 0 ps | func: setup met at every corner (+7.8 ps at SS), hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: hold **-0.556 ps** at FF at 1 of 72,212 endpoints (input `xb_ready_2` to `u_egress_2.out_tag[2]`) | signoff rx_strip (slack), flow/report.tcl |
+| flat timing of the strip | 0 ps | func SS setup +3.0 ps, hold +19.2 ps; func FF setup +232.2 ps, hold +1.0 ps; shift SS and FF setup and hold met (hold +31.4 and +6.5 ps); SRAM output hold +135.1 ps at FF | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF | scripts/check_capture_skew.tcl |
 | PHY ports on the partitions' pins | joined with no wire, one buffer behind each | 1,176 of 1,176 joined, 1,176 buffered (rx_clk: its test mux) | scripts/check_phy_ports.tcl |
 | rx_clk insertion and skew | 350 ps, 80 ps | 199.6 ps, 70.5 ps | scripts/check_clock_insertion.tcl |
-| core_clk insertion and skew | 595 ps, 100 ps | **621.1 ps**, **125.3 ps** with the SRAM clock pins (earliest 495.8 ps): one gate tree of port 0 (`gates_0_1`, latest 621.1 ps) behind a leaf buffer that the cut gate copies gave 56 loads; every other branch at most 595.4 ps (partition 0) | scripts/check_clock_insertion.tcl |
-| SLVT share | at most 28% of cells | 3.5% of the partition, 4.2% of the top, 3.7% in all | scripts/check_cells.tcl |
+| core_clk insertion and skew | 595 ps, 100 ps | 593.7 ps (partition 1), 94.7 ps with the SRAM clock pins (earliest 499.0 ps); the top's registers end at 573.7 ps | scripts/check_clock_insertion.tcl |
+| SLVT share | at most 28% of cells | 3.5% of the partition, 4.5% of the top, 3.8% in all | scripts/check_cells.tcl |
 | static IR drop | 0.75% in a partition, 2.25% at the top | 0.30% in the partition; top 1.61% VDD and 1.06% VSS (earlier routed strip, same grid and cells) | signoff rx_port; signoff rx_strip --only ir |
 | partition utilization | 58% | 57.1% routed, within the check's one point | scripts/check_cells.tcl |
 | partition die area | 8,900 to 9,700 um2 | 8,987 um2 | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
 | partition cells | about 24,000 | 25,433 synthesized, 30,305 routed | signoff rx_port, scripts/check_cells.tcl |
-| top's own cells | about 92,000; limit 184,000 synthesized | 91,890 synthesized, 110,623 routed | signoff rx_strip (size), scripts/check_cells.tcl |
-| top's shift-path hold buffers | below 2% of the top's instances | **3,151**, 2.92% of 107,743 at the tree stage; **4,377**, 3.96% of 110,639 at global route, with the wide gate copies cut after the tree | make hold-buffers (scripts/count_hold_buffers.tcl) |
+| top's own cells | about 92,000; limit 184,000 synthesized | 91,874 synthesized, 111,412 routed | signoff rx_strip (size), scripts/check_cells.tcl |
+| top's shift-path hold buffers | below 2% of the top's instances | **5,091**, 4.57% of 111,428 at global route, with the wide gate copies cut after the tree and 619 given the larger gate | make hold-buffers (scripts/count_hold_buffers.tcl) |
 | scan shift through every chain | every chain | 2 of 2 partition chains, 8 of 8 strip chains (11,077 to 11,947 flops, 12,075 cycles) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 3 of 3 in the strip's: every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
 | ECO on a routed database | routes clean | partition: 461 hold and 13 slew buffers, 884 nets rerouted, 0 router violations after the second session (42 min on 4 threads, 12.4 GB); top not run | make eco-rx_port |
@@ -76,22 +74,25 @@ and the top's setup and hold.
 
 Closed: the partition's sign-off, rebuilt twice from an empty build folder with the
 same figures; the top's stitch, clock tree and global route without overflow; the
-top's detailed route with 0 violations (46 min on 14 threads, 21.4 GB peak with
-jemalloc); setup at every corner, read by sign-off and flat; hold at SS and TT; the
-cut-through stage; the slew limit at every data pin and corner; the SRAM output hold
-at FF (+119.9 ps); scan shift at both levels; the proof of the shift-mode
-exceptions on register pins; the ECO stage on the partition, which now routes clean
-in a second session; the top's IR drop; the hand-off views of the partition.
+top's detailed route with 0 violations (36 min on 14 threads, 21.4 GB peak with
+jemalloc); setup at every corner and hold in func mode at every corner, read by
+sign-off and flat; core_clk insertion and skew; the clock and data slew limits at
+every pin and corner; the cut-through stage; the SRAM output hold at FF
+(+135.1 ps); scan shift at both levels; the proof of the shift-mode exceptions on
+register pins; the ECO stage on the partition, which routes clean in a second
+session; the top's IR drop; the hand-off views of the partition.
 
 Open:
 
-- core_clk insertion (621.1 ps against 595) and skew (125.3 ps against 100) on port
-  0's gate tree `gates_0_1`, and hold at FF (-7.2 ps, 8 endpoints) on the same tree.
-  The wide gate copies of port 0's ring slots hung on one leaf net, so cutting them
-  after the tree gave its buffer 56 gate copies (134.9 fF, 142 ps of slew). Every
-  other branch ends at 595.4 ps or earlier. Next: a clone of the leaf buffer for
-  the copies that the cut adds to a leaf.
-- Shift-path hold buffers: 3.96% of the top's instances at global route against 2%
+- The final netlist's gate-level simulation from the random start seed3 answers the
+  first APB write with PSLVERR in the tests dll, errors and rxreset, which then
+  fail; every other start, and the synthesized netlist from every start, pass. The
+  cause is not yet found.
+- Hold in shift mode at FF: -0.556 ps at one endpoint (input `xb_ready_2`), for
+  the top's ECO stage, which is not yet in `make signoff`.
+- core_clk margin: 1.3 ps to the 595 ps budget; the trunk (333.2 to 339.5 ps)
+  and the root stage (51.0 ps) still miss their 330 ps and 45 ps shares.
+- Shift-path hold buffers: 4.57% of the top's instances at global route against 2%
   (2.92% at the tree stage before the cut).
 - The aspect-ratio goal reads a height and width that signoff 1.6d does not
   measure: a tool row, with `make check-floorplan-rx_strip` standing in (6.38:1).
