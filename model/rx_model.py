@@ -854,7 +854,10 @@ class Case:
         self.timeline = []
         self.tail = []
 
-    def power_up(self, core=10, apb=10, rx=12):
+    def power_up(self, core=10, apb=50, rx=12):
+        """Release the resets at the given core cycles. Every reset is held low for at least 4
+        cycles of its own clock (specification, "Clocks and resets"): apb_clk runs at a tenth of
+        core_clk, so apb_rst_n rises after 5 of its cycles."""
         for cycle, op in sorted([(core, OP_CORE_RST), (apb, OP_APB_RST), (rx, OP_START)]):
             self.control(OP_WAIT, cycle)
             self.control(op, 0xFF if op == OP_START else 1)
@@ -1922,7 +1925,7 @@ def run_resets():
 
 def run_apb():
     case = Case("apb", 7)
-    case.power_up(core=300, apb=10, rx=310)
+    case.power_up(core=300, rx=310)
     case.control(OP_GNT, 8, 3, 1)
     case.control(OP_READY, 8, 0, 1)
     case.control(OP_MSGREADY, 2)

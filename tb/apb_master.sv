@@ -173,14 +173,15 @@ module apb_master (
         end
         OP_RSTWR: begin
           // The transfer is cut by apb_rst_n in its access phase and the next op starts in the
-          // first apb_clk cycle after the release.
+          // first apb_clk cycle after the release. apb_rst_n is held low for 4 apb_clk cycles,
+          // the least that the specification allows.
           fork
             access(1'b1, a[11:0], b, c[3:0], 1, rdata, slverr, completed);
             begin
               repeat (3) @(posedge apb_clk);
               #1;
               apb_rst_n = 1'b0;
-              repeat (3) @(posedge apb_clk);
+              repeat (4) @(posedge apb_clk);
               #1;
               apb_rst_n = 1'b1;
             end

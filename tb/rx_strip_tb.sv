@@ -186,6 +186,46 @@ module rx_strip_tb;
     cycle <= cycle + 1;
   end
 
+  // RESET LENGTH
+  // Every reset must be held low for at least 4 cycles of its own clock (specification,
+  // "Clocks and resets"), since the design's reset synchronizers take two of them before
+  // any flop sees the reset. The bench counts the rising edges of each reset's clock while
+  // the reset is low and fails a release that comes earlier, so that no test rests on a
+  // reset shorter than the design is made for.
+  localparam int RESET_CYCLES = 4;
+
+  task automatic check_reset_length(string name, int edges);
+    if (edges < RESET_CYCLES) begin
+      fail($sformatf("%s held low for %0d cycles of its clock, fewer than %0d", name, edges,
+                     RESET_CYCLES));
+    end
+  endtask
+
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_reset_edges = core_reset_edges + 1;
+  end
+  always @(negedge core_rst_n) core_reset_edges = 0;
+  always @(posedge core_rst_n) check_reset_length("core_rst_n", core_reset_edges);
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) apb_reset_edges = apb_reset_edges + 1;
+  end
+  always @(negedge apb_rst_n) apb_reset_edges = 0;
+  always @(posedge apb_rst_n) check_reset_length("apb_rst_n", apb_reset_edges);
+
+  for (genvar p = 0; p < PORTS; p++) begin : rx_reset_length
+    int edges = 0;
+
+    always @(posedge rx_clk[p]) begin
+      if (!rx_rst_n[p]) edges = edges + 1;
+    end
+    always @(negedge rx_rst_n[p]) edges = 0;
+    always @(posedge rx_rst_n[p]) check_reset_length($sformatf("rx_rst_n_%0d", p), edges);
+  end
+
   // DESIGN
   rx_strip dut (
     .core_clk(core_clk),
