@@ -72,3 +72,13 @@ set bridge_core_launch [get_cells {u_apb_bridge.held_rdata* u_apb_bridge.held_er
 set bridge_apb_capture [get_pins {u_apb_bridge.apb_prdata*/D u_apb_bridge.apb_pslverr*/D u_apb_bridge.u_ack_sync.meta*/D}]
 set_false_path -hold -from $bridge_core_launch -to $bridge_apb_capture
 set_false_path -hold -to [get_pins u_apb_bridge.u_core_rst_sync.meta*/D]
+
+# FUNCTIONAL INPUTS
+# The xb_ and apb_p inputs come from blocks whose chain flops shift pattern data, and
+# every scan flop of the top that they reach loads SI while scan_en is 1. The kit's scan
+# flop checks D whatever SE is, so hold from these inputs to the scan flops' D pins is
+# taken out, as for the functional outputs above. Setup from them stays timed on the
+# shift period, and so does every SI path and every path from scan_in.
+set functional_inputs [get_ports {xb_* apb_p*} -filter "direction == input"]
+set scan_flop_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
+set_false_path -hold -from $functional_inputs -to $scan_flop_data
