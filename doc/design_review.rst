@@ -542,3 +542,20 @@ was dropped. A sixth finding showed no fault (R35).
        cycles, far shorter than a retraining. No bench run drives a shorter
        pulse, and no assertion checks the requirement at the pin.
      - none. Open as a weakness of the link-down path.
+   * - R37
+     - At power-up the APB side of the bridge runs on the undefined state that
+       it powered up with until ``apb_rst_n`` has passed its two-flop
+       synchronizer. The final netlist's simulation from the random start
+       seed3 answered a write begun in the second ``apb_clk`` cycle of the
+       power-up reset with PREADY and PSLVERR, and the tests dll, errors and
+       rxreset failed.
+     - low
+     - Not changed in the design. The specification, the interface
+       specification and the integration notes forbid a transfer in the first
+       4 ``apb_clk`` cycles of the power-up reset. The bench starts its first
+       transfer after 4 cycles and fails one that starts earlier, and fails
+       any reset held for fewer than 4 cycles of its clock. Gating PREADY with
+       the reset pin would remove the case.
+     - bench runs dll, errors and rxreset, whose earlier cases the two checks
+       fail (run record *Bench resets and the shift-mode inputs*). Open as a
+       weakness of the APB port at power-up.

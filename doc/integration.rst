@@ -210,7 +210,12 @@ synchronous inside. It must be held low for at least 4 cycles of its clock,
 and that clock must run during the reset and for 20 cycles after it. At
 power-up ``core_rst_n`` and ``apb_rst_n`` are asserted together. No port
 accepts a transfer while the logic behind it is in reset (specification,
-Resets).
+Resets). A reset reaches its flops two edges of its clock after it falls, so
+until then the outputs keep the state from before the reset, which at power-up
+is undefined: the APB requester starts no transfer before ``apb_rst_n`` has
+been low for 4 ``apb_clk`` cycles after power-up (interface specification,
+Where requests meet), and the crossbar and transmit side read no output in the
+first 4 ``core_clk`` cycles of the power-up reset.
 
 .. list-table::
    :header-rows: 1

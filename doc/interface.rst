@@ -1003,7 +1003,15 @@ Where requests meet
        ``apb_clk`` cycles after it rises
      - PREADY stays low until the bridge's own reset has passed its
        synchronizer and the toggles agree, and the transfer then completes
-       normally.
+       normally. This holds from the third ``apb_clk`` edge after
+       ``apb_rst_n`` falls: the reset passes a two-flop synchronizer, and
+       until then the bridge runs on its state from before the reset.
+   * - APB transfer in the first 4 ``apb_clk`` cycles of the power-up reset
+     - Not allowed. Until ``apb_rst_n`` has passed the synchronizer the
+       bridge's state is the undefined one that it powered up with, and such
+       a transfer can end with PREADY and PSLVERR before the reset. The
+       requester starts no transfer before ``apb_rst_n`` has been low for 4
+       ``apb_clk`` cycles, the least that every reset is held.
    * - Register access to a port during that port's ``rx_rst_n_p`` or link
        down
      - Normal, since the registers are in the core domain.

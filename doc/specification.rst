@@ -772,6 +772,12 @@ stale data.
 Every reset must be held low for at least 4 cycles of its own clock, and that
 clock must run during the reset and for 20 cycles after it, because every
 flop has a synchronous reset.
+A reset reaches its flops two edges of its clock after it falls, through its
+synchronizer, and until then the logic behind it keeps its state from before
+the reset. At power-up that state is undefined, so no APB transfer starts in
+the first 4 ``apb_clk`` cycles of the power-up reset: one that does can end
+with PREADY and PSLVERR before the bridge has been reset (interface
+specification, Where requests meet).
 
 Test
 ----

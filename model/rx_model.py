@@ -856,11 +856,15 @@ class Case:
 
     def power_up(self, core=10, apb=50, rx=12):
         """Release the resets at the given core cycles. Every reset is held low for at least 4
-        cycles of its own clock (specification, "Clocks and resets"): apb_clk runs at a tenth of
-        core_clk, so apb_rst_n rises after 5 of its cycles."""
+        cycles of its own clock (specification, "Resets"): apb_clk runs at a tenth of
+        core_clk, so apb_rst_n rises after 5 of its cycles, and the APB thread starts at core
+        cycle 40, after 4 of them."""
         for cycle, op in sorted([(core, OP_CORE_RST), (apb, OP_APB_RST), (rx, OP_START)]):
             self.control(OP_WAIT, cycle)
             self.control(op, 0xFF if op == OP_START else 1)
+        # The APB requester starts no transfer before apb_rst_n has been low for 4 apb_clk
+        # cycles (interface specification, "Where requests meet").
+        self.apb(OP_WAIT, 40)
 
     def control(self, op, a=0, b=0, c=0, d=0):
         """A control op takes the time of the OP_WAIT before it, and ops are sorted by time."""

@@ -188,7 +188,7 @@ module rx_strip_tb;
 
   // RESET LENGTH
   // Every reset must be held low for at least 4 cycles of its own clock (specification,
-  // "Clocks and resets"), since the design's reset synchronizers take two of them before
+  // "Resets"), since the design's reset synchronizers take two of them before
   // any flop sees the reset. The bench counts the rising edges of each reset's clock while
   // the reset is low and fails a release that comes earlier, so that no test rests on a
   // reset shorter than the design is made for.
@@ -224,6 +224,27 @@ module rx_strip_tb;
     end
     always @(negedge rx_rst_n[p]) edges = 0;
     always @(posedge rx_rst_n[p]) check_reset_length($sformatf("rx_rst_n_%0d", p), edges);
+  end
+
+  // FIRST APB TRANSFER
+  // Until apb_rst_n has passed the bridge's synchronizer (two apb_clk edges), the bridge runs
+  // on the state it powered up with, which is undefined, so the requester starts no transfer
+  // before apb_rst_n has been low for 4 apb_clk cycles after power-up (interface
+  // specification, "Where requests meet"). The bench fails a transfer that starts earlier.
+  int   apb_power_up_edges = 0;
+  logic apb_powered_up = 1'b0;
+
+  always @(posedge apb_clk) begin
+    if (!apb_powered_up) begin
+      if (apb_psel) begin
+        fail($sformatf("APB transfer started after %0d apb_clk cycles of the power-up reset, fewer than %0d",
+                       apb_power_up_edges, RESET_CYCLES));
+        apb_powered_up = 1'b1;
+      end else begin
+        if (!apb_rst_n) apb_power_up_edges = apb_power_up_edges + 1;
+        if (apb_power_up_edges >= RESET_CYCLES) apb_powered_up = 1'b1;
+      end
+    end
   end
 
   // DESIGN
