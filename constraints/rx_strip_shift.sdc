@@ -76,9 +76,10 @@ set_false_path -hold -to [get_pins u_apb_bridge.u_core_rst_sync.meta*/D]
 # FUNCTIONAL INPUTS
 # The xb_ and apb_p inputs come from blocks whose chain flops shift pattern data, and
 # every scan flop of the top that they reach loads SI while scan_en is 1. The kit's scan
-# flop checks D whatever SE is, so hold from these inputs to the scan flops' D pins is
-# taken out, as for the functional outputs above. Setup from them stays timed on the
-# shift period, and so does every SI path and every path from scan_in.
+# flop checks D whatever SE is, so the paths from these inputs to the scan flops' D pins
+# capture nothing in this mode and are not timed, as the functional outputs above are
+# not. Their paths to every other pin stay timed, and so do every SI path and every path
+# from scan_in.
 set functional_inputs [get_ports {xb_* apb_p*} -filter "direction == input"]
 set scan_flop_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
-set_false_path -hold -from $functional_inputs -to $scan_flop_data
+set_false_path -from $functional_inputs -to $scan_flop_data
