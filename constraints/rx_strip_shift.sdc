@@ -79,7 +79,7 @@ set_false_path -hold -to [get_pins u_apb_bridge.u_core_rst_sync.meta*/D]
 # flop checks D whatever SE is, so the paths from these inputs to the scan flops' D pins
 # capture nothing in this mode and are not timed, as the functional outputs above are
 # not. Their paths to every other pin stay timed, and so do every SI path and every path
-# from scan_in.
+# from scan_in. The synthesized netlist holds no scan flop yet, so there it has no pin.
 set functional_inputs [get_ports {xb_* apb_p*} -filter "direction == input"]
 set scan_flop_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
-set_false_path -from $functional_inputs -to $scan_flop_data
+if {[llength $scan_flop_data] > 0} { set_false_path -from $functional_inputs -to $scan_flop_data }
