@@ -591,3 +591,13 @@ clock tree have no hold, overflow or DRC figures.
      - router 0 violations; drc, routing and clock slew clean; core_clk 593.7 ps, skew 94.7 ps
      - route 36 min, 21.4 GB peak; final 12 min; sign-off 115 min, 21.6 GB
      - 25_leaf_clones_and_trunk_layers.rst
+   * - sign-off of both levels on the standing stages, with the bench's reset checks (make signoff THREADS=14, commit 2aaba7b)
+     - both
+     - sign-off, scan shift and own checks on the route of record 25
+     - +7.8
+     - 0.0
+     - +19.2 SS, +13.0 TT, +1.0 FF in func; shift met (hold-only exception on the xb_ and apb_p inputs)
+     -
+     - rx_port SIGNOFF PASS; rx_strip SIGNOFF FAIL on constrained (port_hold, 74 ports); gatesim 14 of 14
+     - 104 min 31 s; top sign-off 21.6 GB
+     - 26_bench_resets_and_shift_inputs.rst

@@ -17,9 +17,9 @@ rx_strip,bench_egress_beats_per_kcycle,1000
 rx_strip,cell_area_um2,20951.7
 rx_strip,core_area_um2,148709
 rx_strip,die_area_um2,149352
-rx_strip,excepted_endpoints,2544
-rx_strip,exceptions,23
-rx_strip,hold_slack_ns,-0.000556
+rx_strip,excepted_endpoints,2729
+rx_strip,exceptions,24
+rx_strip,hold_slack_ns,0.000971
 rx_strip,max_delays_ns,1
 rx_strip,period_ns,1
 rx_strip,power_mw,207.939
