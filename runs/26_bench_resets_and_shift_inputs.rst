@@ -106,10 +106,16 @@ FF +973.0 ps and +6.5 ps. In the top's sign-off, slack passed 36 of 36 (hold at
 lvs 7 of 7 and routing 6 of 6. The constrained item failed on the hold-only
 exception, fixed by commit 6871a80 as above.
 
-The top's sign-off at commit 6871a80 is the step ``signoff-rx_strip`` of the
-rebuild from a clean checkout at that commit (record *Clean rebuild of both
-levels*), since a run of it on the standing databases was cut off with its
-machine.
+The early sign-off of the synthesized top then failed its sdc item on the new
+line ("constraints/rx_strip_shift.sdc:85: no valid objects specified for -to"),
+since that netlist holds no scan flop yet. Commit b93709f makes the exception on
+the same line only where the netlist has scan flop D pins, so on the final
+database it is the same constraint; ``signoff run --early`` on the synthesized
+top then passed sdc 32 of 32 and constrained 12 of 12.
+
+The top's sign-off on these constraints is the step ``signoff-rx_strip`` of the
+rebuild from a clean checkout (record *Clean rebuild of both levels*), since a
+run of it on the standing databases was cut off with its machine.
 
 Still open
 ----------
