@@ -21,30 +21,60 @@ read_spef [required_file SPEF]
 
 # PARASITICS
 # A driver without a load has no net in the parasitics (unread inputs, the clock tree's
-# dummy loads), so only those that drive a pin must be annotated.
+# dummy loads), so only those that drive a pin must be annotated. At the strip, each PHY,
+# rx_clk and rx_rst_n port is drawn on its partition's pin with no wire between, since
+# the partitions abut the west edge, so its net has no wire to extract: an input port
+# whose net reaches nothing but one pin of one partition is counted apart, and
+# scripts/check_phy_ports.tcl (make check-phy-ports) proves on the database that the two
+# shapes coincide with no wire. Any other loaded driver without parasitics fails.
 sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {[regexp -all {Found \d+} $annotation] != 2} {
   error "cannot read the parasitic annotation report"
 }
+proc on_partition_pin {port} {
+  if {[get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    return 0
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  if {[llength $pins] != 1 || [llength [get_ports -quiet -of_objects $net]] != 1} {
+    return 0
+  }
+  return [expr {[get_property [get_cells -of_objects $pins] ref_name] eq "rx_port"}]
+}
 set unannotated 0
 set unloaded 0
+set drawn_on_pins 0
+set first {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
   set driver [get_pins -quiet $name]
+  set port ""
   if {$driver eq ""} {
-    set driver [get_ports -quiet $name]
+    set port [get_ports -quiet $name]
+    set driver $port
   }
   if {$driver ne "" && [llength [get_fanout -from $driver -flat -pin_levels 1]] == 1} {
     incr unloaded
+  } elseif {$port ne "" && [on_partition_pin $port]} {
+    incr drawn_on_pins
   } else {
     incr unannotated
+    if {[llength $first] < 5} {
+      lappend first $name
+    }
   }
 }
+set named [expr {$first eq "" ? "" : " ([join $first {, }])"}]
 result [expr {$unannotated == 0}] handoff_parasitics \
-  "$unannotated loaded drivers without parasitics in [file tail $::env(SPEF)], $unloaded drivers without a load"
+  "$unannotated loaded drivers without parasitics in [file tail $::env(SPEF)]$named,\
+  $drawn_on_pins input ports drawn on a partition's pin with no wire, $unloaded drivers without a load"
 
 # SIGN-OFF RUN
 # Its figures count only when it judged this very database.
