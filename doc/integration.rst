@@ -90,11 +90,11 @@ drops add, and is judged at the typical supply of 0.7 V.
 Level       Share    At 0.7 V  Last measured
 ==========  =======  ========  ===============================================
 partition   0.75%    5.25 mV   0.30% on the 78.138 x 115.02 um outline
-                               (sign-off, run record *Top stitch, clock tree
-                               and north cap*)
-top         2.25%    15.75 mV  1.61% VDD, 1.06% VSS on the routed strip
-                               (sign-off, run record *Trunk on M7 and the
-                               routed top's ECO*)
+                               (sign-off, run record *Clean rebuild of
+                               both levels*)
+top         2.25%    15.75 mV  1.62% VDD, 1.07% VSS on the routed strip
+                               (sign-off, run record *Clean rebuild of
+                               both levels*)
 ==========  =======  ========  ===============================================
 
 These figures assume the chip's bumps on a regular array of a 50 um pitch for
@@ -112,9 +112,9 @@ that differs from this needs the top's drop read again.
 
 Each SRAM is assumed to draw 6 mW, about 2.15 W/mm2 over its outline, which
 makes the SRAM column the densest load of the strip. One partition draws
-11.14 mW in the sign-off workload (run record *Top stitch, clock tree and
-north cap*). The sign-off's power of the whole strip was judged in a run that
-was stopped before it wrote its report, so no figure is given here.
+11.14 mW in the sign-off workload, and the whole strip 207.9 mW with the
+SRAMs at their assumed 6 mW (sign-off of each level, run record *Clean rebuild
+of both levels*).
 
 Clocks
 ------
@@ -132,7 +132,7 @@ core_clk
 ``core_clk`` enters on the north edge above the top channel. Its test mux
 (an SLVT AO22, since the kit has no MUX2) sits at the pin and drives one
 BUFx16f_SL root buffer. The root drives a balanced binary trunk down the top
-channel on M7, at four times the minimum width and twice the spacing, with
+channel on M7, at five times the minimum width and twice the spacing, with
 BUFx16f_SL at the branching points, BUFx12f_SL repeaters at most 200 um apart
 and a BUFx24_SL at each port's tap. Every tap is 902.7 um of wire from the
 root. A tap drives a BUFx16f_SL beside the partition's ``core_clk`` pin, the
@@ -146,21 +146,23 @@ derate, from the pin to the latest register (specification, Clocking).
 =====================================================  ========  ==============
 Stage                                                  Budget    Measured
 =====================================================  ========  ==============
-pin, test mux and root buffer                          45 ps     51.7 ps
-trunk, 902.7 um with repeaters                         330 ps    326.7 to 334.4 ps
-tap buffers                                            30 ps     24.7 to 27.6 ps
-branch, partition or top leaf, to the latest register  180 ps    175.7 to 176.2 ps
-sum, against the limit of 595 ps                       585 ps    589.1 ps
+pin, test mux and root buffer                          45 ps     51.0 ps
+trunk, 902.7 um with repeaters                         330 ps    333.2 to 339.5 ps
+tap buffers                                            30 ps     24.7 to 28.0 ps
+branch, partition or top leaf, to the latest register  180 ps    175.7 to 176.3 ps
+sum, against the limit of 595 ps                       585 ps    593.7 ps
 =====================================================  ========  ==============
 
 The measured column is the routed, extracted strip read flat at SS, with the
-latest register in partition 1 (run record *Rebuild with the shorter SRAM lead
-and the hold cells*). The trunk runs on M7 at its wide rule, since the top's
-clock nets that clock no register route on M6 and M7 alone. Skew is taken over
-all ``core_clk`` sinks with the SRAM clock pins included, against the limit of
-100 ps, and measures 95.9 ps: the SRAM clock pins, balanced 10 ps ahead of the
-registers that write them, arrive first (493.2 to 503.9 ps) and the partitions'
-registers last (589.1 ps).
+latest register in partition 1 (run record *Clean rebuild of both
+levels*). The root stage and the trunk miss their shares by 6.0 ps and up
+to 9.5 ps, and the taps and branches take it back, so the insertion meets
+595 ps with 1.3 ps to spare. The trunk runs on M7 at its wide rule, since the
+top's clock nets that clock no register route on M6 and M7 alone. Skew is taken
+over all ``core_clk`` sinks with the SRAM clock pins included, against the limit
+of 100 ps, and measures 94.7 ps: the SRAM clock pins, balanced 10 ps ahead of
+the registers that write them, arrive first (499.0 to 507.2 ps) and the partitions'
+registers last (593.7 ps). The top's own registers end at 573.7 ps.
 
 The ``core_clk`` budgets of the strip's ports count from the mean arrival of
 ``core_clk`` at its registers, not from the pin. The chip's clock tree must
@@ -191,7 +193,7 @@ capture spread over the four lanes of a port             60 ps    5.3 ps at SS, 
 =======================================================  =======  ==============
 
 The figures are the worst port of the routed strip read flat, and every port
-meets its limits (run record *Top detailed route and sign-off*).
+meets its limits (run record *Clean rebuild of both levels*).
 
 apb_clk and scan_clk
 ~~~~~~~~~~~~~~~~~~~~
@@ -279,6 +281,14 @@ none of its flops captures them. A receiving block that captures from these
 pins while the strip shifts needs them timed again in the chip's shift
 analysis. ``scan_in[p]`` and ``scan_out[p]`` stay timed against ``scan_clk``.
 
+The same holds for the ``xb_`` and ``apb_p`` inputs: the blocks that drive them
+shift their own chains at the same time, and every scan flop of the strip that
+they reach loads its scan input while ``scan_en`` is 1. The shift constraints
+therefore do not time the paths from these inputs to the scan flops' D pins, and
+``make check-shift-exceptions`` proves on the final database that each pin of
+that exception is the D pin of a scan flop whose scan enable the shift
+constraints hold at 1. Their paths to every other pin stay timed.
+
 A chain that passes from one clock tree to another does so through a
 ``DLLx1`` lockup latch, clocked from the same net as the flop ahead of it and
 transparent while that clock is low. The next flop takes the bit half a shift
@@ -328,10 +338,12 @@ databases of both levels, with a manifest (MANIFEST.txt) that names the command
 and commit behind each file, and reads each view back once: the GDS against
 the DEF, the LEF and Liberty in OpenROAD and OpenSTA, and a session of each
 level built from the hand-off netlist, SPEF and SDC against the sign-off's
-worst slack within 2 ps. For the partition the hand-off views give the
-sign-off's worst slack exactly at SS and within 0.21 ps at FF. The strip's
-views wait for its sign-off report (run record *Top detailed route and
-sign-off*).
+worst slack within 2 ps. On the databases of the run record *Clean rebuild of both
+levels* the hand-off views gave the sign-off's worst slack exactly at SS for
+both levels, and within 0.21 ps (partition) and 0.46 ps (strip) for setup at FF,
+with hold at FF exact. The strip's SPEF has no net for the 1,176 PHY, ``rx_clk``
+and ``rx_rst_n`` ports, since each is drawn on its partition's pin with no wire;
+the read-back counts them apart, and ``make check-phy-ports`` proves the shapes.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +351,9 @@ sign-off*).
    * - File
      - Constraints
    * - ``rx_strip.gds``, ``rx_port.gds``
-     - none. The strip's GDS holds the partitions and the SRAM abstracts
-       merged in.
+     - none. The strip's GDS holds the partitions' layout merged in, and each
+       SRAM as an empty cell of its name, since the kit's ``fakeram7_256x256``
+       has an abstract and no layout; the chip merges the SRAM's layout.
    * - ``rx_strip.lef``, ``rx_port.lef``
      - none
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
@@ -418,8 +431,7 @@ modes. The following figures rest on it and are estimates:
   the far side of the channel, the 50 ps of hold at the SRAM inputs and the
   delay cells that meet that hold at FF
 - the SRAM clock lead of 10 ps at SS, and with it the ``core_clk`` skew,
-  which counts the SRAM clock pins (95.9 ps on the rebuilt strip)
+  which counts the SRAM clock pins (94.7 ps on the rebuilt strip)
 - the setup and hold figures of the top, which include the SRAM paths
-  (setup -5.2 ps at SS and hold -3.8 ps at FF on the rebuilt strip, run record
-  *Rebuild with the shorter SRAM lead and the hold cells*; earlier, run record
-  *Top detailed route and sign-off*), and the Liberty models of the strip
+  (func: setup +7.8 ps at SS, +174.3 ps at TT, +246.3 ps at FF; hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: setup +949.4 ps at SS, hold +1.0 ps at FF, run record *Clean rebuild of both levels*), and the Liberty
+  models of the strip

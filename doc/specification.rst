@@ -21,9 +21,14 @@ The strip is built in ASAP7 at a core clock of 1.0 GHz as two levels:
   ``fakeram7_256x256`` macros (one per port), the per-port buffer control and
   egress stage, error-message aggregation and the APB4 register port.
 
-The estimate is about 24,000 cells per partition, 13,000 of the top's own and
-205,000 as placed. The top's own logic as built is several times its estimate
-(see Outline). The sizing parameter is ``rx_pkg::DESC_ENTRIES``, the
+The first estimate was about 24,000 cells per partition, 13,000 of the top's
+own and 205,000 as placed; the plan's corrected size of the top's own logic is
+about 92,000 cells (see Outline). As built at commit 08fc8a6 (run record *Clean
+rebuild of both levels*), a partition has 25,433 cells synthesized and 30,305
+routed, the top's own logic 91,874 synthesized and 111,412 routed, and the
+whole strip 353,852 cells with its eight partitions.
+
+The sizing parameter is ``rx_pkg::DESC_ENTRIES``, the
 descriptor entries per class, planned 8 and accepted from 6 to 12. It sets the
 number of TLPs in flight per class, not the beat rate.
 
@@ -554,7 +559,7 @@ top leaf from its tap.
    * - pin, test mux and root buffer (the mux is an AO22 or NAND structure,
        since the kit has no MUX2)
      - 45 ps
-   * - trunk, 902.7 um of M7 at four times the minimum width and twice the
+   * - trunk, 902.7 um of M7 at five times the minimum width and twice the
        spacing, with SLVT repeaters
      - 330 ps
    * - tap buffers
@@ -568,14 +573,37 @@ top leaf from its tap.
    * - margin
      - 10 ps
 
-On the routed, extracted strip (run record *Trunk on M7 and the routed top's ECO*) the stages read 52.0 ps
-for the pin, mux and root, 323.7 to 333.5 ps for the trunk, 25.2 to 27.9 ps for
-the taps to the partitions and 175.7 to 176.2 ps for the partitions' branches,
-588.5 ps to the latest register. The trunk is routed on M7 at its rule, since
-the clock nets that clock no register route on M6 and M7 alone; on M5 at the
-default width it had read 426.9 to 451.4 ps (run record *Top detailed route and
-sign-off*). The partitions' branches meet 163 ps for their mean (158.6 to
-159.0 ps) and 180 ps for their latest register.
+As built, on the routed, extracted strip of commit 08fc8a6 read flat at SS (run
+record *Clean rebuild of both levels*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Measured
+   * - pin, test mux and root buffer
+     - 45 ps
+     - 51.0 ps
+   * - trunk
+     - 330 ps
+     - 333.2 to 339.5 ps
+   * - tap buffers
+     - 30 ps
+     - 24.7 to 28.0 ps
+   * - branch, to the latest register
+     - 180 ps
+     - 175.7 to 176.3 ps
+   * - to the latest register, against 595 ps
+     - 585 ps
+     - 593.7 ps
+
+The root stage and the trunk miss their shares, and the taps and branches,
+which meet theirs with room, take the difference back. The trunk is routed on
+M7 at its rule, since the clock nets that clock no register route on M6 and M7
+alone; on M5 at the default width it had read 426.9 to 451.4 ps (run record
+*Top detailed route and sign-off*). The partitions' branches meet 163 ps for
+their mean (158.6 to 159.1 ps) and 180 ps for their latest register.
 
 The registers of every branch have their mean arrival at most 163 ps from the
 tap and their latest arrival at most 180 ps from it, so the partitions and the
@@ -665,7 +693,7 @@ and a BUFx16f_SL beside it at the pin is the root. A BUFx16f_SL stands at each
 branching point on the middle line of the top channel and a BUFx24_SL at each
 tap, with a BUFx12f_SL repeater wherever a run would exceed 200 um, so each of
 the eight paths from the root to a tap passes the same buffers and the same
-length of wire. The trunk runs on M7 at four times the minimum width and twice
+length of wire. The trunk runs on M7 at five times the minimum width and twice
 the spacing. A second trunk of the same build beside it carries ``scan_clk`` to
 the partitions' ``scan_clk`` pins, which clock their ``rx_clk`` flops in shift
 mode. Each tap drives a BUFx12f_SL for the port's leaf tree over the free flops

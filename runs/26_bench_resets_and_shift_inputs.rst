@@ -61,8 +61,7 @@ With the cases regenerated (``make cases``), ``make bench`` passed 7 of 7, and
 ``signoff run signoff/rx_strip.toml --only gatesim -j 14`` on the previous record's
 final netlist (9 min 39 s) passed 14 of 15 lines: every test from seed1, seed2,
 seed3 and the all-ones start, on the synthesized and the final netlist. The one
-failing line was "nothing fails under pending row rx_strip:gatesim:final/*: remove
-the row"; the row went.
+failing line was ``nothing fails under pending row rx_strip:gatesim:final/*: remove the row``; the row went.
 
 Hold in shift mode at the functional inputs
 -------------------------------------------

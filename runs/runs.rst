@@ -596,8 +596,38 @@ clock tree have no hold, overflow or DRC figures.
      - sign-off, scan shift and own checks on the route of record 25
      - +7.8
      - 0.0
-     - +19.2 SS, +13.0 TT, +1.0 FF in func; shift met (hold-only exception on the xb_ and apb_p inputs)
+     - +19.2 SS, +13.0 TT, +1.0 FF in func; shift met (hold-only exception on the ``xb_`` and ``apb_p`` inputs)
      -
      - rx_port SIGNOFF PASS; rx_strip SIGNOFF FAIL on constrained (port_hold, 74 ports); gatesim 14 of 14
      - 104 min 31 s; top sign-off 21.6 GB
      - 26_bench_resets_and_shift_inputs.rst
+   * - clean rebuild, first period (make signoff PERIOD=1 THREADS=14, from commit 6871a80, checkout at 08fc8a6 from the top's global route on)
+     - both
+     - partition to sign-off; top to global route with repair
+     - +29.5 rx_port; +28.2 rx_strip at global route
+     - 0.0
+     - +3.3 FF rx_port; +7.2 FF rx_strip; 7,715 hold buffers at the top (5,091 shift = 4.57%, 2,013 functional, 611 SRAM)
+     - 0, M3 at 45.1%, M7 at 3.3%
+     - rx_port router 0, SIGNOFF PASS (26 passed)
+     - 117 min; partition build 27 min, 14.2 GB; top to global route 82 min, 6.1 GB
+     - 27_clean_rebuild.rst
+   * - clean rebuild, second period (make signoff PERIOD=2 THREADS=14, commit 08fc8a6)
+     - rx_strip
+     - detailed route alone on 14 threads with jemalloc; final, GDS; sign-off, scan shift, own checks, xcheck
+     - +7.8
+     - 0.0
+     - +19.2 SS, +13.0 TT, +1.0 FF in func; shift met (+1.0 FF)
+     -
+     - router 0 violations; drc, lvs, routing clean; SIGNOFF OPEN (25 passed, open only on tool rows); every own check passes
+     - 144 min; route 35 min 29 s, 21.4 GB peak; final 13 min; sign-off 95 min, 21.6 GB
+     - 27_clean_rebuild.rst
+   * - hand-off views of the clean rebuild (make handoff THREADS=4, commit b17d2b1; first make handoff-rx_strip at 08fc8a6)
+     - both
+     - GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, SDC func and shift, each read back
+     - +7.842 SS from the views, as sign-off
+     -
+     - +0.971 FF from the views, as sign-off
+     -
+     - every read-back passes; at 08fc8a6 handoff_parasitics failed on the 1,176 PHY port nets with no wire
+     - 1,504 s, 5.6 GB; 1.3 GB of views
+     - 27_clean_rebuild.rst

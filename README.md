@@ -11,32 +11,45 @@ edge, error-message aggregation and an APB4 register port.
 
 <img src="runs/pictures/rx_strip_final.png" width="64" alt="rx_strip after routing">
 
-The strip after routing, 153 x 976.16 um (north at the top; the route of the record
-*Leaf buffers for the cut gate copies and the trunk's layers*): the eight partitions on the west edge, the top channel in the middle and the
-SRAM column on the east edge, with cells coloured by threshold voltage and the M5 to
-M7 wiring over them (scripts/layout_picture.py on its final stage).
+The strip after routing, 153 x 976.16 um (north at the top): the eight partitions
+on the west edge, the top channel in the middle and the SRAM column on the east
+edge, with cells coloured by threshold voltage and the M5 to M7 wiring over them
+(scripts/layout_picture.py on the final stage of the clean rebuild of commit
+08fc8a6, record *Clean rebuild of both levels*; the picture came out byte for byte
+the same as that of the earlier route of the record *Leaf buffers for the cut gate
+copies and the trunk's layers*).
 
-The design is **not signed off**. The partition ends **SIGNOFF PASS**. The top was
-rebuilt from its global route with the cut clock-gate copies hung on copies of their
-leaf buffer, the copies still over 30 um given the larger gate, and every net routed
-in full after the repairs so that the core_clk trunk stays on M6 and M7 (record
-*Leaf buffers for the cut gate copies and the trunk's layers*). It routed with 0 violations in 36 min and meets setup and hold in func mode at
-every corner (setup +7.8 ps at SS, hold +1.0 ps at FF), core_clk insertion
-(593.7 ps) and skew (94.7 ps), the clock slew limit (52.3 ps at TT) and every own
-check. Its sign-off run ended SIGNOFF FAIL with 23 items passed: hold in shift mode
-at FF misses by 0.556 ps at one endpoint, the final netlist's simulation fails three
-tests from one random start (seed3), and the clocks item failed only on the pending
-row that it no longer needs, since removed. Every miss stands in signoff/pending,
-and the fixes are listed under Open.
+## State
+
+The figures below come from one `make signoff` run from a clean checkout, in two
+periods (`PERIOD=1`, then `PERIOD=2`, 14 threads; record *Clean rebuild of both
+levels*), on commit 08fc8a6:
+
+- `rx_port`: **SIGNOFF PASS** (26 passed).
+- `rx_strip`: **SIGNOFF OPEN** (25 passed; open: parasitics, electrical, goals).
+  Every other item passes. The three open items are tool rows in signoff/pending,
+  where the command cannot serve the design and the project's own checks stand in
+  (below), so the strip is not signed off by the command while they stand.
+- Every own check (`make checks CHECK_STAGE=final`), the scan shift of both levels
+  and the four-state simulation pass.
+- `make handoff` on that run's databases built every view. At commit 08fc8a6 its
+  read-back of the strip failed on the 1,176 PHY port nets, which have no wire
+  and so no parasitics (the same cause as the tool rows); the check now counts
+  those ports apart, and the hand-off of the same databases passes (record
+  *Clean rebuild of both levels*, Hand-off views).
+
+The run started at commit 6871a80 and its checkout moved to 08fc8a6 during the
+top's global route; the two commits differ only in the top's shift constraints,
+two run records and runs/signoff.csv, which no flow stage reads, so every stage
+and every sign-off step ran on the files of 08fc8a6.
+
+**Release 1.0 is not yet cut.** It waits for one `make signoff` run from a clean
+checkout with the ECO stage among its steps, followed by `make handoff`, at one
+commit.
 
 ## Targets
 
-Figures are from the runs named, on the RTL of commit a3853c1 (frozen). The partition
-was rebuilt from an empty build folder by `make signoff PERIOD=1 THREADS=14` (commit
-eac072f; record *Repair margins at the partition pins and the ECO's allocator*). The
-top was rebuilt from its global route by `make THREADS=14 global-route-rx_strip` and
-`make signoff PERIOD=2 THREADS=14` (both at commit 7113f19), with its sign-off and the
-own checks (`make checks CHECK_STAGE=final`) in that second period (record *Leaf buffers for the cut gate copies and the trunk's layers*). Timing is at SS with 5%
+Figures are from that run unless the row names another. Timing is at SS with 5%
 OCV and 30 ps uncertainty, on extracted parasitics. The flat checks read every
 partition under the top from the netlists and SPEF of both levels.
 
@@ -45,25 +58,26 @@ partition under the top from the netlists and SPEF of both levels.
 | egress throughput per port | 1000 beats per 1000 cycles | 1000 | signoff rx_port and rx_strip, bench |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port, every stage meets setup at SS | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +29.5 ps at SS, hold +3.3 ps at FF | signoff rx_port |
-| top setup and hold | 0 ps | func: setup met at every corner (+7.8 ps at SS), hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: hold **-0.556 ps** at FF at 1 of 72,212 endpoints (input `xb_ready_2` to `u_egress_2.out_tag[2]`) | signoff rx_strip (slack), flow/report.tcl |
-| flat timing of the strip | 0 ps | func SS setup +3.0 ps, hold +19.2 ps; func FF setup +232.2 ps, hold +1.0 ps; shift SS and FF setup and hold met (hold +31.4 and +6.5 ps); SRAM output hold +135.1 ps at FF | scripts/check_flat_timing.tcl |
-| capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF | scripts/check_capture_skew.tcl |
+| top setup and hold | 0 ps | func: setup +7.8 ps at SS, +174.3 ps at TT, +246.3 ps at FF; hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: setup +949.4 ps at SS, hold +1.0 ps at FF | signoff rx_strip (slack) |
+| flat timing of the strip | 0 ps | func SS setup +3.0 ps, hold +19.2 ps; func FF setup +232.2 ps, hold +1.0 ps; shift SS setup +949.4 ps, hold +31.4 ps; shift FF setup +973.0 ps, hold +6.5 ps; SRAM output hold +135.1 ps at FF | scripts/check_flat_timing.tcl |
+| capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF, every port | scripts/check_capture_skew.tcl |
 | PHY ports on the partitions' pins | joined with no wire, one buffer behind each | 1,176 of 1,176 joined, 1,176 buffered (rx_clk: its test mux) | scripts/check_phy_ports.tcl |
-| rx_clk insertion and skew | 350 ps, 80 ps | 199.6 ps, 70.5 ps | scripts/check_clock_insertion.tcl |
+| rx_clk insertion and skew | 350 ps, 80 ps | 199.6 ps, 70.5 ps, every port | scripts/check_clock_insertion.tcl |
 | core_clk insertion and skew | 595 ps, 100 ps | 593.7 ps (partition 1), 94.7 ps with the SRAM clock pins (earliest 499.0 ps); the top's registers end at 573.7 ps | scripts/check_clock_insertion.tcl |
+| core_clk stages | root 45 ps, trunk 330 ps, tap 30 ps, branch 180 ps | root 51.0 ps and trunk 333.2 to 339.5 ps, **over their shares**; partitions' taps 24.7 to 28.0 ps and branches 175.7 to 176.3 ps (mean 158.6 to 159.1 ps); the top's leaves 66.6 to 137.3 ps behind taps of 33.2 to 87.1 ps with their balancing delay | scripts/check_clock_insertion.tcl |
 | SLVT share | at most 28% of cells | 3.5% of the partition, 4.5% of the top, 3.8% in all | scripts/check_cells.tcl |
-| static IR drop | 0.75% in a partition, 2.25% at the top | 0.30% in the partition; top 1.61% VDD and 1.06% VSS (earlier routed strip, same grid and cells) | signoff rx_port; signoff rx_strip --only ir |
+| static IR drop | 0.75% in a partition, 2.25% at the top | 0.30% in the partition; top 1.62% VDD and 1.07% VSS | signoff rx_port, rx_strip (ir) |
 | partition utilization | 58% | 57.1% routed, within the check's one point | scripts/check_cells.tcl |
 | partition die area | 8,900 to 9,700 um2 | 8,987 um2 | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
 | partition cells | about 24,000 | 25,433 synthesized, 30,305 routed | signoff rx_port, scripts/check_cells.tcl |
 | top's own cells | about 92,000; limit 184,000 synthesized | 91,874 synthesized, 111,412 routed | signoff rx_strip (size), scripts/check_cells.tcl |
-| top's shift-path hold buffers | below 2% of the top's instances | **5,091**, 4.57% of 111,428 at global route, with the wide gate copies cut after the tree and 619 given the larger gate | make hold-buffers (scripts/count_hold_buffers.tcl) |
-| scan shift through every chain | every chain | 2 of 2 partition chains, 8 of 8 strip chains (11,077 to 11,947 flops, 12,075 cycles) | make scan-shift-rx_port, make scan-shift-rx_strip |
-| shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 3 of 3 in the strip's: every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
-| ECO on a routed database | routes clean | partition: 461 hold and 13 slew buffers, 884 nets rerouted, 0 router violations after the second session (42 min on 4 threads, 12.4 GB); top not run | make eco-rx_port |
-| power | none | 11.14 mW a partition | signoff rx_port |
-| DRC, LVS, routing | clean | partition clean; top routed with 0 violations, LVS 7 of 7, drc clean (the deck on 314 of 1,568 windows), routing rules clean | signoff rx_port, rx_strip |
+| top's shift-path hold buffers | below 2% of the top's instances | **5,091**, 4.57% of 111,428 at global route (3,151, 2.92% at the tree stage); functional 2,013 and SRAM inputs 611 | make hold-buffers (scripts/count_hold_buffers.tcl) |
+| scan shift through every chain | every chain | 2 of 2 partition chains, 8 of 8 strip chains (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
+| shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 4 of 4 in the strip's (lines 70, 73, 74 and 85): every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
+| power | none | 11.14 mW a partition; 207.9 mW for the strip | signoff rx_port, rx_strip |
+| DRC, LVS, routing | clean | partition clean; top routed with 0 violations, LVS 7 of 7, drc 3 of 3 (the deck on 314 of 1,568 windows), routing 6 of 6 | signoff rx_port, rx_strip |
+| top's detailed route | fits the machine | 0 violations after 6 iterations, 2,129 s on 14 threads, 21.4 GB peak (jemalloc), alone on the machine | make signoff, step detail-route-rx_strip |
 
 Figures that rest on the SRAM's abstract `fakeram7_256x256` model, which has only a
 typical view, are estimates: the SRAM power (6 mW each, assumed), the top's IR drop,
@@ -72,53 +86,46 @@ and the top's setup and hold.
 
 ## Closed and open
 
-Closed: the partition's sign-off, rebuilt twice from an empty build folder with the
-same figures; the top's stitch, clock tree and global route without overflow; the
-top's detailed route with 0 violations (36 min on 14 threads, 21.4 GB peak with
-jemalloc); setup at every corner and hold in func mode at every corner, read by
-sign-off and flat; core_clk insertion and skew; the clock and data slew limits at
-every pin and corner; the cut-through stage; the SRAM output hold at FF
-(+135.1 ps); scan shift at both levels; the proof of the shift-mode exceptions on
+Closed: the partition's sign-off; the top's stitch, clock tree and global route
+without overflow; the top's detailed route with 0 violations; setup and hold in
+func and shift mode at every corner, read by sign-off and flat; core_clk insertion
+and skew; the clock and data slew limits; the cut-through stage; the SRAM output
+hold at FF; scan shift at both levels; the proof of the shift-mode exceptions on
 register pins; the ECO stage on the partition, which routes clean in a second
-session; the top's IR drop; the hand-off views of the partition.
+session; the gate-level simulation of both netlists from every start; the
+rebuild of both levels from a clean checkout; the hand-off views (`make handoff`).
 
 Open:
 
-- The final netlist's gate-level simulation from the random start seed3 answers the
-  first APB write with PSLVERR in the tests dll, errors and rxreset, which then
-  fail; every other start, and the synthesized netlist from every start, pass. The
-  cause is not yet found.
-- Hold in shift mode at FF: -0.556 ps at one endpoint (input `xb_ready_2`), for
-  the top's ECO stage, which is not yet in `make signoff`.
-- core_clk margin: 1.3 ps to the 595 ps budget; the trunk (333.2 to 339.5 ps)
-  and the root stage (51.0 ps) still miss their 330 ps and 45 ps shares.
-- Shift-path hold buffers: 4.57% of the top's instances at global route against 2%
-  (2.92% at the tree stage before the cut).
-- The aspect-ratio goal reads a height and width that signoff 1.6d does not
-  measure: a tool row, with `make check-floorplan-rx_strip` standing in (6.38:1).
-- The ECO stage joins `make signoff` in a later rebuild, since the partition's
-  final views feed every stage of the top; the top's ECO route (past 25 GB in its
-  first session on an earlier route) was not run again.
-- The PHY ports are drawn on the partitions' pins, since the partitions abut the
-  west edge, so sign-off reads them with no buffer and no parasitics: tool rows in
-  signoff/pending, with scripts/check_phy_ports.tcl standing in.
-- With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
-  so the read rings of two plus two beats per class do not cover every mix of
-  lengths at that size (planned size 8).
+- Tool rows (signoff/pending), tried again on signoff 1.6d on this run: the PHY
+  ports are drawn on the partitions' pins, since the partitions abut the west
+  edge, so sign-off reads them with no buffer and no parasitics
+  (scripts/check_phy_ports.tcl stands in); the aspect-ratio goal reads a height
+  and width that the command does not measure at the strip
+  (`make check-floorplan-rx_strip` stands in, 6.38:1).
+- Shift-path hold buffers: 4.57% of the top's instances at global route against
+  2%, missed by every stitch tried (signoff/pending lists the attempts).
+- core_clk shares: the trunk (333.2 to 339.5 ps against 330 ps) and the root stage
+  (51.0 ps against 45 ps) miss their shares on three routes, though the insertion
+  (593.7 ps) meets 595 ps (signoff/pending).
+- The ECO stage is not yet a step of `make signoff`: it runs on the partition
+  (`make eco-rx_port`), and this rebuild left no violation for it at either level.
+- Release 1.0, which waits for the rebuild with the ECO stage among its steps.
+- Sign-off takes one Liberty set for a macro in every mode, so its shift-mode timing
+  of the strip reads the partitions' functional models; the flat shift sessions
+  stand in for the partitions' shift paths.
 - The partition's timing model is optimistic by up to 77 ps for setup at its
   `reg_` and `core_rst_n` inputs and 19 ps for hold at its outputs
   (`make check-boundary-model`, earlier route); the top's repairs keep that error
   as margin.
-- Sign-off notes the shift constraints' false paths on register pins (strip lines
-  70, 73 and 74, partition lines 52 and 59) as in need of the project's proof:
-  `make check-shift-exceptions` gives it on the final databases.
-- Sign-off takes one Liberty set for a macro in every mode, so its shift-mode timing
-  of the strip reads the partitions' functional models (tried on signoff 1.6d);
-  the flat shift sessions stand in for the partitions' shift paths.
-- A link-down pulse shorter than 32 core_clk cycles breaks the credit and sequence
-  state (design review, R36); the interface notes rule it out.
+- Weaknesses listed in the design review: a link-down pulse shorter than 32
+  core_clk cycles breaks the credit and sequence state (R36), and an APB transfer
+  begun in the first 4 apb_clk cycles of the power-up reset meets the bridge's
+  undefined start-up state (R37); the interface specification rules both out.
+- With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
+  so the read rings of two plus two beats per class do not cover every mix of
+  lengths at that size (planned size 8).
 - Four surviving mutants that no legal stimulus reaches, listed in the design review.
-- Release 1.0 waits for a `make signoff` run that passes at both levels.
 
 ## Tools
 
