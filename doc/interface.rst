@@ -904,7 +904,8 @@ The port registers are at these offsets in the port's window.
      - RO
      - 0x0000_0000
      - [11:0] NEXT_RCV_SEQ, [16] NAK_SCHEDULED, [17] link up (synchronized
-       ``phy_link_up``)
+       ``phy_link_up``). NAK_SCHEDULED follows a verdict one cycle after
+       NEXT_RCV_SEQ, so for that cycle the two fields can disagree.
    * - 0x2C
      - ACK_TIMER
      - RW

@@ -436,14 +436,15 @@ one with a bad LCRC, with a Nak unless NAK_SCHEDULED is set. A TLP cut short by
 an rx reset or link down is discarded silently.
 
 Stage 5 holds one beat, so the verdict of an older TLP is never formed in the
-same cycle as a younger TLP's first beat. The verdict updates NEXT_RCV_SEQ and
-NAK_SCHEDULED at the edge that ends stage 5, and the next first beat compares
-against the register, which is therefore the bypass. Only the full verdict of
-the older TLP (LCRC good and sequence expected) may advance the number seen by
-the next compare. A bypass from the sequence match alone, taken to keep the
-late LCRC verdict off the compare path, loses a TLP. The Nak decision reads
-NAK_SCHEDULED where it is updated, so two failing TLPs back to back send one
-Nak.
+same cycle as a younger TLP's first beat. The verdict advances NEXT_RCV_SEQ at
+the edge that ends stage 5, and the next first beat compares against the
+register, which is therefore the bypass. NAK_SCHEDULED, the owed Ack and the
+Nak decision follow one cycle later, from the registered events. Only the full
+verdict of the older TLP (LCRC good and sequence expected) may advance the
+number seen by the next compare. A bypass from the sequence match alone, taken
+to keep the late LCRC verdict off the compare path, loses a TLP. The Nak
+decision reads NAK_SCHEDULED where it is updated, so two failing TLPs back to
+back send one Nak.
 
 Acks and Naks:
 
