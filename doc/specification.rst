@@ -449,11 +449,13 @@ back send one Nak.
 Acks and Naks:
 
 - An Ack is sent when one is owed and the AckNak latency timer reaches
-  ``ACK_TIMER`` core cycles, or at once after a duplicate. Without the
-  immediate Ack, a replay of TLPs that were all delivered, after the last Ack
-  was lost, never drains the transmitter's replay buffer.
+  ``ACK_TIMER`` core cycles, or at once after a duplicate. The timer counts
+  from the cycle in which the Ack becomes owed and restarts after each Ack or
+  Nak. A write of ``ACK_TIMER`` below the count sends the owed Ack at once.
+  Without the immediate Ack, a replay of TLPs that were all delivered, after
+  the last Ack was lost, never drains the transmitter's replay buffer.
 - Ack and Nak carry NEXT_RCV_SEQ - 1. A Nak also acknowledges, so it retires
-  any Ack owed and restarts the timer.
+  any Ack owed.
 - A lost Nak is recovered only by the transmitter's REPLAY_TIMER.
 
 ``rx_rst_n`` alone preserves NEXT_RCV_SEQ, NAK_SCHEDULED and the credit state.
