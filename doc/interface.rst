@@ -587,13 +587,16 @@ header is valid on that cycle: 2'b10 for a data block, 2'b01 for an ordered-set
 block. The codes 00 and 11 are a Receiver Error. ``phy_valid[l]`` low means no
 data this cycle (the gearbox gap of about one cycle in 65, or any other time).
 The PHY deskews the lanes, so the four lanes' flags are equal. The design uses
-lane 0's flags and reports a Receiver Error when another lane's flags differ on
-a valid cycle. The PHY must leave at least one cycle in every 65 without
+lane 0's flags. It reports a Receiver Error when another lane's ``phy_valid``
+or ``phy_block_start`` differs from lane 0's in a cycle in which any lane is
+valid, or its ``phy_sync_hdr`` differs in a cycle in which lane 0 starts a
+block. The PHY must leave at least one cycle in every 65 without
 ``phy_valid``, as 128b/130b gives.
 
 Ordered-set blocks are not decoded. A data stream starts with the first data
 block after an ordered-set block, and after a reset or link down no word is
-parsed before that.
+parsed before that. An ordered-set block between TLPs is no error, with or
+without an EDS token before it.
 
 Framing tokens
 ~~~~~~~~~~~~~~
