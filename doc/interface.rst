@@ -617,25 +617,32 @@ Framing Tokens for 128b/130b encoding).
        byte 2 [7:4], Seq[7:0] = byte 3.
      - Starts a TLP. Length counts the DW of the STP token, the TLP and the
        LCRC, 5 to 135. Frame CRC and parity are not checked. A length out of
-       range is a Receiver Error.
+       range is a framing error (Receiver Error) like an unknown token, and
+       parsing resumes at the next block start.
    * - SDP
      - byte 0 = 8'hF0, byte 1 = 8'hAC, then the 6-byte DLLP
-     - The DLLP goes to ``tx_dllp``.
+     - The DLLP goes to ``tx_dllp``. When SDP is a block's last DW and the
+       next block is an ordered-set block or has an invalid sync header, the
+       DLLP is dropped and is a Receiver Error.
    * - IDL
      - byte 0 = 8'h00
      - One DW skipped.
    * - EDB
      - 8'hC0 in all four bytes
-     - Follows a nullified TLP and is consumed.
+     - Follows a nullified TLP and is consumed. An EDB that follows no
+       nullified TLP is consumed without error.
    * - EDS
      - 8'h1F, 8'h80, 8'h90, 8'h00
-     - The rest of the block is skipped.
+     - The rest of the block is skipped. A data block after EDS is parsed as
+       usual.
    * - other
      - 
      - Framing error (Receiver Error). Parsing resumes at the next block
        start.
 
-An ordered-set block inside a TLP cuts the TLP short and is a Receiver Error.
+An ordered-set block or a block with an invalid sync header (00 or 11) inside a
+TLP cuts the TLP short, with one Receiver Error for that TLP, and parsing
+resumes at the next data block.
 
 LCRC and nullified TLPs
 ~~~~~~~~~~~~~~~~~~~~~~~
