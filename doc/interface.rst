@@ -913,9 +913,13 @@ The port registers are at these offsets in the port's window.
      - DL_STATUS
      - RO
      - 0x0000_0000
-     - [11:0] NEXT_RCV_SEQ, [16] NAK_SCHEDULED, [17] link up (synchronized
-       ``phy_link_up``). NAK_SCHEDULED follows a verdict one cycle after
-       NEXT_RCV_SEQ, so for that cycle the two fields can disagree.
+     - [11:0] NEXT_RCV_SEQ, [16] NAK_SCHEDULED, [17] link up, the port's
+       Data Link link state. NAK_SCHEDULED follows a verdict one cycle after
+       NEXT_RCV_SEQ, so for that cycle the two fields can disagree. Link up
+       rises 3 to 4 core cycles after ``phy_link_up_p`` rises. It falls when
+       the link-down clear begins, 29 to 30 core cycles after
+       ``phy_link_up_p`` falls and one cycle before NEXT_RCV_SEQ and
+       NAK_SCHEDULED clear.
    * - 0x2C
      - ACK_TIMER
      - RW

@@ -755,9 +755,11 @@ port accepts a transfer while the logic behind it is in reset.
        their credits as they do. Words received while the link is down are
        discarded without error. ``phy_link_up_p`` stays low for at least 32
        ``core_clk`` cycles.
-     - After the synchronized ``phy_link_up_p`` is high again, parsing starts
-       at the first data block after an ordered-set block. One UpdateFC request
-       per class gives the transmitter the restarted CREDIT_LIMIT.
+     - Every word captured while ``phy_link_up_p`` is high is written, so an
+       ordered-set block may follow its rise at once. Parsing starts at the
+       first data block after an ordered-set block. Once the port's link
+       state (DL_STATUS link up) is up again, one UpdateFC request per class
+       gives the transmitter the restarted CREDIT_LIMIT.
    * - ``core_rst_n``
      - Resets every core-clock flop of the top and all partitions: buffers,
        descriptors, Data Link state, credits, AER and top registers,
