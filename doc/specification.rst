@@ -746,7 +746,9 @@ port accepts a transfer while the logic behind it is in reset.
      - PHY words are written again once the core side has drained the FIFO
        and seen the release, at most 12 ``rx_clk`` cycles after
        ``rx_rst_n_p`` rises and 20 after it falls, whichever is later. Parsing
-       restarts at the first data block after an ordered-set block.
+       restarts at the first data block after an ordered-set block. Between
+       two rx resets ``rx_rst_n_p`` stays high for at least 12 ``rx_clk``
+       cycles, so that the core side sees the second.
    * - ``phy_link_up_p`` low
      - Ends the TLP in progress as cut short by link down, then clears
        NEXT_RCV_SEQ, NAK_SCHEDULED and the AckNak timer, and restarts
