@@ -747,7 +747,7 @@ port accepts a transfer while the logic behind it is in reset.
        and seen the release, at most 12 ``rx_clk`` cycles after
        ``rx_rst_n_p`` rises and 20 after it falls, whichever is later. Parsing
        restarts at the first data block after an ordered-set block. Between
-       two rx resets ``rx_rst_n_p`` stays high for at least 12 ``rx_clk``
+       two rx resets ``rx_rst_n_p`` must stay high for at least 12 ``rx_clk``
        cycles, so that the core side sees the second.
    * - ``phy_link_up_p`` low
      - Ends the TLP in progress as cut short by link down, then clears
