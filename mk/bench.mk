@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 BENCH_DIR   := build/bench
-BENCH_RUNS  := basic dll errors rxreset resets apb workload
+BENCH_RUNS  := basic dll errors rxreset resets apb workload egress
 BENCH_RTL    = rtl/rx_pkg.sv $(filter-out rtl/rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB    := tb/rx_strip_tb.sv tb/phy_driver.sv tb/egress_monitor.sv tb/apb_master.sv
 BENCH_SRAM  := tb/models/fakeram7_256x256.sv

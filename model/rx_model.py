@@ -2155,6 +2155,106 @@ RUNS = {"basic": run_basic, "dll": run_dll, "errors": run_errors, "rxreset": run
         "resets": run_resets, "apb": run_apb, "workload": run_workload}
 
 
+# GRANTS AND ORDER ON EGRESS
+
+def words_since(link, mark):
+    return sum(1 for kind, _, _ in link.entries[mark:] if kind == E_WORD)
+
+
+def captured_by(link, mark, start):
+    """Core cycle by which the words sent since mark are captured, when the stream waits for
+    start first: the driver resumes at a block boundary and rx_clk runs up to 0.5% slow."""
+    return start + 6 + (words_since(link, mark) * 1005 + 999) // 1000
+
+
+def egress_discarded_between(case, p, start, between):
+    """A posted write waits ungranted while TLPs with a bad LCRC pass the stage-5 gate and are
+    discarded, then a read arrives and the non-posted class alone is granted."""
+    link = case.links[p]
+    mark = len(link.entries)
+    link.wait(start)
+    link.burst()
+    link.tlp(link.make.make("MWr32", 4))
+    link.burst_end()
+    seq = link.tx_seq
+    for _ in range(between):
+        kind, length = link.rng.choice([("MWr32", 1), ("MWr32", 3), ("MRd32", 2), ("Cpl", 0), ("CplD", 2)])
+        link.tlp(link.make.make(kind, length), seq=seq, lcrc_mode="bad", egress=None)
+    link.burst()
+    link.tlp(link.make.make("MRd32", 8))
+    link.burst_end()
+    ready = captured_by(link, mark, start) + 50
+    case.control(OP_WAIT, ready)
+    case.control(OP_GNT, p, NP, 1)
+    case.control(OP_WAIT, ready + 60)
+    case.control(OP_GNT, p, P, 1)
+    case.control(OP_WAIT, ready + 100)
+    case.control(OP_GNT, p, 3, 0)
+    link.rx.assume_drained()
+    return ready + 110
+
+
+def egress_departed_between(case, p, start, between, pace):
+    """A completion waits ungranted while posted writes arrive and leave on a held posted grant,
+    then one more posted write waits ungranted, and both classes are granted in one cycle."""
+    link = case.links[p]
+    case.control(OP_WAIT, start)
+    case.control(OP_GNT, p, P, 1)
+    link.wait(start)
+    link.burst()
+    link.tlp(link.make.make("CplD", 4))
+    link.burst_end()
+    for first in range(0, between, 4):
+        link.burst()
+        for _ in range(min(4, between - first)):
+            link.tlp(link.make.make("MWr32", 1))
+        link.burst_end()
+
+    # Each burst waits at its gate for the credits of the burst before it, so the writes leave at
+    # about one per 3 cycles; pace is the cycles allowed per write.
+    fall = start + 20 + between * pace
+    case.control(OP_WAIT, fall)
+    case.control(OP_GNT, p, P, 0)
+    mark = len(link.entries)
+    link.wait(fall + 10)
+    link.burst()
+    link.tlp(link.make.make("MWr32", 2))
+    link.burst_end()
+    both = captured_by(link, mark, fall + 10) + 50
+    case.control(OP_WAIT, both)
+    case.control(OP_REQ, p, 0b101)
+    case.control(OP_ORDER, p, 1)
+    case.control(OP_GNT, p, 3, 1)
+    case.control(OP_WAIT, both + 40)
+    case.control(OP_ORDER, p, 0)
+    case.control(OP_GNT, p, 3, 0)
+    link.rx.assume_drained()
+    return both + 50
+
+
+def run_egress():
+    case = Case("egress", 11)
+    case.power_up()
+    case.control(OP_GNT, 8, 3, 0)
+    case.control(OP_READY, 8, 0, 1)
+    case.start()
+    now = 120
+
+    # Arrival tags of 7 bits wrap at 128: ports 0 to 3 have 63, 64, 127 and 128 discarded TLPs
+    # between the write and the read, ports 4 to 7 have 62, 63, 100 and 127 departed writes
+    # between the completion and the younger write.
+    ends = [egress_discarded_between(case, p, now, between) for p, between in enumerate((63, 64, 127, 128))]
+    ends += [egress_departed_between(case, 4 + k, now, between, 4)
+             for k, between in enumerate((62, 63, 100, 127))]
+    case.control(OP_WAIT, max(ends))
+    case.control(OP_GNT, 8, 3, 1)
+    case.finish(reads=False)
+    return case
+
+
+RUNS["egress"] = run_egress
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")

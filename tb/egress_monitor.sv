@@ -14,6 +14,7 @@ module egress_monitor #(
   input  logic [1:0]   xb_class,
   output logic         xb_ready = 1'b0,
   output logic [2:0]   xb_gnt = '0,
+  input  logic [2:0]   xb_req,
   // transmitter requests
   input  logic         tx_ack,
   input  logic         tx_nak,
@@ -115,7 +116,6 @@ module egress_monitor #(
   int          tlp_index;
   int          tlp_beats;
   logic [31:0] tlp_hash;
-  int          last_arrival = -1;
   int          beats_since_gnt [3] = '{0, 0, 0};
   int          idle_since_gnt [3] = '{0, 0, 0};
   int          stamp_at [4096] = '{default: 0};
@@ -267,6 +267,155 @@ module egress_monitor #(
 
   assign pending = must_done < must_total || in_tlp;
 
+  // GRANTS, REQUESTS AND ORDER
+  localparam int START_EDGES = 3;        // last high grant edge to the first beat it started
+  localparam int REQUEST_SETTLE = 40;    // STP capture to the request it moves, align_buf full
+  localparam int STORED_CYCLES = 40;     // capture of the last word to its beat in the buffer
+
+  logic        gnt_prev [3] = '{default: 1'b0};
+  int          gnt_rise [3] = '{default: 0};
+  int          gnt_high_at [3] = '{default: -1};
+  int          reset_at = 0;
+  int          posted_left_at [MAX_TLPS] = '{default: -1};
+  int          req_high_told [3] = '{default: -1};
+  int          req_low_told [3] = '{default: -1};
+  int          stall_edges = 0;
+  int          stall_told = -1;
+
+  function automatic int first_must(int c, int i);
+    while (i < tlp_count[c] && optional(x_flags[c][i])) begin
+      i = i + 1;
+    end
+    return i;
+  endfunction
+
+  // GRANT HISTORY
+  task automatic grant_step();
+    for (int c = 0; c < 3; c++) begin
+      if (xb_gnt[c]) begin
+        if (!gnt_prev[c]) begin
+          gnt_rise[c] = cycle;
+        end
+        gnt_high_at[c] = cycle;
+      end
+      gnt_prev[c] = xb_gnt[c];
+    end
+  endtask
+
+  task automatic posted_end();
+    if (xb_class == 2'd0 && head[0] > 0) begin
+      posted_left_at[head[0] - 1] = cycle;
+    end
+  endtask
+
+  // REQUESTS
+  // A TLP surely waits in its queue, unstarted, once its STP word was captured REQUEST_SETTLE
+  // cycles ago, after the last core reset, and its class has not been granted since.
+  function automatic logic unstarted_waiting(int c, int i);
+    int tag;
+
+    if (i >= tlp_count[c] || optional(x_flags[c][i])) begin
+      return 1'b0;
+    end
+    tag = x_tag[c][i];
+    return tag != 0 && stamp_seen[tag] && stamp_at[tag] > reset_at &&
+           cycle - stamp_at[tag] >= REQUEST_SETTLE && gnt_high_at[c] < stamp_at[tag];
+  endfunction
+
+  task automatic request_step();
+    int p;
+
+    // no request of a class whose TLPs are all younger than a waiting posted TLP
+    p = first_must(0, next_waiting(0));
+    if (unstarted_waiting(0, p)) begin
+      for (int c = 1; c < 3; c++) begin
+        int j;
+
+        j = next_waiting(c);
+        if (xb_req[c] && req_high_told[c] != p && (j >= tlp_count[c] || x_arrival[c][j] > x_arrival[0][p])) begin
+          fail($sformatf("xb_req[%0d] high while the older posted TLP %0d (arrival %0d) waits", c, p,
+                         x_arrival[0][p]));
+          req_high_told[c] = p;
+        end
+      end
+    end
+
+    // a request for every waiting TLP with no older posted TLP waiting
+    for (int c = 0; c < 3; c++) begin
+      int j;
+
+      j = next_waiting(c);
+      if (unstarted_waiting(c, j) && !xb_req[c] && req_low_told[c] != j && eligible_now(c, j)) begin
+        fail($sformatf("xb_req[%0d] low while class %0d TLP %0d (arrival %0d) waits with no older posted TLP waiting",
+                       c, c, j, x_arrival[c][j]));
+        req_low_told[c] = j;
+      end
+    end
+  endtask
+
+  // A non-posted or completion TLP is eligible once every older posted TLP has started; the
+  // monitor knows that only once they have left, with two edges for the request to follow.
+  function automatic logic eligible_now(int c, int j);
+    int older;
+
+    older = x_pbefore[c][j];
+    return c == 0 || head[0] >= older && (older == 0 || cycle - posted_left_at[older - 1] > 2);
+  endfunction
+
+  function automatic logic stored_waiting(int c, int j);
+    int tag;
+
+    if (j >= tlp_count[c] || optional(x_flags[c][j])) begin
+      return 1'b0;
+    end
+    tag = x_tag[c][j];
+    return tag != 0 && end_seen[tag] && end_at[tag] > reset_at && cycle - end_at[tag] >= STORED_CYCLES;
+  endfunction
+
+  // STALLS
+  // A class granted for more than START_EDGES + 1 edges with a stored eligible TLP waiting must
+  // start a TLP, so the port stays idle for at most START_EDGES + 1 edges.
+  task automatic stall_step();
+    int idle_class;
+
+    idle_class = -1;
+    if (!xb_valid && !in_tlp) begin
+      for (int c = 0; c < 3; c++) begin
+        int j;
+
+        j = next_waiting(c);
+        if (xb_gnt[c] && cycle - gnt_rise[c] > START_EDGES + 1 && stored_waiting(c, j) && eligible_now(c, j)) begin
+          idle_class = c;
+        end
+      end
+    end
+    stall_edges = idle_class >= 0 ? stall_edges + 1 : 0;
+    if (stall_edges > START_EDGES + 1 && stall_told != next_waiting(idle_class) + MAX_TLPS * idle_class) begin
+      fail($sformatf("port idle for %0d edges while class %0d is granted and its TLP %0d (arrival %0d) waits stored and eligible",
+                     stall_edges, idle_class, next_waiting(idle_class), x_arrival[idle_class][next_waiting(idle_class)]));
+      stall_told = next_waiting(idle_class) + MAX_TLPS * idle_class;
+    end
+  endtask
+
+  // ORDER
+  // A start while grants of several classes are held must take the oldest eligible TLP. The check
+  // runs in order mode, where the script raises the grants together and holds them, so every
+  // start in it was decided with each class granted since at least the grant of its own class.
+  task automatic oldest_first(int c, int i);
+    for (int other = 0; other < 3; other++) begin
+      int j;
+
+      j = first_must(other, head[other]);
+      if (other != c && xb_gnt[c] && xb_gnt[other] && gnt_rise[other] <= gnt_rise[c] &&
+          j < tlp_count[other] && x_arrival[other][j] < x_arrival[c][i] &&
+          (other == 0 || head[0] >= x_pbefore[other][j])) begin
+        fail($sformatf("class %0d TLP %0d (arrival %0d) started ahead of the older eligible class %0d TLP %0d (arrival %0d)",
+                       c, i, x_arrival[c][i], other, j, x_arrival[other][j]));
+        break;
+      end
+    end
+  endtask
+
   // MATCHING
   function automatic logic header_match(int c, int i, logic [127:0] beat);
     int valid;
@@ -326,12 +475,10 @@ module egress_monitor #(
       fail($sformatf("class %0d TLP %0d started without a grant", c, i));
     end
 
-    // arrival order while several grants are held
-    if (order_mode && x_arrival[c][i] < last_arrival) begin
-      fail($sformatf("class %0d TLP %0d (arrival %0d) left after arrival %0d", c, i,
-                     x_arrival[c][i], last_arrival));
+    // oldest eligible TLP first while the script holds several grants
+    if (order_mode) begin
+      oldest_first(c, i);
     end
-    last_arrival = x_arrival[c][i];
 
     // cut-through latency from the capture of the STP word
     if (x_bound[c][i] != 0) begin
@@ -496,8 +643,14 @@ module egress_monitor #(
     if (!core_rst_n) begin
       in_tlp = 1'b0;
       prev_valid = 1'b0;
+      reset_at = cycle;
     end else begin
       window_step();
+      grant_step();
+      if (pending) begin
+        request_step();
+        stall_step();
+      end
       if (prev_valid && !prev_ready &&
           (!xb_valid || {xb_data, xb_sop, xb_eop, xb_nullify, xb_end_dw, xb_class} != prev_beat)) begin
         fail("beat changed or withdrawn while xb_ready was low");
@@ -546,6 +699,9 @@ module egress_monitor #(
             in_tlp = 1'b0;
           end
         end
+      end
+      if (xb_valid && xb_ready && xb_eop) begin
+        posted_end();
       end
       prev_valid = xb_valid;
       prev_ready = xb_ready;

@@ -542,6 +542,7 @@ module rx_strip_tb;
       .xb_class       (xb_class[p]),
       .xb_ready       (xb_ready[p]),
       .xb_gnt         (xb_gnt[p]),
+      .xb_req         (xb_req[p]),
       .tx_ack         (tx_ack[p]),
       .tx_nak         (tx_nak[p]),
       .tx_ack_seq     (tx_ack_seq[p]),
