@@ -2157,6 +2157,17 @@ RUNS = {"basic": run_basic, "dll": run_dll, "errors": run_errors, "rxreset": run
 
 # GRANTS AND ORDER ON EGRESS
 
+OP_PULSE = 31                          # one-cycle grant timed from the capture of a TLP's STP word
+
+
+def grant_pulse(case, port, cls, tag, delay):
+    """Grant the class for one cycle delay cycles after the capture of the TLP's STP word. The
+    bench learns the capture a cycle late, so the delay is at least 2."""
+    if delay < 2:
+        raise ValueError("grant pulse %d cycles after the capture" % delay)
+    case.control(OP_PULSE, port, cls, tag, delay)
+
+
 def words_since(link, mark):
     return sum(1 for kind, _, _ in link.entries[mark:] if kind == E_WORD)
 
@@ -2165,6 +2176,30 @@ def captured_by(link, mark, start):
     """Core cycle by which the words sent since mark are captured, when the stream waits for
     start first: the driver resumes at a block boundary and rx_clk runs up to 0.5% slow."""
     return start + 6 + (words_since(link, mark) * 1005 + 999) // 1000
+
+
+def egress_stored_start(case, start):
+    """A one-beat MRd waits in its class's half-word register while a second one arrives, and the
+    non-posted class is granted for one cycle 7 to 9 cycles after the second one's capture."""
+    end = start
+    case.control(OP_WAIT, start - 10)
+    for p, link in enumerate(case.links):
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.make("MRd32", 1))
+        link.idle(8)
+        link.tlp(link.make.make("MRd32", 1))
+        link.burst_end()
+        grant_pulse(case, p, NP, link.tags, 7 + p % 3)
+        end = max(end, captured_by(link, mark, start))
+    case.control(OP_WAIT, end + 60)
+    case.control(OP_GNT, 8, NP, 1)
+    case.control(OP_WAIT, end + 80)
+    case.control(OP_GNT, 8, NP, 0)
+    for link in case.links:
+        link.rx.assume_drained()
+    return end + 100
 
 
 def egress_discarded_between(case, p, start, between):
@@ -2232,13 +2267,69 @@ def egress_departed_between(case, p, start, between, pace):
     return both + 50
 
 
+def egress_commitments(case, start):
+    """With xb_ready low, a completion of 2 to 5 beats and six one-beat reads are stored. The
+    completion and non-posted grants rise together, the non-posted grant falls 20 to 55 cycles
+    later and xb_ready rises 60 cycles after that."""
+    end = start
+    for p, link in enumerate(case.links):
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.compact(CPL, 2 + p % 4))
+        for _ in range(6):
+            link.tlp(link.make.make("MRd32", 1))
+        link.burst_end()
+        link.rx.assume_drained()
+        end = max(end, captured_by(link, mark, start))
+    case.control(OP_WAIT, start)
+    case.control(OP_READY, 8, 0, 0)
+    grant = end + 40
+    case.control(OP_WAIT, grant)
+    case.control(OP_GNT, 8, CPL, 1)
+    case.control(OP_GNT, 8, NP, 1)
+    for p in range(PORTS):
+        case.control(OP_WAIT, grant + 20 + 5 * p)
+        case.control(OP_GNT, p, NP, 0)
+        case.control(OP_WAIT, grant + 80 + 5 * p)
+        case.control(OP_READY, p, 0, 1)
+    drain = grant + 160
+    case.control(OP_WAIT, drain)
+    case.control(OP_GNT, 8, 3, 1)
+    case.control(OP_WAIT, drain + 40)
+    case.control(OP_GNT, 8, 3, 0)
+    return drain + 50
+
+
+def egress_start_latency(case, start, trials=3, slot=140):
+    """TLPs of 2 to 34 beats on idle ports with xb_ready high, each granted for one cycle 2 to
+    beats + 20 cycles after its capture, so that many starts find it stored in part."""
+    for p, link in enumerate(case.links):
+        for t in range(trials):
+            at = start + slot * t
+            cls = (P, CPL, NP)[(p + t) % 3]
+            beats = link.rng.randint(2, 3 if cls == NP else 34)
+            link.wait(at)
+            link.burst()
+            link.tlp(link.make.compact(cls, beats) if cls != NP else link.make.make("CAS", 4 * beats - 4))
+            link.burst_end()
+            link.rx.assume_drained()
+            case.control(OP_WAIT, at - 5)
+            grant_pulse(case, p, cls, link.tags, link.rng.randint(2, beats + 20))
+            case.control(OP_WAIT, at + 100)
+            case.control(OP_GNT, p, cls, 1)
+            case.control(OP_WAIT, at + 115)
+            case.control(OP_GNT, p, cls, 0)
+    return start + slot * trials
+
+
 def run_egress():
     case = Case("egress", 11)
     case.power_up()
     case.control(OP_GNT, 8, 3, 0)
     case.control(OP_READY, 8, 0, 1)
     case.start()
-    now = 120
+    now = egress_stored_start(case, 120)
 
     # Arrival tags of 7 bits wrap at 128: ports 0 to 3 have 63, 64, 127 and 128 discarded TLPs
     # between the write and the read, ports 4 to 7 have 62, 63, 100 and 127 departed writes
@@ -2246,7 +2337,9 @@ def run_egress():
     ends = [egress_discarded_between(case, p, now, between) for p, between in enumerate((63, 64, 127, 128))]
     ends += [egress_departed_between(case, 4 + k, now, between, 4)
              for k, between in enumerate((62, 63, 100, 127))]
-    case.control(OP_WAIT, max(ends))
+    now = egress_commitments(case, max(ends))
+    now = egress_start_latency(case, now)
+    case.control(OP_WAIT, now)
     case.control(OP_GNT, 8, 3, 1)
     case.finish(reads=False)
     return case

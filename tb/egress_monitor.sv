@@ -39,6 +39,10 @@ module egress_monitor #(
   input  logic         order_mode,
   input  logic         window,
   input  logic         final_check,
+  input  int           pulse_count,
+  input  logic [1:0]   pulse_class,
+  input  logic [11:0]  pulse_tag,
+  input  int           pulse_delay,
   output int           window_short = 0,
   output int           window_idle = 0,
   output logic [2:0]   fc_known = '1,
@@ -271,16 +275,40 @@ module egress_monitor #(
   localparam int START_EDGES = 3;        // last high grant edge to the first beat it started
   localparam int REQUEST_SETTLE = 40;    // STP capture to the request it moves, align_buf full
   localparam int STORED_CYCLES = 40;     // capture of the last word to its beat in the buffer
+  localparam int FAULT_LINES = 6;
+  localparam int FLIGHT_NONE = 0;
+  localparam int FLIGHT_OPEN = 1;
+  localparam int FLIGHT_KEPT = 2;
+  localparam int FLIGHT_ENDED = 3;
 
   logic        gnt_prev [3] = '{default: 1'b0};
   int          gnt_rise [3] = '{default: 0};
   int          gnt_high_at [3] = '{default: -1};
+  logic        fall_active [3] = '{default: 1'b0};
+  int          fall_edge [3] = '{default: 0};
+  int          fall_flight [3] = '{default: FLIGHT_NONE};
+  int          fall_starts [3] = '{default: 0};
+  logic        open_prev = 1'b0;
+  int          end_edge = -1;
   int          reset_at = 0;
   int          posted_left_at [MAX_TLPS] = '{default: -1};
   int          req_high_told [3] = '{default: -1};
   int          req_low_told [3] = '{default: -1};
+  int          late_starts = 0;
+  int          extra_starts = 0;
+  int          pulses_fired = 0;
   int          stall_edges = 0;
   int          stall_told = -1;
+
+  // The first fault of a kind fails the run, the next few are listed and the rest counted.
+  task automatic violation(inout int total, input string text);
+    if (total == 0) begin
+      fail(text);
+    end else if (total < FAULT_LINES) begin
+      $display("port %0d cycle %0d: %s", PORT, cycle, text);
+    end
+    total = total + 1;
+  endtask
 
   function automatic int first_must(int c, int i);
     while (i < tlp_count[c] && optional(x_flags[c][i])) begin
@@ -289,7 +317,12 @@ module egress_monitor #(
     return i;
   endfunction
 
-  // GRANT HISTORY
+  // COMMITMENTS AFTER A GRANT FALLS
+  // After xb_gnt[c] falls, the TLP in flight ends and at most one more TLP of class c follows. Its
+  // first beat appears within START_EDGES edges of the grant's last high edge, or right behind
+  // the TLP in flight then. A TLP counts as in flight when its first beat was on the pins at that
+  // edge and its last beat is taken two or more edges later; the free of a TLP whose last beat
+  // leaves at the next edge may already have let the next start follow.
   task automatic grant_step();
     for (int c = 0; c < 3; c++) begin
       if (xb_gnt[c]) begin
@@ -297,12 +330,50 @@ module egress_monitor #(
           gnt_rise[c] = cycle;
         end
         gnt_high_at[c] = cycle;
+        fall_active[c] = 1'b0;
+      end else if (gnt_prev[c]) begin
+        fall_active[c] = 1'b1;
+        fall_edge[c] = cycle - 1;
+        fall_flight[c] = open_prev ? FLIGHT_OPEN : FLIGHT_NONE;
+        fall_starts[c] = 0;
       end
       gnt_prev[c] = xb_gnt[c];
     end
   endtask
 
-  task automatic posted_end();
+  task automatic committed_start();
+    for (int c = 0; c < 3; c++) begin
+      if (fall_active[c]) begin
+        int   edges;
+        int   allowed;
+        logic behind;
+
+        fall_starts[c] = fall_starts[c] + 1;
+        edges = cycle - 1 - fall_edge[c];
+        allowed = fall_flight[c] == FLIGHT_KEPT ? 1 : 2;
+        behind = end_edge == cycle - 1;
+        if (int'(xb_class) == c && fall_starts[c] > allowed) begin
+          string flight;
+
+          flight = fall_flight[c] == FLIGHT_KEPT ? "behind the TLP in flight then" : "with no TLP in flight then";
+          violation(extra_starts, $sformatf("class %0d TLP (header %08x) starts as TLP %0d since xb_gnt[%0d] was last high at cycle %0d, %s; one more TLP of the class may follow",
+                                            c, xb_data[31:0], fall_starts[c], c, fall_edge[c], flight));
+          fall_active[c] = 1'b0;
+        end else if (int'(xb_class) == c && edges > START_EDGES && !behind) begin
+          violation(late_starts, $sformatf("class %0d TLP (header %08x) first beat %0d edges after xb_gnt[%0d] was last high at cycle %0d, not within %0d and not right behind the TLP in flight then",
+                                           c, xb_data[31:0], edges, c, fall_edge[c], START_EDGES));
+        end
+      end
+    end
+  endtask
+
+  task automatic committed_end();
+    for (int c = 0; c < 3; c++) begin
+      if (fall_active[c] && fall_flight[c] == FLIGHT_OPEN) begin
+        fall_flight[c] = cycle >= fall_edge[c] + 2 ? FLIGHT_KEPT : FLIGHT_ENDED;
+      end
+    end
+    end_edge = cycle;
     if (xb_class == 2'd0 && head[0] > 0) begin
       posted_left_at[head[0] - 1] = cycle;
     end
@@ -643,7 +714,11 @@ module egress_monitor #(
     if (!core_rst_n) begin
       in_tlp = 1'b0;
       prev_valid = 1'b0;
+      open_prev = 1'b0;
       reset_at = cycle;
+      for (int c = 0; c < 3; c++) begin
+        fall_active[c] = 1'b0;
+      end
     end else begin
       window_step();
       grant_step();
@@ -654,6 +729,9 @@ module egress_monitor #(
       if (prev_valid && !prev_ready &&
           (!xb_valid || {xb_data, xb_sop, xb_eop, xb_nullify, xb_end_dw, xb_class} != prev_beat)) begin
         fail("beat changed or withdrawn while xb_ready was low");
+      end
+      if (xb_valid && xb_sop && !(prev_valid && !prev_ready)) begin
+        committed_start();
       end
       if (xb_valid && xb_ready) begin
         int valid;
@@ -701,8 +779,9 @@ module egress_monitor #(
         end
       end
       if (xb_valid && xb_ready && xb_eop) begin
-        posted_end();
+        committed_end();
       end
+      open_prev = in_tlp || xb_valid && !xb_ready;
       prev_valid = xb_valid;
       prev_ready = xb_ready;
       prev_beat = {xb_data, xb_sop, xb_eop, xb_nullify, xb_end_dw, xb_class};
@@ -737,6 +816,12 @@ module egress_monitor #(
       end else if (xb_ready && !in_tlp) begin
         idle_since_gnt[c] = idle_since_gnt[c] + 1;
       end
+    end
+    // One-cycle grant timed from the capture of a TLP's STP word. stamp_at is written at the same
+    // edge by another block, so the script keeps pulse_delay at 2 or more.
+    if (pulse_count > pulses_fired && stamp_seen[pulse_tag] && cycle >= stamp_at[pulse_tag] + pulse_delay) begin
+      grant[pulse_class] = 1'b1;
+      pulses_fired = pulses_fired + 1;
     end
     xb_gnt <= grant;
   end
@@ -953,6 +1038,13 @@ module egress_monitor #(
       end
       if (in_tlp) begin
         fail("a TLP on egress has no end");
+      end
+      if (pulses_fired != pulse_count) begin
+        fail($sformatf("%0d of %0d grant pulses given", pulses_fired, pulse_count));
+      end
+      if (late_starts + extra_starts > 1) begin
+        $display("port %0d: %0d late first beats and %0d starts beyond the commitment after a grant fell",
+                 PORT, late_starts, extra_starts);
       end
       if (dllp_ptr != dllp_count) begin
         fail($sformatf("%0d of %0d DLLPs seen", dllp_ptr, dllp_count));

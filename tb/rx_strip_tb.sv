@@ -24,6 +24,7 @@ module rx_strip_tb;
   localparam int OP_MSGORDER = 18;
   localparam int OP_FC = 19;
   localparam int OP_MSG = 30;
+  localparam int OP_PULSE = 31;
   localparam int WINDOW_MIN = 2000;
   localparam int MAX_MESSAGES = 64;
 
@@ -131,6 +132,12 @@ module rx_strip_tb;
   int           msg_order_ptr = 0;
   logic [2:0]   msg_order_port [MAX_MESSAGES];
   logic [1:0]   msg_order_sev [MAX_MESSAGES];
+
+  // one-cycle grant per port, timed from the capture of a TLP's STP word
+  int           pulse_count [PORTS] = '{default: 0};
+  logic [1:0]   pulse_class [PORTS] = '{default: 2'd0};
+  logic [11:0]  pulse_tag [PORTS] = '{default: 12'd0};
+  int           pulse_delay [PORTS] = '{default: 0};
 
   assign apb_rst_n = apb_rst_n_ctrl & apb_rst_n_master;
   assign scan_clk = 1'b0;
@@ -565,6 +572,10 @@ module rx_strip_tb;
       .order_mode     (order_mode[p]),
       .window         (window),
       .final_check    (final_check),
+      .pulse_count    (pulse_count[p]),
+      .pulse_class    (pulse_class[p]),
+      .pulse_tag      (pulse_tag[p]),
+      .pulse_delay    (pulse_delay[p]),
       .window_short   (window_short[p]),
       .window_idle    (window_idle[p]),
       .fc_known       (fc_known),
@@ -850,6 +861,12 @@ module rx_strip_tb;
           end
         end
         OP_ORDER: order_mode[a] = b[0];
+        OP_PULSE: begin
+          pulse_class[a] = b[1:0];
+          pulse_tag[a] = c[11:0];
+          pulse_delay[a] = d;
+          pulse_count[a] = pulse_count[a] + 1;
+        end
         OP_FC: begin
           logic [7:0]  hdr;
           logic [11:0] data;
