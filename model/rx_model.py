@@ -2085,20 +2085,64 @@ def run_apb():
     return case
 
 
-def workload_backlog(cls):
-    """TLP lengths in beats that take every header credit of the class within its data credits.
+def workload_tlp(link, cls):
+    """A TLP of the workload mix: 80% of 4k + 1 DW (5 to 133 DW, the densest on the wire) and the
+    rest of 1 to 34 beats."""
+    if link.rng.random() < 0.8:
+        return link.make.compact(cls, link.rng.randint(2, 34))
+    return link.make.sized(cls, link.rng.randint(1, 34))
 
-    Three TLPs of the longest kind and a ladder down to one beat, with the third long TLP cut to
-    the data credits that the others leave.
-    """
-    if cls == NP:
-        return ([2, 1, 2, 1, 2, 2, 1, 2] * 2)[:HDR_CREDITS]
-    ladder = [8, 6, 4, 2][:HDR_CREDITS - 4] + [1] * max(1, HDR_CREDITS - 7)
-    probe = Factory(0, random.Random(0))
-    spare = DATA_CREDITS[cls] - sum(probe.compact(cls, beats).data_credits for beats in ladder)
-    longest = 34 if cls == P else 33
-    spare -= 2 * probe.compact(cls, longest).data_credits
-    return [longest, longest, min(longest, spare + 1)] + ladder
+
+def workload_within(link, cls, credits):
+    """A TLP of the mix and class that needs at most the given data credits."""
+    while True:
+        tlp = workload_tlp(link, cls)
+        if tlp.data_credits <= credits:
+            return tlp
+
+
+WORKLOAD_LOOP = 24                     # last beat on egress to the credit at the partner's gate
+
+
+def workload_stream(link, start, grant, beats):
+    """A partner with a queue per class, sending from a class picked at random among those whose
+    credits are free. The credits are predicted by a buffer that from the grant on sends its TLPs
+    oldest first at one beat a cycle, so the stream seldom waits at a gate. A gate stands before
+    every three TLPs, since each gate pads the stream to a whole word."""
+    held = []                          # class, data credits and predicted credit return
+    now = start
+    egress_free = grant + LATENCY_LIMIT
+    sent = 0
+    while sent < beats:
+        group = []
+        for _ in range(3):
+            classes = []
+            for cls in (P, NP, CPL):
+                mine = [h for h in held if h[0] == cls and h[2] > now]
+                room = DATA_CREDITS[cls] - sum(h[1] for h in mine)
+                if len(mine) < HDR_CREDITS and room >= 1:
+                    classes.append((cls, room))
+            if not classes:
+                break
+            cls, room = link.rng.choice(classes)
+            tlp = workload_within(link, cls, room)
+            group.append(tlp)
+            held.append((cls, tlp.data_credits, 1 << 30))
+        if not group:
+            now = min(h[2] for h in held if h[2] > now)
+            continue
+        del held[-len(group):]
+        mark = len(link.entries)
+        link.burst(align=False)
+        for tlp in group:
+            link.tlp(tlp)
+        link.burst_end(align=False)
+        now += words_since(link, mark)
+        for tlp in group:
+            leave = max(egress_free, now + LATENCY_LIMIT) + tlp.beats
+            egress_free = leave
+            held.append((tlp.cls, tlp.data_credits, leave + WORKLOAD_LOOP))
+            sent += tlp.beats
 
 
 def run_workload():
@@ -2108,32 +2152,13 @@ def run_workload():
     case.control(OP_READY, 8, 0, 1)
     case.start()
     grant = 500
-    window = (grant + 20, grant + 2120)
+    window = (grant + 20, grant + 3120)
 
-    # Backlog: every class filled to its advertised credits while the grants are held low.
-    fill = {cls: workload_backlog(cls) for cls in (P, NP, CPL)}
+    # The buffer fills to the credits of every class while the grants are held low. The stream
+    # carries the window's beats and twice the credited backlog, so it outlasts the window, and
+    # the backlog carries a window of 3,100 cycles with some 600 cycles to spare.
     for link in case.links:
-        order = [(cls, beats) for cls in (P, NP, CPL) for beats in fill[cls]]
-        link.rng.shuffle(order)
-        for cls, beats in order:
-            link.burst(align=False)
-            link.tlp(link.make.compact(cls, beats))
-            link.burst_end(align=False)
-        link.to_word()
-
-        # Each later TLP takes the class and length of the TLP a whole backlog (3 * HDR_CREDITS
-        # TLPs) before it, so the credits it needs are those that TLP returns and the stream never
-        # waits at its gate on another class. A partner with a queue per class behaves the same
-        # way. The stream carries twice the window's beats, so it outlasts the window.
-        beats_sent = 0
-        while beats_sent < 2 * (window[1] - grant):
-            link.burst(align=False)
-            for _ in range(3):
-                cls, beats = order[-3 * HDR_CREDITS]
-                order.append((cls, beats))
-                link.tlp(link.make.compact(cls, beats))
-                beats_sent += beats
-            link.burst_end(align=False)
+        workload_stream(link, 100, grant, window[1] - grant + 6 * DATA_CREDITS[P])
         link.end()
 
     case.control(OP_WAIT, grant)

@@ -296,6 +296,8 @@ module egress_monitor #(
   int          req_low_told [3] = '{default: -1};
   int          late_starts = 0;
   int          extra_starts = 0;
+  int          stored_idle = 0;
+  int          stored_idle_told = -1;
   int          pulses_fired = 0;
   int          stall_edges = 0;
   int          stall_told = -1;
@@ -483,6 +485,27 @@ module egress_monitor #(
         fail($sformatf("class %0d TLP %0d (arrival %0d) started ahead of the older eligible class %0d TLP %0d (arrival %0d)",
                        c, i, x_arrival[c][i], other, j, x_arrival[other][j]));
         break;
+      end
+    end
+  endtask
+
+  // STORED TLPS
+  // xb_valid may drop inside a TLP only while its next beat has not arrived, so a TLP whose last
+  // word was captured STORED_CYCLES ago leaves back to back.
+  task automatic stored_step();
+    if (in_tlp && !xb_valid && tlp_class < 3 && tlp_index >= 0 && !optional(x_flags[tlp_class][tlp_index])) begin
+      int tag;
+
+      tag = x_tag[tlp_class][tlp_index];
+      if (tag != 0 && end_seen[tag] && cycle - end_at[tag] >= STORED_CYCLES) begin
+        if (stored_idle_told != tag) begin
+          violation(stored_idle, $sformatf("idle cycle inside class %0d TLP %0d of %0d beats after beat %0d, its last word captured %0d cycles before",
+                                           tlp_class, tlp_index, x_beats[tlp_class][tlp_index], tlp_beats,
+                                           cycle - end_at[tag]));
+          stored_idle_told = tag;
+        end else begin
+          stored_idle = stored_idle + 1;
+        end
       end
     end
   endtask
@@ -724,6 +747,7 @@ module egress_monitor #(
       grant_step();
       if (pending) begin
         request_step();
+        stored_step();
         stall_step();
       end
       if (prev_valid && !prev_ready &&
@@ -1042,9 +1066,9 @@ module egress_monitor #(
       if (pulses_fired != pulse_count) begin
         fail($sformatf("%0d of %0d grant pulses given", pulses_fired, pulse_count));
       end
-      if (late_starts + extra_starts > 1) begin
-        $display("port %0d: %0d late first beats and %0d starts beyond the commitment after a grant fell",
-                 PORT, late_starts, extra_starts);
+      if (late_starts + extra_starts + stored_idle > 1) begin
+        $display("port %0d: %0d late first beats and %0d starts beyond the commitment after a grant fell, %0d idle cycles inside stored TLPs",
+                 PORT, late_starts, extra_starts, stored_idle);
       end
       if (dllp_ptr != dllp_count) begin
         fail($sformatf("%0d of %0d DLLPs seen", dllp_ptr, dllp_count));
