@@ -2085,20 +2085,64 @@ def run_apb():
     return case
 
 
-def workload_backlog(cls):
-    """TLP lengths in beats that take every header credit of the class within its data credits.
+def workload_tlp(link, cls):
+    """A TLP of the workload mix: 80% of 4k + 1 DW (5 to 133 DW, the densest on the wire) and the
+    rest of 1 to 34 beats."""
+    if link.rng.random() < 0.8:
+        return link.make.compact(cls, link.rng.randint(2, 34))
+    return link.make.sized(cls, link.rng.randint(1, 34))
 
-    Three TLPs of the longest kind and a ladder down to one beat, with the third long TLP cut to
-    the data credits that the others leave.
-    """
-    if cls == NP:
-        return ([2, 1, 2, 1, 2, 2, 1, 2] * 2)[:HDR_CREDITS]
-    ladder = [8, 6, 4, 2][:HDR_CREDITS - 4] + [1] * max(1, HDR_CREDITS - 7)
-    probe = Factory(0, random.Random(0))
-    spare = DATA_CREDITS[cls] - sum(probe.compact(cls, beats).data_credits for beats in ladder)
-    longest = 34 if cls == P else 33
-    spare -= 2 * probe.compact(cls, longest).data_credits
-    return [longest, longest, min(longest, spare + 1)] + ladder
+
+def workload_within(link, cls, credits):
+    """A TLP of the mix and class that needs at most the given data credits."""
+    while True:
+        tlp = workload_tlp(link, cls)
+        if tlp.data_credits <= credits:
+            return tlp
+
+
+WORKLOAD_LOOP = 24                     # last beat on egress to the credit at the partner's gate
+
+
+def workload_stream(link, start, grant, beats):
+    """A partner with a queue per class, sending from a class picked at random among those whose
+    credits are free. The credits are predicted by a buffer that from the grant on sends its TLPs
+    oldest first at one beat a cycle, so the stream seldom waits at a gate. A gate stands before
+    every three TLPs, since each gate pads the stream to a whole word."""
+    held = []                          # class, data credits and predicted credit return
+    now = start
+    egress_free = grant + LATENCY_LIMIT
+    sent = 0
+    while sent < beats:
+        group = []
+        for _ in range(3):
+            classes = []
+            for cls in (P, NP, CPL):
+                mine = [h for h in held if h[0] == cls and h[2] > now]
+                room = DATA_CREDITS[cls] - sum(h[1] for h in mine)
+                if len(mine) < HDR_CREDITS and room >= 1:
+                    classes.append((cls, room))
+            if not classes:
+                break
+            cls, room = link.rng.choice(classes)
+            tlp = workload_within(link, cls, room)
+            group.append(tlp)
+            held.append((cls, tlp.data_credits, 1 << 30))
+        if not group:
+            now = min(h[2] for h in held if h[2] > now)
+            continue
+        del held[-len(group):]
+        mark = len(link.entries)
+        link.burst(align=False)
+        for tlp in group:
+            link.tlp(tlp)
+        link.burst_end(align=False)
+        now += words_since(link, mark)
+        for tlp in group:
+            leave = max(egress_free, now + LATENCY_LIMIT) + tlp.beats
+            egress_free = leave
+            held.append((tlp.cls, tlp.data_credits, leave + WORKLOAD_LOOP))
+            sent += tlp.beats
 
 
 def run_workload():
@@ -2108,32 +2152,13 @@ def run_workload():
     case.control(OP_READY, 8, 0, 1)
     case.start()
     grant = 500
-    window = (grant + 20, grant + 2120)
+    window = (grant + 20, grant + 3120)
 
-    # Backlog: every class filled to its advertised credits while the grants are held low.
-    fill = {cls: workload_backlog(cls) for cls in (P, NP, CPL)}
+    # The buffer fills to the credits of every class while the grants are held low. The stream
+    # carries the window's beats and twice the credited backlog, so it outlasts the window, and
+    # the backlog carries a window of 3,100 cycles with some 600 cycles to spare.
     for link in case.links:
-        order = [(cls, beats) for cls in (P, NP, CPL) for beats in fill[cls]]
-        link.rng.shuffle(order)
-        for cls, beats in order:
-            link.burst(align=False)
-            link.tlp(link.make.compact(cls, beats))
-            link.burst_end(align=False)
-        link.to_word()
-
-        # Each later TLP takes the class and length of the TLP a whole backlog (3 * HDR_CREDITS
-        # TLPs) before it, so the credits it needs are those that TLP returns and the stream never
-        # waits at its gate on another class. A partner with a queue per class behaves the same
-        # way. The stream carries twice the window's beats, so it outlasts the window.
-        beats_sent = 0
-        while beats_sent < 2 * (window[1] - grant):
-            link.burst(align=False)
-            for _ in range(3):
-                cls, beats = order[-3 * HDR_CREDITS]
-                order.append((cls, beats))
-                link.tlp(link.make.compact(cls, beats))
-                beats_sent += beats
-            link.burst_end(align=False)
+        workload_stream(link, 100, grant, window[1] - grant + 6 * DATA_CREDITS[P])
         link.end()
 
     case.control(OP_WAIT, grant)
@@ -2153,6 +2178,199 @@ def run_workload():
 
 RUNS = {"basic": run_basic, "dll": run_dll, "errors": run_errors, "rxreset": run_rxreset,
         "resets": run_resets, "apb": run_apb, "workload": run_workload}
+
+
+# GRANTS AND ORDER ON EGRESS
+
+OP_PULSE = 31                          # one-cycle grant timed from the capture of a TLP's STP word
+
+
+def grant_pulse(case, port, cls, tag, delay):
+    """Grant the class for one cycle delay cycles after the capture of the TLP's STP word. The
+    bench learns the capture a cycle late, so the delay is at least 2."""
+    if delay < 2:
+        raise ValueError("grant pulse %d cycles after the capture" % delay)
+    case.control(OP_PULSE, port, cls, tag, delay)
+
+
+def words_since(link, mark):
+    return sum(1 for kind, _, _ in link.entries[mark:] if kind == E_WORD)
+
+
+def captured_by(link, mark, start):
+    """Core cycle by which the words sent since mark are captured, when the stream waits for
+    start first: the driver resumes at a block boundary and rx_clk runs up to 0.5% slow."""
+    return start + 6 + (words_since(link, mark) * 1005 + 999) // 1000
+
+
+def egress_stored_start(case, start):
+    """A one-beat MRd waits in its class's half-word register while a second one arrives, and the
+    non-posted class is granted for one cycle 7 to 9 cycles after the second one's capture."""
+    end = start
+    case.control(OP_WAIT, start - 10)
+    for p, link in enumerate(case.links):
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.make("MRd32", 1))
+        link.idle(8)
+        link.tlp(link.make.make("MRd32", 1))
+        link.burst_end()
+        grant_pulse(case, p, NP, link.tags, 7 + p % 3)
+        end = max(end, captured_by(link, mark, start))
+    case.control(OP_WAIT, end + 60)
+    case.control(OP_GNT, 8, NP, 1)
+    case.control(OP_WAIT, end + 80)
+    case.control(OP_GNT, 8, NP, 0)
+    for link in case.links:
+        link.rx.assume_drained()
+    return end + 100
+
+
+def egress_discarded_between(case, p, start, between):
+    """A posted write waits ungranted while TLPs with a bad LCRC pass the stage-5 gate and are
+    discarded, then a read arrives and the non-posted class alone is granted."""
+    link = case.links[p]
+    mark = len(link.entries)
+    link.wait(start)
+    link.burst()
+    link.tlp(link.make.make("MWr32", 4))
+    link.burst_end()
+    seq = link.tx_seq
+    for _ in range(between):
+        kind, length = link.rng.choice([("MWr32", 1), ("MWr32", 3), ("MRd32", 2), ("Cpl", 0), ("CplD", 2)])
+        link.tlp(link.make.make(kind, length), seq=seq, lcrc_mode="bad", egress=None)
+    link.burst()
+    link.tlp(link.make.make("MRd32", 8))
+    link.burst_end()
+    ready = captured_by(link, mark, start) + 50
+    case.control(OP_WAIT, ready)
+    case.control(OP_GNT, p, NP, 1)
+    case.control(OP_WAIT, ready + 60)
+    case.control(OP_GNT, p, P, 1)
+    case.control(OP_WAIT, ready + 100)
+    case.control(OP_GNT, p, 3, 0)
+    link.rx.assume_drained()
+    return ready + 110
+
+
+def egress_departed_between(case, p, start, between, pace):
+    """A completion waits ungranted while posted writes arrive and leave on a held posted grant,
+    then one more posted write waits ungranted, and both classes are granted in one cycle."""
+    link = case.links[p]
+    case.control(OP_WAIT, start)
+    case.control(OP_GNT, p, P, 1)
+    link.wait(start)
+    link.burst()
+    link.tlp(link.make.make("CplD", 4))
+    link.burst_end()
+    for first in range(0, between, 4):
+        link.burst()
+        for _ in range(min(4, between - first)):
+            link.tlp(link.make.make("MWr32", 1))
+        link.burst_end()
+
+    # Each burst waits at its gate for the credits of the burst before it, so the writes leave at
+    # about one per 3 cycles; pace is the cycles allowed per write.
+    fall = start + 20 + between * pace
+    case.control(OP_WAIT, fall)
+    case.control(OP_GNT, p, P, 0)
+    mark = len(link.entries)
+    link.wait(fall + 10)
+    link.burst()
+    link.tlp(link.make.make("MWr32", 2))
+    link.burst_end()
+    both = captured_by(link, mark, fall + 10) + 50
+    case.control(OP_WAIT, both)
+    case.control(OP_REQ, p, 0b101)
+    case.control(OP_ORDER, p, 1)
+    case.control(OP_GNT, p, 3, 1)
+    case.control(OP_WAIT, both + 40)
+    case.control(OP_ORDER, p, 0)
+    case.control(OP_GNT, p, 3, 0)
+    link.rx.assume_drained()
+    return both + 50
+
+
+def egress_commitments(case, start):
+    """With xb_ready low, a completion of 2 to 5 beats and six one-beat reads are stored. The
+    completion and non-posted grants rise together, the non-posted grant falls 20 to 55 cycles
+    later and xb_ready rises 60 cycles after that."""
+    end = start
+    for p, link in enumerate(case.links):
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.compact(CPL, 2 + p % 4))
+        for _ in range(6):
+            link.tlp(link.make.make("MRd32", 1))
+        link.burst_end()
+        link.rx.assume_drained()
+        end = max(end, captured_by(link, mark, start))
+    case.control(OP_WAIT, start)
+    case.control(OP_READY, 8, 0, 0)
+    grant = end + 40
+    case.control(OP_WAIT, grant)
+    case.control(OP_GNT, 8, CPL, 1)
+    case.control(OP_GNT, 8, NP, 1)
+    for p in range(PORTS):
+        case.control(OP_WAIT, grant + 20 + 5 * p)
+        case.control(OP_GNT, p, NP, 0)
+        case.control(OP_WAIT, grant + 80 + 5 * p)
+        case.control(OP_READY, p, 0, 1)
+    drain = grant + 160
+    case.control(OP_WAIT, drain)
+    case.control(OP_GNT, 8, 3, 1)
+    case.control(OP_WAIT, drain + 40)
+    case.control(OP_GNT, 8, 3, 0)
+    return drain + 50
+
+
+def egress_start_latency(case, start, trials=3, slot=140):
+    """TLPs of 2 to 34 beats on idle ports with xb_ready high, each granted for one cycle 2 to
+    beats + 20 cycles after its capture, so that many starts find it stored in part."""
+    for p, link in enumerate(case.links):
+        for t in range(trials):
+            at = start + slot * t
+            cls = (P, CPL, NP)[(p + t) % 3]
+            beats = link.rng.randint(2, 3 if cls == NP else 34)
+            link.wait(at)
+            link.burst()
+            link.tlp(link.make.compact(cls, beats) if cls != NP else link.make.make("CAS", 4 * beats - 4))
+            link.burst_end()
+            link.rx.assume_drained()
+            case.control(OP_WAIT, at - 5)
+            grant_pulse(case, p, cls, link.tags, link.rng.randint(2, beats + 20))
+            case.control(OP_WAIT, at + 100)
+            case.control(OP_GNT, p, cls, 1)
+            case.control(OP_WAIT, at + 115)
+            case.control(OP_GNT, p, cls, 0)
+    return start + slot * trials
+
+
+def run_egress():
+    case = Case("egress", 11)
+    case.power_up()
+    case.control(OP_GNT, 8, 3, 0)
+    case.control(OP_READY, 8, 0, 1)
+    case.start()
+    now = egress_stored_start(case, 120)
+
+    # Arrival tags of 7 bits wrap at 128: ports 0 to 3 have 63, 64, 127 and 128 discarded TLPs
+    # between the write and the read, ports 4 to 7 have 62, 63, 100 and 127 departed writes
+    # between the completion and the younger write.
+    ends = [egress_discarded_between(case, p, now, between) for p, between in enumerate((63, 64, 127, 128))]
+    ends += [egress_departed_between(case, 4 + k, now, between, 4)
+             for k, between in enumerate((62, 63, 100, 127))]
+    now = egress_commitments(case, max(ends))
+    now = egress_start_latency(case, now)
+    case.control(OP_WAIT, now)
+    case.control(OP_GNT, 8, 3, 1)
+    case.finish(reads=False)
+    return case
+
+
+RUNS["egress"] = run_egress
 
 
 def main():

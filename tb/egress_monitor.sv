@@ -14,6 +14,7 @@ module egress_monitor #(
   input  logic [1:0]   xb_class,
   output logic         xb_ready = 1'b0,
   output logic [2:0]   xb_gnt = '0,
+  input  logic [2:0]   xb_req,
   // transmitter requests
   input  logic         tx_ack,
   input  logic         tx_nak,
@@ -38,6 +39,10 @@ module egress_monitor #(
   input  logic         order_mode,
   input  logic         window,
   input  logic         final_check,
+  input  int           pulse_count,
+  input  logic [1:0]   pulse_class,
+  input  logic [11:0]  pulse_tag,
+  input  int           pulse_delay,
   output int           window_short = 0,
   output int           window_idle = 0,
   output logic [2:0]   fc_known = '1,
@@ -115,7 +120,6 @@ module egress_monitor #(
   int          tlp_index;
   int          tlp_beats;
   logic [31:0] tlp_hash;
-  int          last_arrival = -1;
   int          beats_since_gnt [3] = '{0, 0, 0};
   int          idle_since_gnt [3] = '{0, 0, 0};
   int          stamp_at [4096] = '{default: 0};
@@ -267,6 +271,245 @@ module egress_monitor #(
 
   assign pending = must_done < must_total || in_tlp;
 
+  // GRANTS, REQUESTS AND ORDER
+  localparam int START_EDGES = 3;        // last high grant edge to the first beat it started
+  localparam int REQUEST_SETTLE = 40;    // STP capture to the request it moves, align_buf full
+  localparam int STORED_CYCLES = 40;     // capture of the last word to its beat in the buffer
+  localparam int FAULT_LINES = 6;
+  localparam int FLIGHT_NONE = 0;
+  localparam int FLIGHT_OPEN = 1;
+  localparam int FLIGHT_KEPT = 2;
+  localparam int FLIGHT_ENDED = 3;
+
+  logic        gnt_prev [3] = '{default: 1'b0};
+  int          gnt_rise [3] = '{default: 0};
+  int          gnt_high_at [3] = '{default: -1};
+  logic        fall_active [3] = '{default: 1'b0};
+  int          fall_edge [3] = '{default: 0};
+  int          fall_flight [3] = '{default: FLIGHT_NONE};
+  int          fall_starts [3] = '{default: 0};
+  logic        open_prev = 1'b0;
+  int          end_edge = -1;
+  int          reset_at = 0;
+  int          posted_left_at [MAX_TLPS] = '{default: -1};
+  int          req_high_told [3] = '{default: -1};
+  int          req_low_told [3] = '{default: -1};
+  int          late_starts = 0;
+  int          extra_starts = 0;
+  int          stored_idle = 0;
+  int          stored_idle_told = -1;
+  int          pulses_fired = 0;
+  int          stall_edges = 0;
+  int          stall_told = -1;
+
+  // The first fault of a kind fails the run, the next few are listed and the rest counted.
+  task automatic violation(inout int total, input string text);
+    if (total == 0) begin
+      fail(text);
+    end else if (total < FAULT_LINES) begin
+      $display("port %0d cycle %0d: %s", PORT, cycle, text);
+    end
+    total = total + 1;
+  endtask
+
+  function automatic int first_must(int c, int i);
+    while (i < tlp_count[c] && optional(x_flags[c][i])) begin
+      i = i + 1;
+    end
+    return i;
+  endfunction
+
+  // COMMITMENTS AFTER A GRANT FALLS
+  // After xb_gnt[c] falls, the TLP in flight ends and at most one more TLP of class c follows. Its
+  // first beat appears within START_EDGES edges of the grant's last high edge, or right behind
+  // the TLP in flight then. A TLP counts as in flight when its first beat was on the pins at that
+  // edge and its last beat is taken two or more edges later; the free of a TLP whose last beat
+  // leaves at the next edge may already have let the next start follow.
+  task automatic grant_step();
+    for (int c = 0; c < 3; c++) begin
+      if (xb_gnt[c]) begin
+        if (!gnt_prev[c]) begin
+          gnt_rise[c] = cycle;
+        end
+        gnt_high_at[c] = cycle;
+        fall_active[c] = 1'b0;
+      end else if (gnt_prev[c]) begin
+        fall_active[c] = 1'b1;
+        fall_edge[c] = cycle - 1;
+        fall_flight[c] = open_prev ? FLIGHT_OPEN : FLIGHT_NONE;
+        fall_starts[c] = 0;
+      end
+      gnt_prev[c] = xb_gnt[c];
+    end
+  endtask
+
+  task automatic committed_start();
+    for (int c = 0; c < 3; c++) begin
+      if (fall_active[c]) begin
+        int   edges;
+        int   allowed;
+        logic behind;
+
+        fall_starts[c] = fall_starts[c] + 1;
+        edges = cycle - 1 - fall_edge[c];
+        allowed = fall_flight[c] == FLIGHT_KEPT ? 1 : 2;
+        behind = end_edge == cycle - 1;
+        if (int'(xb_class) == c && fall_starts[c] > allowed) begin
+          string flight;
+
+          flight = fall_flight[c] == FLIGHT_KEPT ? "behind the TLP in flight then" : "with no TLP in flight then";
+          violation(extra_starts, $sformatf("class %0d TLP (header %08x) starts as TLP %0d since xb_gnt[%0d] was last high at cycle %0d, %s; one more TLP of the class may follow",
+                                            c, xb_data[31:0], fall_starts[c], c, fall_edge[c], flight));
+          fall_active[c] = 1'b0;
+        end else if (int'(xb_class) == c && edges > START_EDGES && !behind) begin
+          violation(late_starts, $sformatf("class %0d TLP (header %08x) first beat %0d edges after xb_gnt[%0d] was last high at cycle %0d, not within %0d and not right behind the TLP in flight then",
+                                           c, xb_data[31:0], edges, c, fall_edge[c], START_EDGES));
+        end
+      end
+    end
+  endtask
+
+  task automatic committed_end();
+    for (int c = 0; c < 3; c++) begin
+      if (fall_active[c] && fall_flight[c] == FLIGHT_OPEN) begin
+        fall_flight[c] = cycle >= fall_edge[c] + 2 ? FLIGHT_KEPT : FLIGHT_ENDED;
+      end
+    end
+    end_edge = cycle;
+    if (xb_class == 2'd0 && head[0] > 0) begin
+      posted_left_at[head[0] - 1] = cycle;
+    end
+  endtask
+
+  // REQUESTS
+  // A TLP surely waits in its queue, unstarted, once its STP word was captured REQUEST_SETTLE
+  // cycles ago, after the last core reset, and its class has not been granted since.
+  function automatic logic unstarted_waiting(int c, int i);
+    int tag;
+
+    if (i >= tlp_count[c] || optional(x_flags[c][i])) begin
+      return 1'b0;
+    end
+    tag = x_tag[c][i];
+    return tag != 0 && stamp_seen[tag] && stamp_at[tag] > reset_at &&
+           cycle - stamp_at[tag] >= REQUEST_SETTLE && gnt_high_at[c] < stamp_at[tag];
+  endfunction
+
+  task automatic request_step();
+    int p;
+
+    // no request of a class whose TLPs are all younger than a waiting posted TLP
+    p = first_must(0, next_waiting(0));
+    if (unstarted_waiting(0, p)) begin
+      for (int c = 1; c < 3; c++) begin
+        int j;
+
+        j = next_waiting(c);
+        if (xb_req[c] && req_high_told[c] != p && (j >= tlp_count[c] || x_arrival[c][j] > x_arrival[0][p])) begin
+          fail($sformatf("xb_req[%0d] high while the older posted TLP %0d (arrival %0d) waits", c, p,
+                         x_arrival[0][p]));
+          req_high_told[c] = p;
+        end
+      end
+    end
+
+    // a request for every waiting TLP with no older posted TLP waiting
+    for (int c = 0; c < 3; c++) begin
+      int j;
+
+      j = next_waiting(c);
+      if (unstarted_waiting(c, j) && !xb_req[c] && req_low_told[c] != j && eligible_now(c, j)) begin
+        fail($sformatf("xb_req[%0d] low while class %0d TLP %0d (arrival %0d) waits with no older posted TLP waiting",
+                       c, c, j, x_arrival[c][j]));
+        req_low_told[c] = j;
+      end
+    end
+  endtask
+
+  // A non-posted or completion TLP is eligible once every older posted TLP has started; the
+  // monitor knows that only once they have left, with two edges for the request to follow.
+  function automatic logic eligible_now(int c, int j);
+    int older;
+
+    older = x_pbefore[c][j];
+    return c == 0 || head[0] >= older && (older == 0 || cycle - posted_left_at[older - 1] > 2);
+  endfunction
+
+  function automatic logic stored_waiting(int c, int j);
+    int tag;
+
+    if (j >= tlp_count[c] || optional(x_flags[c][j])) begin
+      return 1'b0;
+    end
+    tag = x_tag[c][j];
+    return tag != 0 && end_seen[tag] && end_at[tag] > reset_at && cycle - end_at[tag] >= STORED_CYCLES;
+  endfunction
+
+  // STALLS
+  // A class granted for more than START_EDGES + 1 edges with a stored eligible TLP waiting must
+  // start a TLP, so the port stays idle for at most START_EDGES + 1 edges.
+  task automatic stall_step();
+    int idle_class;
+
+    idle_class = -1;
+    if (!xb_valid && !in_tlp) begin
+      for (int c = 0; c < 3; c++) begin
+        int j;
+
+        j = next_waiting(c);
+        if (xb_gnt[c] && cycle - gnt_rise[c] > START_EDGES + 1 && stored_waiting(c, j) && eligible_now(c, j)) begin
+          idle_class = c;
+        end
+      end
+    end
+    stall_edges = idle_class >= 0 ? stall_edges + 1 : 0;
+    if (stall_edges > START_EDGES + 1 && stall_told != next_waiting(idle_class) + MAX_TLPS * idle_class) begin
+      fail($sformatf("port idle for %0d edges while class %0d is granted and its TLP %0d (arrival %0d) waits stored and eligible",
+                     stall_edges, idle_class, next_waiting(idle_class), x_arrival[idle_class][next_waiting(idle_class)]));
+      stall_told = next_waiting(idle_class) + MAX_TLPS * idle_class;
+    end
+  endtask
+
+  // ORDER
+  // A start while grants of several classes are held must take the oldest eligible TLP. The check
+  // runs in order mode, where the script raises the grants together and holds them, so every
+  // start in it was decided with each class granted since at least the grant of its own class.
+  task automatic oldest_first(int c, int i);
+    for (int other = 0; other < 3; other++) begin
+      int j;
+
+      j = first_must(other, head[other]);
+      if (other != c && xb_gnt[c] && xb_gnt[other] && gnt_rise[other] <= gnt_rise[c] &&
+          j < tlp_count[other] && x_arrival[other][j] < x_arrival[c][i] &&
+          (other == 0 || head[0] >= x_pbefore[other][j])) begin
+        fail($sformatf("class %0d TLP %0d (arrival %0d) started ahead of the older eligible class %0d TLP %0d (arrival %0d)",
+                       c, i, x_arrival[c][i], other, j, x_arrival[other][j]));
+        break;
+      end
+    end
+  endtask
+
+  // STORED TLPS
+  // xb_valid may drop inside a TLP only while its next beat has not arrived, so a TLP whose last
+  // word was captured STORED_CYCLES ago leaves back to back.
+  task automatic stored_step();
+    if (in_tlp && !xb_valid && tlp_class < 3 && tlp_index >= 0 && !optional(x_flags[tlp_class][tlp_index])) begin
+      int tag;
+
+      tag = x_tag[tlp_class][tlp_index];
+      if (tag != 0 && end_seen[tag] && cycle - end_at[tag] >= STORED_CYCLES) begin
+        if (stored_idle_told != tag) begin
+          violation(stored_idle, $sformatf("idle cycle inside class %0d TLP %0d of %0d beats after beat %0d, its last word captured %0d cycles before",
+                                           tlp_class, tlp_index, x_beats[tlp_class][tlp_index], tlp_beats,
+                                           cycle - end_at[tag]));
+          stored_idle_told = tag;
+        end else begin
+          stored_idle = stored_idle + 1;
+        end
+      end
+    end
+  endtask
+
   // MATCHING
   function automatic logic header_match(int c, int i, logic [127:0] beat);
     int valid;
@@ -326,12 +569,10 @@ module egress_monitor #(
       fail($sformatf("class %0d TLP %0d started without a grant", c, i));
     end
 
-    // arrival order while several grants are held
-    if (order_mode && x_arrival[c][i] < last_arrival) begin
-      fail($sformatf("class %0d TLP %0d (arrival %0d) left after arrival %0d", c, i,
-                     x_arrival[c][i], last_arrival));
+    // oldest eligible TLP first while the script holds several grants
+    if (order_mode) begin
+      oldest_first(c, i);
     end
-    last_arrival = x_arrival[c][i];
 
     // cut-through latency from the capture of the STP word
     if (x_bound[c][i] != 0) begin
@@ -496,11 +737,25 @@ module egress_monitor #(
     if (!core_rst_n) begin
       in_tlp = 1'b0;
       prev_valid = 1'b0;
+      open_prev = 1'b0;
+      reset_at = cycle;
+      for (int c = 0; c < 3; c++) begin
+        fall_active[c] = 1'b0;
+      end
     end else begin
       window_step();
+      grant_step();
+      if (pending) begin
+        request_step();
+        stored_step();
+        stall_step();
+      end
       if (prev_valid && !prev_ready &&
           (!xb_valid || {xb_data, xb_sop, xb_eop, xb_nullify, xb_end_dw, xb_class} != prev_beat)) begin
         fail("beat changed or withdrawn while xb_ready was low");
+      end
+      if (xb_valid && xb_sop && !(prev_valid && !prev_ready)) begin
+        committed_start();
       end
       if (xb_valid && xb_ready) begin
         int valid;
@@ -547,6 +802,10 @@ module egress_monitor #(
           end
         end
       end
+      if (xb_valid && xb_ready && xb_eop) begin
+        committed_end();
+      end
+      open_prev = in_tlp || xb_valid && !xb_ready;
       prev_valid = xb_valid;
       prev_ready = xb_ready;
       prev_beat = {xb_data, xb_sop, xb_eop, xb_nullify, xb_end_dw, xb_class};
@@ -581,6 +840,12 @@ module egress_monitor #(
       end else if (xb_ready && !in_tlp) begin
         idle_since_gnt[c] = idle_since_gnt[c] + 1;
       end
+    end
+    // One-cycle grant timed from the capture of a TLP's STP word. stamp_at is written at the same
+    // edge by another block, so the script keeps pulse_delay at 2 or more.
+    if (pulse_count > pulses_fired && stamp_seen[pulse_tag] && cycle >= stamp_at[pulse_tag] + pulse_delay) begin
+      grant[pulse_class] = 1'b1;
+      pulses_fired = pulses_fired + 1;
     end
     xb_gnt <= grant;
   end
@@ -797,6 +1062,13 @@ module egress_monitor #(
       end
       if (in_tlp) begin
         fail("a TLP on egress has no end");
+      end
+      if (pulses_fired != pulse_count) begin
+        fail($sformatf("%0d of %0d grant pulses given", pulses_fired, pulse_count));
+      end
+      if (late_starts + extra_starts + stored_idle > 1) begin
+        $display("port %0d: %0d late first beats and %0d starts beyond the commitment after a grant fell, %0d idle cycles inside stored TLPs",
+                 PORT, late_starts, extra_starts, stored_idle);
       end
       if (dllp_ptr != dllp_count) begin
         fail($sformatf("%0d of %0d DLLPs seen", dllp_ptr, dllp_count));
