@@ -1183,10 +1183,65 @@ def run_basic():
     case.control(OP_WAIT, 2500)
     case.control(OP_GNT, 8, 3, 1)
     case.control(OP_READY, 8, 0, 1)
+    far_lcrc_latency(case)
     for p in range(PORTS):
         case.links[p].end()
     case.finish()
     return case
+
+
+# script operation of the latency test
+OP_LATENCY_SAME = 41
+
+
+def gap_word(link):
+    """A cycle without phy_valid between whole words."""
+    link.to_word()
+    link._word([0] * 4, 0, False, valid=0)
+    link.gaps += 1
+    link.valid_run = 0
+
+
+def lone_read(link, read, gap):
+    """A one-beat read alone on the link, its STP token in DW3 of a word, with a gap ahead of
+    that word, which keeps every other gap out of the TLP's words. With gap set, phy_valid is also
+    low for one cycle before the word that holds the LCRC. Returns the read's tag."""
+    link.idle_blocks(3)
+    link.burst()
+    gap_word(link)
+    seq = link.tx_seq
+    link.tx_seq = (seq + 1) & 0xFFF
+    link.tags += 1
+    tag = link.tags
+    body = read.wire()
+    words = [stp_token(read.stp_dw + 2, seq)] + body + [lcrc(seq, body)]
+    link.to_position(3)
+    for i, value in enumerate(words):
+        if gap and i == len(words) - 1:
+            gap_word(link)
+        link.dw(value, tag if i == 0 else 0, tag if i == len(words) - 1 else 0)
+    link.rx.tlp(read, seq, "good", None, "must", link.burst_base, tag, latency=True)
+    link.burst_end()
+    return tag
+
+
+def far_lcrc_latency(case):
+    """One-beat reads on ports 0 and 7, whose rx_clk keeps its phase, once the grants and xb_ready
+    are high again.
+
+    An MRd with a 32-bit address has its LCRC in the word after the STP word, and its first beat
+    reaches the pins 8 cycles after edge 1. An MRd with a 64-bit address fills that word with its
+    four DW and has its LCRC two words after the STP word. It must reach the pins as soon as the
+    first, and one cycle later with a gap before its LCRC word.
+    """
+    case.control(OP_WAIT, 2550)
+    for p in (0, 7):
+        link = case.links[p]
+        link.wait(2550)
+        reference = lone_read(link, link.make.make("MRd32", 1), False)
+        for gap in (False, True):
+            tag = lone_read(link, link.make.make("MRd64", 1), gap)
+            case.control(OP_LATENCY_SAME, p, reference, tag, int(gap))
 
 
 def replay_after_failure(link, tlps, lcrc_mode="bad", extra=2, egress="maybe"):

@@ -709,6 +709,58 @@ module rx_strip_tb;
     endcase
   endfunction
 
+  // FIRST BEAT AGAINST A REFERENCE
+  // On a port whose rx_clk keeps its phase to core_clk, every STP word takes the same number of
+  // core cycles from its capture to the FIFO read register, so two TLPs' first-beat latencies from
+  // capture differ as they do from edge 1. The next start on a port belongs to the TLP whose STP
+  // word was captured last, which holds for TLPs sent to an idle port one at a time.
+  localparam int OP_LATENCY_SAME = 41;
+  localparam int REFERENCE_TIMEOUT = 2000;
+
+  logic [11:0] capture_tag [PORTS];
+  int          capture_cycle [PORTS];
+  logic [11:0] capture_seen [PORTS] = '{default: '0};
+  logic [11:0] capture_open [PORTS] = '{default: '0};
+  int          capture_at [PORTS];
+  int          start_latency [PORTS][4096] = '{default: '{default: -1}};
+
+  for (genvar p = 0; p < PORTS; p++) begin : capture
+    assign capture_tag[p] = port[p].stamp_tag;
+    assign capture_cycle[p] = port[p].stamp_cycle;
+  end
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (capture_tag[p] != capture_seen[p]) begin
+        capture_seen[p] = capture_tag[p];
+        capture_open[p] = capture_tag[p];
+        capture_at[p] = capture_cycle[p];
+      end
+      if (capture_open[p] != 0 && xb_valid[p] && xb_ready[p] && xb_sop[p]) begin
+        start_latency[p][capture_open[p]] = cycle - capture_at[p];
+        capture_open[p] = '0;
+      end
+    end
+  end
+
+  task automatic latency_same(int p, int reference, int tag, int extra);
+    int waited;
+
+    waited = 0;
+    while ((start_latency[p][reference] < 0 || start_latency[p][tag] < 0) &&
+           waited < REFERENCE_TIMEOUT) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if (start_latency[p][reference] < 0 || start_latency[p][tag] < 0) begin
+      fail($sformatf("port %0d: no first beat seen for tag %0d or its reference tag %0d", p, tag,
+                     reference));
+    end else if (start_latency[p][tag] > start_latency[p][reference] + extra) begin
+      fail($sformatf("port %0d tag %0d: first beat %0d core cycles from PHY capture, reference tag %0d %0d, at most %0d more allowed",
+                     p, tag, start_latency[p][tag], reference, start_latency[p][reference], extra));
+    end
+  endtask
+
   // WATCHDOG
   always @(posedge core_clk) begin
     if (cycle > WATCHDOG_CYCLES) begin
@@ -865,6 +917,7 @@ module rx_strip_tb;
             fail($sformatf("port %0d xb_req %03b, expected %03b", a, xb_req[a], b[2:0]));
           end
         end
+        OP_LATENCY_SAME: latency_same(a, b, c, d);
         OP_DRAIN: drain(a);
         OP_WIN_START: begin
           window = 1'b1;
