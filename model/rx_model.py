@@ -1794,8 +1794,55 @@ def run_errors():
     link.burst()
     link.tlp(make[6].raw(0b000, 0b11111, 0, 1))
     link.burst_end()
+    cut_by_block(case)
     case.finish()
     return case
+
+
+def tlp_cut_by_sync(link, tlp, sync, cut_at):
+    """A TLP whose words stop after cut_at DW and the rest of their block, followed by a block
+    with the invalid sync header sync. The Receiver Error is the cut TLP's own."""
+    link.to_block()
+    seq = link.tx_seq
+    link.tlp(tlp, cut="reset", cut_at=cut_at, lost=True)
+    while link.word_in_block or link.pending:
+        link.dw(tlp.dws[0])
+    for i in range(4):
+        link._gap_check()
+        link._word([IDL] * 4, sync, i == 0)
+        link.valid_run += 1
+    link.rx.tlp(tlp, seq, "good", "framing", "must", link.burst_base, link.tags)
+
+
+def cut_by_block(case):
+    """Ports 0, 2 and 3 each send a posted TLP of 100 DW cut ten words in, by an ordered-set block,
+    a block with sync header 00 and one with 11, and then its replay. Each cut is reported once,
+    with one ERR_COR and one Nak, so the bench lists the three messages in the order of the cuts
+    while it checks the message order."""
+    start = 2300
+    case.control(OP_WAIT, start - 50)
+    case.control(OP_MSGORDER, 1)
+    order = []
+    for k, (p, sync) in enumerate(((0, 0b01), (2, 0b00), (3, 0b11))):
+        link = case.links[p]
+        make = link.make
+        link.wait(start + 100 * k)
+        link.idle_blocks(3)
+        link.burst()
+        seq = link.tx_seq
+        tlp = make.make("MWr64", 96)
+        if sync == 0b01:
+            link.to_block()
+            link.tlp(tlp, cut="framing", cut_at=40, egress="must")
+        else:
+            tlp_cut_by_sync(link, tlp, sync, 40)
+        link.tx_seq = seq
+        link.tlp(tlp)
+        link.burst_end()
+        order.append((p, SEV_COR))
+    case.listed_messages(order)
+    case.control(OP_WAIT, start + 400)
+    case.control(OP_MSGORDER, 0)
 
 
 def run_rxreset():
