@@ -2025,8 +2025,38 @@ def run_resets():
     case.control(OP_WAIT, core_reset + 1700)
     case.control(OP_GNT, 6, P, 1)
     case.control(OP_FLAG, 31)
+    writes_at_core_reset(case, 3600)
     case.finish()
     return case
+
+
+# script operations of the core reset tests
+OP_CORE_PULSE, OP_RESET_WR = 42, 43
+
+
+def writes_at_core_reset(case, start):
+    """Core resets of 10, 20 and 40 cycles, each with a write to PORT_DEV_CTRL_p whose setup phase
+    begins 0.7 ns after core_rst_n falls, in the first apb_clk cycle of the reset. The write waits
+    for the release, ends without PSLVERR, and the register reads back the written value. The links
+    stay up and idle."""
+    for k, cycles in enumerate((10, 20, 40)):
+        at = start + 200 * k
+        p = 2 * k + 1
+        value = 5 - k
+        ready = case.flag()
+        for link in case.links:
+            link.wait(at - 20)
+        case.apb(OP_WAIT, at - 20)
+        case.apb(OP_FLAG, ready)
+        case.apb(OP_RESET_WR, 0x010 + 4 * p, value, 0xF, 0)
+        case.control(OP_WAIT, at)
+        case.control(OP_WAITFLAG, ready)
+        case.control(OP_CORE_PULSE, cycles, 1)
+        case.core_reset()
+        for link in case.links:
+            link.rx.link_up = True
+        case.dev_ctrl[p] = value
+        case.read(0x010 + 4 * p, value)
 
 
 def run_apb():

@@ -42,6 +42,44 @@ module apb_master (
     core_reset_cycles <= core_rst_n ? 0 : core_reset_cycles + 1;
   end
 
+  // WRITE AT A CORE RESET'S START
+  // The setup phase begins at the first point 1 ns after an apb_clk edge once core_rst_n has
+  // fallen, and the bench fails the op if that is not within 1 ns of the fall.
+  localparam int OP_RESET_WR = 43;
+
+  realtime apb_edge_at = 0.0;
+
+  always @(posedge apb_clk) begin
+    apb_edge_at = $realtime;
+  end
+
+  task automatic write_at_reset(input logic [11:0] addr, input logic [31:0] data,
+                                input logic [3:0] strb, input logic slverr_expected);
+    realtime fall_at;
+    realtime setup_at;
+    logic [31:0] rdata;
+    logic        slverr;
+    logic        completed;
+
+    @(negedge core_rst_n);
+    fall_at = $realtime;
+    setup_at = apb_edge_at + 1.0;
+    if (setup_at <= fall_at) begin
+      setup_at = setup_at + 10.0;
+    end
+    #(setup_at - fall_at);
+    if (setup_at - fall_at >= 1.0) begin
+      fail($sformatf("write to %03x begins %0.2f ns after core_rst_n fell, not within 1 ns", addr,
+                     setup_at - fall_at));
+    end
+    aligned = 1'b1;
+    access(1'b1, addr, data, strb, 0, rdata, slverr, completed);
+    if (completed && slverr != slverr_expected) begin
+      fail($sformatf("write %08x to %03x begun %0.2f ns into a core reset: PSLVERR %0d, expected %0d",
+                     data, addr, setup_at - fall_at, slverr, slverr_expected));
+    end
+  endtask
+
   // ONE TRANSFER
   // Signals change 1 ns after the apb_clk edge and PREADY is sampled at the falling edge, so the
   // bench never races the edge that the bridge samples.
@@ -171,6 +209,7 @@ module apb_master (
             fail($sformatf("read of %03x: %08x, expected %08x or %08x", a[11:0], rdata, b, c));
           end
         end
+        OP_RESET_WR: write_at_reset(a[11:0], b, c[3:0], d[0]);
         OP_RSTWR: begin
           // The transfer is cut by apb_rst_n in its access phase and the next op starts in the
           // first apb_clk cycle after the release. apb_rst_n is held low for 4 apb_clk cycles,

@@ -761,6 +761,25 @@ module rx_strip_tb;
     end
   endtask
 
+  // CORE RESET PULSE
+  // core_rst_n falls 0.1 ns after the next core_clk edge, or after the first one that follows an
+  // apb_clk edge when asked, and rises 0.1 ns after the core_clk edge that ends the given number
+  // of cycles. Away from the edges the pulse holds exactly that many edges, and a transfer whose
+  // setup phase begins 1 ns after the apb_clk edge begins 0.7 ns into the reset.
+  localparam int OP_CORE_PULSE = 42;
+
+  task automatic core_pulse(int cycles, logic after_apb_edge);
+    if (after_apb_edge) begin
+      @(posedge apb_clk);
+    end
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+  endtask
+
   // WATCHDOG
   always @(posedge core_clk) begin
     if (cycle > WATCHDOG_CYCLES) begin
@@ -918,6 +937,7 @@ module rx_strip_tb;
           end
         end
         OP_LATENCY_SAME: latency_same(a, b, c, d);
+        OP_CORE_PULSE: core_pulse(a, b[0]);
         OP_DRAIN: drain(a);
         OP_WIN_START: begin
           window = 1'b1;
