@@ -2026,6 +2026,7 @@ def run_resets():
     case.control(OP_GNT, 6, P, 1)
     case.control(OP_FLAG, 31)
     writes_at_core_reset(case, 3600)
+    short_core_resets(case, (4338, 4455, 4647))
     case.finish()
     return case
 
@@ -2057,6 +2058,40 @@ def writes_at_core_reset(case, start):
             link.rx.link_up = True
         case.dev_ctrl[p] = value
         case.read(0x010 + 4 * p, value)
+
+
+def short_core_resets(case, times):
+    """Core resets of 4 cycles, the least allowed, with the links up.
+
+    Each port sends an ordered-set block and a data block with a DLLP, and then no valid word
+    until the FIFO accepts words again after the reset. The DLLP leaves before the reset reaches
+    the port, and its words stay in the FIFO's rows, so a FIFO that is not empty after the reset
+    sends it again. At the given times the partition's core_rst_n of one port falls a few ps after
+    an edge of that port's rx_clk, which runs 0.4% slow: port 5, port 1 and port 3 in turn. Every
+    port then starts again at sequence number 0 after an ordered-set block.
+    """
+    for k, at in enumerate(times):
+        for link in case.links:
+            link.wait(at - 40)
+
+            # One idle block more per reset moves the FIFO write pointer on by four words, since
+            # a pointer that stands at 0 when the reset comes hides the stale rows.
+            link.idle(16 * k)
+            link.ordered_set()
+            link.dllp(dllp_bytes("updatefc", cls=k, hdr=link.port, data=0x100 + at % 0x100))
+            link.to_block()
+            for _ in range(64):
+                gap_word(link)
+        case.control(OP_WAIT, at)
+        case.control(OP_CORE_PULSE, 4, 0)
+        case.core_reset()
+        for link in case.links:
+            link.rx.link_up = True
+            link.idle_blocks(2)
+            link.tx_seq = 0
+            link.ordered_set()
+    for link in case.links:
+        link.traffic(4, beats=(1, 4))
 
 
 def run_apb():
