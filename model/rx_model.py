@@ -1183,10 +1183,65 @@ def run_basic():
     case.control(OP_WAIT, 2500)
     case.control(OP_GNT, 8, 3, 1)
     case.control(OP_READY, 8, 0, 1)
+    far_lcrc_latency(case)
     for p in range(PORTS):
         case.links[p].end()
     case.finish()
     return case
+
+
+# script operation of the latency test
+OP_LATENCY_SAME = 41
+
+
+def gap_word(link):
+    """A cycle without phy_valid between whole words."""
+    link.to_word()
+    link._word([0] * 4, 0, False, valid=0)
+    link.gaps += 1
+    link.valid_run = 0
+
+
+def lone_read(link, read, gap):
+    """A one-beat read alone on the link, its STP token in DW3 of a word, with a gap ahead of
+    that word, which keeps every other gap out of the TLP's words. With gap set, phy_valid is also
+    low for one cycle before the word that holds the LCRC. Returns the read's tag."""
+    link.idle_blocks(3)
+    link.burst()
+    gap_word(link)
+    seq = link.tx_seq
+    link.tx_seq = (seq + 1) & 0xFFF
+    link.tags += 1
+    tag = link.tags
+    body = read.wire()
+    words = [stp_token(read.stp_dw + 2, seq)] + body + [lcrc(seq, body)]
+    link.to_position(3)
+    for i, value in enumerate(words):
+        if gap and i == len(words) - 1:
+            gap_word(link)
+        link.dw(value, tag if i == 0 else 0, tag if i == len(words) - 1 else 0)
+    link.rx.tlp(read, seq, "good", None, "must", link.burst_base, tag, latency=True)
+    link.burst_end()
+    return tag
+
+
+def far_lcrc_latency(case):
+    """One-beat reads on ports 0 and 7, whose rx_clk keeps its phase, once the grants and xb_ready
+    are high again.
+
+    An MRd with a 32-bit address has its LCRC in the word after the STP word, and its first beat
+    reaches the pins 8 cycles after edge 1. An MRd with a 64-bit address fills that word with its
+    four DW and has its LCRC two words after the STP word. It must reach the pins as soon as the
+    first, and one cycle later with a gap before its LCRC word.
+    """
+    case.control(OP_WAIT, 2550)
+    for p in (0, 7):
+        link = case.links[p]
+        link.wait(2550)
+        reference = lone_read(link, link.make.make("MRd32", 1), False)
+        for gap in (False, True):
+            tag = lone_read(link, link.make.make("MRd64", 1), gap)
+            case.control(OP_LATENCY_SAME, p, reference, tag, int(gap))
 
 
 def replay_after_failure(link, tlps, lcrc_mode="bad", extra=2, egress="maybe"):
@@ -1739,8 +1794,55 @@ def run_errors():
     link.burst()
     link.tlp(make[6].raw(0b000, 0b11111, 0, 1))
     link.burst_end()
+    cut_by_block(case)
     case.finish()
     return case
+
+
+def tlp_cut_by_sync(link, tlp, sync, cut_at):
+    """A TLP whose words stop after cut_at DW and the rest of their block, followed by a block
+    with the invalid sync header sync. The Receiver Error is the cut TLP's own."""
+    link.to_block()
+    seq = link.tx_seq
+    link.tlp(tlp, cut="reset", cut_at=cut_at, lost=True)
+    while link.word_in_block or link.pending:
+        link.dw(tlp.dws[0])
+    for i in range(4):
+        link._gap_check()
+        link._word([IDL] * 4, sync, i == 0)
+        link.valid_run += 1
+    link.rx.tlp(tlp, seq, "good", "framing", "must", link.burst_base, link.tags)
+
+
+def cut_by_block(case):
+    """Ports 0, 2 and 3 each send a posted TLP of 100 DW cut ten words in, by an ordered-set block,
+    a block with sync header 00 and one with 11, and then its replay. Each cut is reported once,
+    with one ERR_COR and one Nak, so the bench lists the three messages in the order of the cuts
+    while it checks the message order."""
+    start = 2300
+    case.control(OP_WAIT, start - 50)
+    case.control(OP_MSGORDER, 1)
+    order = []
+    for k, (p, sync) in enumerate(((0, 0b01), (2, 0b00), (3, 0b11))):
+        link = case.links[p]
+        make = link.make
+        link.wait(start + 100 * k)
+        link.idle_blocks(3)
+        link.burst()
+        seq = link.tx_seq
+        tlp = make.make("MWr64", 96)
+        if sync == 0b01:
+            link.to_block()
+            link.tlp(tlp, cut="framing", cut_at=40, egress="must")
+        else:
+            tlp_cut_by_sync(link, tlp, sync, 40)
+        link.tx_seq = seq
+        link.tlp(tlp)
+        link.burst_end()
+        order.append((p, SEV_COR))
+    case.listed_messages(order)
+    case.control(OP_WAIT, start + 400)
+    case.control(OP_MSGORDER, 0)
 
 
 def run_rxreset():
@@ -1923,8 +2025,73 @@ def run_resets():
     case.control(OP_WAIT, core_reset + 1700)
     case.control(OP_GNT, 6, P, 1)
     case.control(OP_FLAG, 31)
+    writes_at_core_reset(case, 3600)
+    short_core_resets(case, (4338, 4455, 4647))
     case.finish()
     return case
+
+
+# script operations of the core reset tests
+OP_CORE_PULSE, OP_RESET_WR = 42, 43
+
+
+def writes_at_core_reset(case, start):
+    """Core resets of 10, 20 and 40 cycles, each with a write to PORT_DEV_CTRL_p whose setup phase
+    begins 0.7 ns after core_rst_n falls, in the first apb_clk cycle of the reset. The write waits
+    for the release, ends without PSLVERR, and the register reads back the written value. The links
+    stay up and idle."""
+    for k, cycles in enumerate((10, 20, 40)):
+        at = start + 200 * k
+        p = 2 * k + 1
+        value = 5 - k
+        ready = case.flag()
+        for link in case.links:
+            link.wait(at - 20)
+        case.apb(OP_WAIT, at - 20)
+        case.apb(OP_FLAG, ready)
+        case.apb(OP_RESET_WR, 0x010 + 4 * p, value, 0xF, 0)
+        case.control(OP_WAIT, at)
+        case.control(OP_WAITFLAG, ready)
+        case.control(OP_CORE_PULSE, cycles, 1)
+        case.core_reset()
+        for link in case.links:
+            link.rx.link_up = True
+        case.dev_ctrl[p] = value
+        case.read(0x010 + 4 * p, value)
+
+
+def short_core_resets(case, times):
+    """Core resets of 4 cycles, the least allowed, with the links up.
+
+    Each port sends an ordered-set block and a data block with a DLLP, and then no valid word
+    until the FIFO accepts words again after the reset. The DLLP leaves before the reset reaches
+    the port, and its words stay in the FIFO's rows, so a FIFO that is not empty after the reset
+    sends it again. At the given times the partition's core_rst_n of one port falls a few ps after
+    an edge of that port's rx_clk, which runs 0.4% slow: port 5, port 1 and port 3 in turn. Every
+    port then starts again at sequence number 0 after an ordered-set block.
+    """
+    for k, at in enumerate(times):
+        for link in case.links:
+            link.wait(at - 40)
+
+            # One idle block more per reset moves the FIFO write pointer on by four words, since
+            # a pointer that stands at 0 when the reset comes hides the stale rows.
+            link.idle(16 * k)
+            link.ordered_set()
+            link.dllp(dllp_bytes("updatefc", cls=k, hdr=link.port, data=0x100 + at % 0x100))
+            link.to_block()
+            for _ in range(64):
+                gap_word(link)
+        case.control(OP_WAIT, at)
+        case.control(OP_CORE_PULSE, 4, 0)
+        case.core_reset()
+        for link in case.links:
+            link.rx.link_up = True
+            link.idle_blocks(2)
+            link.tx_seq = 0
+            link.ordered_set()
+    for link in case.links:
+        link.traffic(4, beats=(1, 4))
 
 
 def run_apb():
