@@ -137,6 +137,24 @@ module rx_fifo (
     .q   (link_up_sync)
   );
 
+  // READ SIDE RESET
+  // After a short core reset the write pointer is cleared only once core_rst_n has crossed
+  // into rx_clk, and the cleared value takes two more core edges to cross back. The read
+  // side stays in reset for three cycles after core_rst_n, which covers a late flop on each
+  // crossing, so it never compares against the pointer from before the reset.
+  logic [2:0] read_hold;
+  logic       read_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_hold <= 3'd0;
+    end else begin
+      read_hold <= {read_hold[1:0], 1'b1};
+    end
+  end
+
+  assign read_rst_n = read_hold[2];
+
   // READ POINTER
   logic [3:0] read_bin;
   logic [3:0] read_bin_next;
@@ -150,7 +168,7 @@ module rx_fifo (
   assign read_bin_next = read_bin + 4'd1;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!read_rst_n) begin
       read_bin  <= 4'd0;
       read_gray <= 4'd0;
       read_sel  <= 8'd1;
@@ -172,7 +190,7 @@ module rx_fifo (
   assign discard = reset_req_core && !reset_ack;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!read_rst_n) begin
       reset_req_d1 <= 1'b0;
       reset_req_d2 <= 1'b0;
       reset_ack    <= 1'b0;
@@ -205,7 +223,7 @@ module rx_fifo (
   assign link_cut  = link_drain && !link_fall_d1 && fifo_empty;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!read_rst_n) begin
       link_up_d1   <= 1'b0;
       link_fall_d1 <= 1'b0;
       link_drain   <= 1'b0;
@@ -243,7 +261,7 @@ module rx_fifo (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!read_rst_n) begin
       rf_valid <= 1'b0;
       rf_cut   <= 1'b0;
     end else begin
