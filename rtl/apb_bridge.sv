@@ -69,7 +69,6 @@ module apb_bridge (
 
   logic agree;
   logic busy;
-  logic caught;
   logic start;
   logic finish;
   logic force_low;
@@ -88,26 +87,24 @@ module apb_bridge (
       if (force_low)
         req_toggle <= 1'b0;
       busy <= 1'b0;
-      caught <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
+      // The ending is the core's answer alone. This side sees the core reset two edges
+      // late, so a transfer it starts then may still be performed after a short reset.
       apb_pready <= finish;
-      apb_pslverr <= finish && (held_err || caught);
+      apb_pslverr <= finish && held_err;
 
       if (start) begin
         req_toggle <= ~req_toggle;
         busy <= 1'b1;
-        caught <= 1'b0;
       end else if (finish) begin
         busy <= 1'b0;
-      end else if (busy && !core_rst_n_apb) begin
-        caught <= 1'b1;
       end
 
       if (finish)
-        apb_prdata <= caught ? 32'd0 : held_rdata;
+        apb_prdata <= held_rdata;
     end
   end
 
