@@ -19,6 +19,7 @@ module buf_ctrl (
   output logic         bc_free_valid,
   output logic [1:0]   bc_free_class,
   output logic         bc_free_nullified,
+  output logic         bc_release,
 
   // SRAM
   output logic         sram_ce,
@@ -35,7 +36,10 @@ module buf_ctrl (
   output logic [1:0]   eg_end_dw,
   output logic [1:0]   eg_class,
   output logic         eg_nullify,
-  input  logic         eg_ready
+  output logic         eg_slot,
+  input  logic         eg_ready,
+  input  logic         eg_flowing,
+  input  logic         eg_return
 );
 
   // SIZES
@@ -359,18 +363,24 @@ module buf_ctrl (
       eg_class <= '0;
       eg_nullify <= 1'b0;
       eg_end_dw <= '0;
+      eg_slot <= 1'b0;
       bc_free_valid <= 1'b0;
       bc_free_class <= '0;
       bc_free_nullified <= 1'b0;
+      bc_release <= 1'b0;
       sent <= '0;
     end else begin
       if (load)
         eg_valid <= fire;
       bc_free_valid <= fire & last;
+      // A start slot comes back with the free while xb_ready is high, and otherwise stays with
+      // the last beat until the crossbar takes it, so a stalled egress holds at most two TLPs.
+      bc_release <= fire & last & eg_flowing | eg_return;
       if (fire) begin
         sent <= last ? '0 : sent + 1'b1;
         eg_sop <= (sent == '0);
         eg_eop <= last;
+        eg_slot <= last & ~eg_flowing;
         eg_class <= egress_class;
         eg_nullify <= cut_hit;
         if (bypass_cut)

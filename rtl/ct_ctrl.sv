@@ -40,6 +40,7 @@ module ct_ctrl #(
   input  logic         bc_free_valid,
   input  logic [1:0]   bc_free_class,
   input  logic         bc_free_nullified,
+  input  logic         bc_release,
 
   // UpdateFC requests
   output logic         tx_fc_valid,
@@ -88,7 +89,7 @@ module ct_ctrl #(
   index_t                 start_ptr [3];
   index_t                 free_ptr  [3];
   logic [COUNT_WIDTH-1:0] unstarted [3];
-  logic [1:0]             started_count;        // started and not yet freed, all classes
+  logic [1:0]             started_count;        // started and not yet released, all classes
   logic [2:0]             nullified_pending;    // a started TLP ended bad and is not yet freed
   tag_t                   arrival_tag;
 
@@ -173,7 +174,7 @@ module ct_ctrl #(
   logic       start_now;
   logic [1:0] start_class;
 
-  assign slot_free = (started_count < 2'(MAX_STARTED)) | bc_free_valid;
+  assign slot_free = (started_count < 2'(MAX_STARTED)) | bc_release;
 
   assign pick[0] = eligible[0] & (~eligible[1] | older(head_tag[0], head_tag[1])) & (~eligible[2] | older(head_tag[0], head_tag[2]));
   assign pick[1] = eligible[1] & (~eligible[0] | older(head_tag[1], head_tag[0])) & (~eligible[2] | older(head_tag[1], head_tag[2]));
@@ -183,8 +184,8 @@ module ct_ctrl #(
   assign start_class = pick[2] ? 2'd2 : (pick[1] ? 2'd1 : 2'd0);
 
   // QUEUE UPDATE
-  // Frees are registered once for the descriptor and credit side; only the start count sees them
-  // at once, so that a start can follow in every cycle.
+  // Frees are registered once for the descriptor and credit side. The start count sees each
+  // release at once, so that a start can follow in every cycle.
   logic       freed_valid;
   logic [1:0] freed_class;
   logic       freed_nullified;
@@ -251,7 +252,7 @@ module ct_ctrl #(
           nullified_pending[c] <= 1'b0;
       end
 
-      started_count <= started_count + 2'(start_now) - 2'(bc_free_valid);
+      started_count <= started_count + 2'(start_now) - 2'(bc_release);
 
       if (sop_event)
         arrival_tag <= arrival_tag + 1'b1;

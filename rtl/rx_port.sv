@@ -41,6 +41,7 @@ module rx_port #(
   input  logic         bc_free_valid,
   input  logic [1:0]   bc_free_class,
   input  logic         bc_free_nullified,
+  input  logic         bc_release,
 
   // TRANSMITTER
   output logic         tx_ack,
@@ -467,6 +468,7 @@ module rx_port #(
     .bc_free_valid     (bc_free_valid),
     .bc_free_class     (bc_free_class),
     .bc_free_nullified (bc_free_nullified),
+    .bc_release        (bc_release),
     .tx_fc_valid       (tx_fc_valid),
     .tx_fc_class       (tx_fc_class),
     .tx_fc_hdr         (tx_fc_hdr),

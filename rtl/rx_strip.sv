@@ -477,6 +477,7 @@ module rx_strip
   logic         bc_free_valid     [PORTS];
   logic [1:0]   bc_free_class     [PORTS];
   logic         bc_free_nullified [PORTS];
+  logic         bc_release        [PORTS];
 
   logic         sram_ce           [PORTS];
   logic         sram_we           [PORTS];
@@ -491,7 +492,10 @@ module rx_strip
   logic [1:0]   eg_end_dw         [PORTS];
   logic [1:0]   eg_class          [PORTS];
   logic         eg_nullify        [PORTS];
+  logic         eg_slot           [PORTS];
   logic         eg_ready          [PORTS];
+  logic         eg_flowing        [PORTS];
+  logic         eg_return         [PORTS];
 
   // partition transmitter requests, registered once more below
   logic         port_tx_ack         [PORTS];
@@ -528,6 +532,7 @@ module rx_strip
       .bc_free_valid     (bc_free_valid[p]),
       .bc_free_class     (bc_free_class[p]),
       .bc_free_nullified (bc_free_nullified[p]),
+      .bc_release        (bc_release[p]),
       .sram_ce           (sram_ce[p]),
       .sram_we           (sram_we[p]),
       .sram_addr         (sram_addr[p]),
@@ -540,7 +545,10 @@ module rx_strip
       .eg_end_dw         (eg_end_dw[p]),
       .eg_class          (eg_class[p]),
       .eg_nullify        (eg_nullify[p]),
-      .eg_ready          (eg_ready[p])
+      .eg_slot           (eg_slot[p]),
+      .eg_ready          (eg_ready[p]),
+      .eg_flowing        (eg_flowing[p]),
+      .eg_return         (eg_return[p])
     );
 
     sram_256x256 u_sram (
@@ -587,6 +595,7 @@ module rx_strip
     .bc_free_valid     (bc_free_valid[0]),
     .bc_free_class     (bc_free_class[0]),
     .bc_free_nullified (bc_free_nullified[0]),
+    .bc_release        (bc_release[0]),
     .tx_ack            (port_tx_ack[0]),
     .tx_nak            (port_tx_nak[0]),
     .tx_ack_seq        (port_tx_ack_seq[0]),
@@ -621,7 +630,10 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[0]),
     .eg_class   (eg_class[0]),
     .eg_nullify (eg_nullify[0]),
+    .eg_slot    (eg_slot[0]),
     .eg_ready   (eg_ready[0]),
+    .eg_flowing (eg_flowing[0]),
+    .eg_return  (eg_return[0]),
     .xb_valid   (xb_valid_0),
     .xb_data    (xb_data_0),
     .xb_sop     (xb_sop_0),
@@ -683,6 +695,7 @@ module rx_strip
     .bc_free_valid     (bc_free_valid[1]),
     .bc_free_class     (bc_free_class[1]),
     .bc_free_nullified (bc_free_nullified[1]),
+    .bc_release        (bc_release[1]),
     .tx_ack            (port_tx_ack[1]),
     .tx_nak            (port_tx_nak[1]),
     .tx_ack_seq        (port_tx_ack_seq[1]),
@@ -717,7 +730,10 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[1]),
     .eg_class   (eg_class[1]),
     .eg_nullify (eg_nullify[1]),
+    .eg_slot    (eg_slot[1]),
     .eg_ready   (eg_ready[1]),
+    .eg_flowing (eg_flowing[1]),
+    .eg_return  (eg_return[1]),
     .xb_valid   (xb_valid_1),
     .xb_data    (xb_data_1),
     .xb_sop     (xb_sop_1),
@@ -779,6 +795,7 @@ module rx_strip
     .bc_free_valid     (bc_free_valid[2]),
     .bc_free_class     (bc_free_class[2]),
     .bc_free_nullified (bc_free_nullified[2]),
+    .bc_release        (bc_release[2]),
     .tx_ack            (port_tx_ack[2]),
     .tx_nak            (port_tx_nak[2]),
     .tx_ack_seq        (port_tx_ack_seq[2]),
@@ -813,7 +830,10 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[2]),
     .eg_class   (eg_class[2]),
     .eg_nullify (eg_nullify[2]),
+    .eg_slot    (eg_slot[2]),
     .eg_ready   (eg_ready[2]),
+    .eg_flowing (eg_flowing[2]),
+    .eg_return  (eg_return[2]),
     .xb_valid   (xb_valid_2),
     .xb_data    (xb_data_2),
     .xb_sop     (xb_sop_2),
@@ -875,6 +895,7 @@ module rx_strip
     .bc_free_valid     (bc_free_valid[3]),
     .bc_free_class     (bc_free_class[3]),
     .bc_free_nullified (bc_free_nullified[3]),
+    .bc_release        (bc_release[3]),
     .tx_ack            (port_tx_ack[3]),
     .tx_nak            (port_tx_nak[3]),
     .tx_ack_seq        (port_tx_ack_seq[3]),
@@ -909,7 +930,10 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[3]),
     .eg_class   (eg_class[3]),
     .eg_nullify (eg_nullify[3]),
+    .eg_slot    (eg_slot[3]),
     .eg_ready   (eg_ready[3]),
+    .eg_flowing (eg_flowing[3]),
+    .eg_return  (eg_return[3]),
     .xb_valid   (xb_valid_3),
     .xb_data    (xb_data_3),
     .xb_sop     (xb_sop_3),
@@ -971,6 +995,7 @@ module rx_strip
     .bc_free_valid     (bc_free_valid[4]),
     .bc_free_class     (bc_free_class[4]),
     .bc_free_nullified (bc_free_nullified[4]),
+    .bc_release        (bc_release[4]),
     .tx_ack            (port_tx_ack[4]),
     .tx_nak            (port_tx_nak[4]),
     .tx_ack_seq        (port_tx_ack_seq[4]),
@@ -1005,7 +1030,10 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[4]),
     .eg_class   (eg_class[4]),
     .eg_nullify (eg_nullify[4]),
+    .eg_slot    (eg_slot[4]),
     .eg_ready   (eg_ready[4]),
+    .eg_flowing (eg_flowing[4]),
+    .eg_return  (eg_return[4]),
     .xb_valid   (xb_valid_4),
     .xb_data    (xb_data_4),
     .xb_sop     (xb_sop_4),
@@ -1067,6 +1095,7 @@ module rx_strip
     .bc_free_valid     (bc_free_valid[5]),
     .bc_free_class     (bc_free_class[5]),
     .bc_free_nullified (bc_free_nullified[5]),
+    .bc_release        (bc_release[5]),
     .tx_ack            (port_tx_ack[5]),
     .tx_nak            (port_tx_nak[5]),
     .tx_ack_seq        (port_tx_ack_seq[5]),
@@ -1101,7 +1130,10 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[5]),
     .eg_class   (eg_class[5]),
     .eg_nullify (eg_nullify[5]),
+    .eg_slot    (eg_slot[5]),
     .eg_ready   (eg_ready[5]),
+    .eg_flowing (eg_flowing[5]),
+    .eg_return  (eg_return[5]),
     .xb_valid   (xb_valid_5),
     .xb_data    (xb_data_5),
     .xb_sop     (xb_sop_5),
@@ -1163,6 +1195,7 @@ module rx_strip
     .bc_free_valid     (bc_free_valid[6]),
     .bc_free_class     (bc_free_class[6]),
     .bc_free_nullified (bc_free_nullified[6]),
+    .bc_release        (bc_release[6]),
     .tx_ack            (port_tx_ack[6]),
     .tx_nak            (port_tx_nak[6]),
     .tx_ack_seq        (port_tx_ack_seq[6]),
@@ -1197,7 +1230,10 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[6]),
     .eg_class   (eg_class[6]),
     .eg_nullify (eg_nullify[6]),
+    .eg_slot    (eg_slot[6]),
     .eg_ready   (eg_ready[6]),
+    .eg_flowing (eg_flowing[6]),
+    .eg_return  (eg_return[6]),
     .xb_valid   (xb_valid_6),
     .xb_data    (xb_data_6),
     .xb_sop     (xb_sop_6),
@@ -1259,6 +1295,7 @@ module rx_strip
     .bc_free_valid     (bc_free_valid[7]),
     .bc_free_class     (bc_free_class[7]),
     .bc_free_nullified (bc_free_nullified[7]),
+    .bc_release        (bc_release[7]),
     .tx_ack            (port_tx_ack[7]),
     .tx_nak            (port_tx_nak[7]),
     .tx_ack_seq        (port_tx_ack_seq[7]),
@@ -1293,7 +1330,10 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[7]),
     .eg_class   (eg_class[7]),
     .eg_nullify (eg_nullify[7]),
+    .eg_slot    (eg_slot[7]),
     .eg_ready   (eg_ready[7]),
+    .eg_flowing (eg_flowing[7]),
+    .eg_return  (eg_return[7]),
     .xb_valid   (xb_valid_7),
     .xb_data    (xb_data_7),
     .xb_sop     (xb_sop_7),
