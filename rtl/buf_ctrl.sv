@@ -46,6 +46,7 @@ module buf_ctrl (
   localparam int REGION_WORDS = 85;
   localparam int REGION_BEATS = 2 * REGION_WORDS;
   localparam int RING_SLOTS = 3;                 // per class and half
+  localparam int EARLY_BEATS = 3;                // of a TLP still arriving unstarted, fetched ahead
 
   typedef logic [1:0] slot_t;
 
@@ -223,7 +224,9 @@ module buf_ctrl (
   beat_ptr_t    rd_ptr      [3];                 // next beat to leave
   beat_ptr_t    fetch_ptr   [3];                 // next beat to fetch
   beat_ptr_t    fetch_back  [3];                 // beats from fetch_ptr up to wr_ptr
-  beat_ptr_t    fetch_to_sop [3];                // beats from fetch_ptr up to sop_ptr, while fetch_limited
+  beat_ptr_t    fetch_to_limit [3];              // beats from fetch_ptr up to EARLY_BEATS past sop_ptr, while fetch_limited
+  logic [2:0]   early_now;                       // the beat at fetch_ptr is one of those early beats
+  logic [2:0]   early_next;                      // the beat after it is
   logic [2:0]   past_bound;                      // a beat lies between fetch_ptr and the fetch bound
   logic [2:0]   past_bound_next;                 // two beats do
   logic [2:0]   back_over_two;                   // fetch_back above 2
@@ -250,12 +253,28 @@ module buf_ctrl (
   logic         landing_lower;
   logic         landing_upper;
 
+  // Early beats, those of the arriving TLP fetched before its start, in flight and in the rings of
+  // its class. A discard takes them back.
+  logic         issue_early_lower;
+  logic         issue_early_upper;
+  logic         landing_early_lower;
+  logic         landing_early_upper;
+  logic [1:0]   ring_early_lower;
+  logic [1:0]   ring_early_upper;
+
   // START QUEUE
   logic         start_valid  [2];
   logic [1:0]   start_class  [2];
   logic [5:0]   start_beats  [2];
   logic [1:0]   start_end_dw [2];
   logic [5:0]   sent;
+
+  // PARKED AND WRITTEN WORDS
+  logic         park_valid;
+  logic [1:0]   park_class;
+  logic [2:0]   park_owner;                      // park_valid for that class
+  logic [127:0] park_beat;
+  logic [2:0]   written_latest;                  // sram_wdata holds the newest complete word of the class
 
   // CUT RECORDS
   logic         cut_valid  [3];
@@ -272,32 +291,61 @@ module buf_ctrl (
   logic [2:0] from_land_lower;
   logic [2:0] from_land_upper;
   logic [2:0] from_half;
+  logic [2:0] from_written_lower;
+  logic [2:0] from_written_upper;
+  logic [2:0] from_park;
+  logic [2:0] from_copy;                         // one of the four above
   logic [2:0] from_bypass;
+  logic [2:0] fetched;                           // beats read and not yet taken
+  logic [2:0] copy_drop;                         // a copy leaves while the read of its beat is on the pins
   logic [2:0] beat_stored;                       // ready without the beat on bc_data
   logic [2:0] beat_ready;
   logic [2:0] cut_here;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      logic      odd;
-      logic      none_fetched;
+      logic       odd;
+      logic       wr_odd;
+      logic       none_fetched;
+      logic       lower_empty;
+      logic       upper_empty;
+      logic [3:0] back_is;
 
       odd = rd_ptr[c][0];
+      wr_odd = wr_ptr[c][0];
+      fetched[c] = (held[c] != '0);
       land_hit[c] = landing & (landing_class == 2'(c));
       land_lower[c] = land_hit[c] & landing_lower;
       land_upper[c] = land_hit[c] & landing_upper;
       issue_hit[c] = issue & (issue_class == 2'(c));
       none_fetched = (lower_count[c] == '0) & (upper_count[c] == '0) & ~land_hit[c] & ~issue_hit[c];
+      lower_empty = (lower_count[c] == '0) & ~land_lower[c];
+      upper_empty = (upper_count[c] == '0) & ~land_upper[c];
 
       from_lower[c] = ~odd & (lower_count[c] != '0);
       from_upper[c] = odd & (upper_count[c] != '0);
       from_land_lower[c] = ~odd & (lower_count[c] == '0) & land_lower[c];
       from_land_upper[c] = odd & (upper_count[c] == '0) & land_upper[c];
-      // With nothing fetched, rd_ptr equals fetch_ptr, so fetch_back places it against wr_ptr.
-      from_half[c] = ~odd & none_fetched & (fetch_back[c] == (wr_ptr[c][0] ? 8'd1 : 8'd2));
+
+      // wr_ptr - rd_ptr, which is fetch_back plus the beats held, for the newest few beats
+      for (int k = 0; k < 4; k++) begin
+        back_is[k] = 1'b0;
+        for (int j = 0; j <= k; j++)
+          back_is[k] = back_is[k] | (fetch_back[c] == 8'(k - j)) & (held[c] == 3'(j));
+      end
+
+      // Near the arrival the next beat can still be in a register while its word is being
+      // written or read: the half-word register holds beat wr_ptr - 1 or wr_ptr - 2, whichever
+      // is even, sram_wdata the newest word written, and park_beat the upper half of a parked
+      // word. A read of that beat on the SRAM pins then loses the beat on landing.
+      from_half[c] = ~odd & lower_empty & (wr_odd ? back_is[1] : back_is[2]);
+      from_written_lower[c] = ~odd & lower_empty & wr_odd & back_is[3] & written_latest[c];
+      from_written_upper[c] = odd & upper_empty & (wr_odd ? back_is[2] : back_is[1]) & written_latest[c];
+      from_park[c] = odd & upper_empty & ~wr_odd & back_is[1] & park_owner[c];
+      from_copy[c] = from_half[c] | from_written_lower[c] | from_written_upper[c] | from_park[c];
       from_bypass[c] = none_fetched & (fetch_back[c] == '0) & beat_class_hit[c];
 
-      beat_stored[c] = from_lower[c] | from_upper[c] | from_land_lower[c] | from_land_upper[c] | from_half[c];
+      beat_stored[c] = from_lower[c] | from_upper[c] | from_land_lower[c] | from_land_upper[c] | from_copy[c];
       beat_ready[c] = beat_stored[c] | from_bypass[c];
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
     end
@@ -332,6 +380,7 @@ module buf_ctrl (
   assign load = ~eg_valid | eg_ready;
   assign fire = load & egress_valid & |(egress_hot & beat_ready);
   assign take = {3{fire}} & egress_hot;
+  assign copy_drop = take & from_copy & fetched;
   assign bypass_cut = |(egress_hot & from_bypass) & bc_eop & bc_bad;
   assign cut_hit = |(egress_hot & cut_here) | bypass_cut;
   assign last = cut_hit | egress_last;
@@ -343,6 +392,9 @@ module buf_ctrl (
   always_comb begin
     egress_beat = ({128{|(egress_hot & from_land_lower)}} & sram_rdata[127:0])
                 | ({128{|(egress_hot & from_land_upper)}} & sram_rdata[255:128])
+                | ({128{|(egress_hot & from_written_lower)}} & sram_wdata[127:0])
+                | ({128{|(egress_hot & from_written_upper)}} & sram_wdata[255:128])
+                | ({128{|(egress_hot & from_park)}} & park_beat)
                 | ({128{|(egress_hot & from_bypass)}} & bc_data);
     for (int c = 0; c < 3; c++) begin
       egress_beat = egress_beat | ({128{egress_hot[c] & from_half[c]}} & half_beat[c]);
@@ -483,9 +535,6 @@ module buf_ctrl (
   // READ SPACE
   // The read decision sees only registers, so a take is counted only for a start already queued.
   // A start still on bc_start is left out and its class just looks one beat fuller for a cycle.
-  logic       park_valid;
-  logic [1:0] park_class;
-  logic [2:0] park_owner;                        // park_valid for that class
   logic [2:0] want_lower;
   logic [2:0] want_upper;
   logic [2:0] can_read;
@@ -509,10 +558,10 @@ module buf_ctrl (
       logic      lower_full;
       logic      upper_full;
 
-      // Distances are counted back from the write pointer, which every other pointer trails. Beats
-      // of a TLP still arriving unstarted are never fetched, since a discard takes them back, and
-      // a parked word is not fetched before it is written. The comparisons are made on the next
-      // counts and registered, so the decision starts from flags.
+      // Distances are counted back from the write pointer, which every other pointer trails. Of a
+      // TLP still arriving unstarted only the first EARLY_BEATS are fetched, which a discard takes
+      // back, and a parked word is not fetched before it is written. The comparisons are made on
+      // the next counts and registered, so the decision starts from flags.
       past_limit = past_bound[c] & (~park_owner[c] | back_over_two[c]);
       past_limit_next = past_bound_next[c] & (~park_owner[c] | back_over_three[c]);
 
@@ -573,7 +622,6 @@ module buf_ctrl (
   // arrives, because that beat replaces the lower half the word needs. A word completing while
   // another is parked is written at once.
   logic [7:0]   park_address;
-  logic [127:0] park_beat;
   logic [1:0]   write_class;
   logic [127:0] write_lower;
   logic         park_forced;
@@ -656,9 +704,17 @@ module buf_ctrl (
     sram_wdata <= {park_write ? park_beat : bc_data, write_lower};
   end
 
+  // A parked word or a discard leaves the written word behind the newest of its class.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      written_latest <= '0;
+    else
+      written_latest <= (write_now ? 3'b001 << write_class : written_latest) & ~({3{park_load | discard}} & beat_class_hit);
+  end
+
   // READS IN FLIGHT
-  // A lower half can be read in the cycle its copy in the half-word register leaves, and is then
-  // dropped on landing.
+  // A beat can leave from a register copy in the cycle its read is decided or while the read is on
+  // the SRAM pins, and its half of the read is then dropped.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       issue <= 1'b0;
@@ -669,13 +725,58 @@ module buf_ctrl (
     end
   end
 
+  // DROPPED HALVES
+  logic [2:0] early_lower;
+  logic [2:0] early_upper;
+  logic       limiting;
+  logic [2:0] rd_odd;
+  logic [2:0] copy_now;                          // a copy leaves and its beat was not read
+
+  assign rd_odd = {rd_ptr[2][0], rd_ptr[1][0], rd_ptr[0][0]};
+  assign copy_now = take & from_copy & ~fetched;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      early_lower[c] = want_lower[c] & early_now[c];
+      early_upper[c] = want_upper[c] & (fetch_ptr[c][0] ? early_now[c] : early_next[c]);
+    end
+  end
+
+  assign limiting = |limited_next;
+
   always_ff @(posedge core_clk) begin
     issue_class <= read_pick[2] ? 2'd2 : {1'b0, read_pick[1]};
-    issue_lower <= |(read_pick & want_lower & ~(take & from_half));
-    issue_upper <= |(read_pick & want_upper);
+    issue_lower <= |(read_pick & want_lower & ~(copy_now & ~rd_odd) & ~({3{discard}} & early_lower));
+    issue_upper <= |(read_pick & want_upper & ~(copy_now & rd_odd) & ~({3{discard}} & early_upper));
     landing_class <= issue_class;
-    landing_lower <= issue_lower;
-    landing_upper <= issue_upper;
+    landing_lower <= issue_lower & ~|(copy_drop & ~rd_odd) & ~(discard & issue_early_lower);
+    landing_upper <= issue_upper & ~|(copy_drop & rd_odd) & ~(discard & issue_early_upper);
+  end
+
+  // EARLY BEAT MARKS
+  // Only the arriving class has early beats, and the marks clear when it has none left to take back.
+  logic early_stays_lower;
+  logic early_stays_upper;
+
+  assign early_stays_lower = landing & landing_lower & landing_early_lower & ~|(take & from_land_lower);
+  assign early_stays_upper = landing & landing_upper & landing_early_upper & ~|(take & from_land_upper);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      issue_early_lower <= 1'b0;
+      issue_early_upper <= 1'b0;
+      landing_early_lower <= 1'b0;
+      landing_early_upper <= 1'b0;
+      ring_early_lower <= '0;
+      ring_early_upper <= '0;
+    end else begin
+      issue_early_lower <= limiting & |(read_pick & early_lower);
+      issue_early_upper <= limiting & |(read_pick & early_upper);
+      landing_early_lower <= limiting & issue_early_lower;
+      landing_early_upper <= limiting & issue_early_upper;
+      ring_early_lower <= limiting ? ring_early_lower + 2'(early_stays_lower) : '0;
+      ring_early_upper <= limiting ? ring_early_upper + 2'(early_stays_upper) : '0;
+    end
   end
 
   // READ POINTERS AND RINGS
@@ -685,7 +786,9 @@ module buf_ctrl (
         rd_ptr[c] <= '0;
         fetch_ptr[c] <= '0;
         fetch_back[c] <= '0;
-        fetch_to_sop[c] <= '0;
+        fetch_to_limit[c] <= '0;
+        early_now[c] <= 1'b0;
+        early_next[c] <= 1'b0;
         past_bound[c] <= 1'b0;
         past_bound_next[c] <= 1'b0;
         back_over_two[c] <= 1'b0;
@@ -711,10 +814,21 @@ module buf_ctrl (
         logic      upper_in;
         logic      lower_out;
         logic      upper_out;
+        logic      discard_here;
+        logic      rewind;
+        logic      lower_landing_early;
+        logic      upper_landing_early;
+        logic      lower_issue_early;
+        logic      upper_issue_early;
+        logic [2:0] lower_cancel;
+        logic [2:0] upper_cancel;
         beat_ptr_t back_base;
-        beat_ptr_t sop_base;
+        beat_ptr_t limit_base;
+        beat_ptr_t limit_after;
         logic [2:0] bound_by;
         logic [2:0] bound_next_by;
+        logic [2:0] early_by;
+        logic [2:0] early_next_by;
         logic [2:0] over_two_by;
         logic [2:0] over_three_by;
 
@@ -722,7 +836,8 @@ module buf_ctrl (
           rd_ptr[c] <= step(rd_ptr[c]);
 
         // The fetch distance is kept as a count, so the read decision needs no pointer arithmetic.
-        if (discard & (bc_class == 2'(c)))
+        discard_here = discard & (bc_class == 2'(c));
+        if (discard_here)
           back_base = fetch_back[c] - sop_distance;
         else
           back_base = fetch_back[c] + 8'(beat_class_hit[c]);
@@ -730,64 +845,79 @@ module buf_ctrl (
         // Every candidate value is formed from registers, and the late read decision only selects.
         fetch_two = read_now & read_pick[c] & want_lower[c] & want_upper[c];
         fetch_one = read_now & read_pick[c] & ~(want_lower[c] & want_upper[c])
-                  | ~(read_now & read_pick[c]) & take[c] & (from_half[c] | from_bypass[c]);
+                  | ~(read_now & read_pick[c]) & (copy_now[c] | take[c] & from_bypass[c]);
         fetch_none = ~fetch_two & ~fetch_one;
 
-        fetch_ptr[c] <= ({8{fetch_two}} & step(step(fetch_ptr[c])))
-                      | ({8{fetch_one}} & step(fetch_ptr[c]))
-                      | ({8{fetch_none}} & fetch_ptr[c]);
-        fetch_back[c] <= ({8{fetch_two}} & (back_base - 8'd2))
-                       | ({8{fetch_one}} & (back_base - 8'd1))
-                       | ({8{fetch_none}} & back_base);
-
         // A first beat moves sop_ptr up to the old wr_ptr.
-        sop_base = (beat_in & bc_sop & (bc_class == 2'(c))) ? fetch_back[c] : fetch_to_sop[c];
-        fetch_to_sop[c] <= ({8{fetch_two}} & (sop_base - 8'd2))
-                         | ({8{fetch_one}} & (sop_base - 8'd1))
-                         | ({8{fetch_none}} & sop_base);
+        limit_base = (beat_in & bc_sop & (bc_class == 2'(c))) ? fetch_back[c] + 8'(EARLY_BEATS) : fetch_to_limit[c];
+        limit_after = ({8{fetch_two}} & (limit_base - 8'd2))
+                    | ({8{fetch_one}} & (limit_base - 8'd1))
+                    | ({8{fetch_none}} & limit_base);
+        fetch_to_limit[c] <= limit_after;
+
+        // A discard with early beats fetched puts fetch_ptr back on the discarded first beat,
+        // which is also where wr_ptr goes.
+        rewind = discard_here & (limit_after < 8'(EARLY_BEATS));
+
+        if (rewind)
+          fetch_ptr[c] <= sop_ptr;
+        else
+          fetch_ptr[c] <= ({8{fetch_two}} & step(step(fetch_ptr[c])))
+                        | ({8{fetch_one}} & step(fetch_ptr[c]))
+                        | ({8{fetch_none}} & fetch_ptr[c]);
+        fetch_back[c] <= {8{~rewind}} & (({8{fetch_two}} & (back_base - 8'd2))
+                                       | ({8{fetch_one}} & (back_base - 8'd1))
+                                       | ({8{fetch_none}} & back_base));
 
         // bound flags for each number of beats fetched
         for (int k = 0; k < 3; k++) begin
           beat_ptr_t back_left;
-          beat_ptr_t sop_left;
+          beat_ptr_t limit_left;
 
           back_left = back_base - 8'(k);
-          sop_left = sop_base - 8'(k);
-          if (limited_next[c]) begin
-            bound_by[k] = (sop_left != '0);
-            bound_next_by[k] = (sop_left > 8'd1);
-          end else begin
-            bound_by[k] = (back_left > {7'd0, wr_odd_next[c]});
-            bound_next_by[k] = (back_left > {6'd0, wr_odd_next[c], ~wr_odd_next[c]});
-          end
+          limit_left = limit_base - 8'(k);
+          bound_by[k] = (back_left > {7'd0, wr_odd_next[c]}) & (~limited_next[c] | (limit_left != '0));
+          bound_next_by[k] = (back_left > {6'd0, wr_odd_next[c], ~wr_odd_next[c]}) & (~limited_next[c] | (limit_left > 8'd1));
+          early_by[k] = limited_next[c] & (limit_left <= 8'(EARLY_BEATS));
+          early_next_by[k] = limited_next[c] & (limit_left <= 8'(EARLY_BEATS + 1));
           over_two_by[k] = (back_left > 8'd2);
           over_three_by[k] = (back_left > 8'd3);
         end
 
-        past_bound[c] <= fetch_two & bound_by[2] | fetch_one & bound_by[1] | fetch_none & bound_by[0];
-        past_bound_next[c] <= fetch_two & bound_next_by[2] | fetch_one & bound_next_by[1] | fetch_none & bound_next_by[0];
-        back_over_two[c] <= fetch_two & over_two_by[2] | fetch_one & over_two_by[1] | fetch_none & over_two_by[0];
-        back_over_three[c] <= fetch_two & over_three_by[2] | fetch_one & over_three_by[1] | fetch_none & over_three_by[0];
+        past_bound[c] <= ~rewind & (fetch_two & bound_by[2] | fetch_one & bound_by[1] | fetch_none & bound_by[0]);
+        past_bound_next[c] <= ~rewind & (fetch_two & bound_next_by[2] | fetch_one & bound_next_by[1] | fetch_none & bound_next_by[0]);
+        early_now[c] <= fetch_two & early_by[2] | fetch_one & early_by[1] | fetch_none & early_by[0];
+        early_next[c] <= fetch_two & early_next_by[2] | fetch_one & early_next_by[1] | fetch_none & early_next_by[0];
+        back_over_two[c] <= ~rewind & (fetch_two & over_two_by[2] | fetch_one & over_two_by[1] | fetch_none & over_two_by[0]);
+        back_over_three[c] <= ~rewind & (fetch_two & over_three_by[2] | fetch_one & over_three_by[1] | fetch_none & over_three_by[0]);
 
         lower_leaves = take[c] & from_lower[c];
         upper_leaves = take[c] & from_upper[c];
-        lower_stays = land_lower[c] & ~(take[c] & from_land_lower[c]);
-        upper_stays = land_upper[c] & ~(take[c] & from_land_upper[c]);
+        lower_stays = land_lower[c] & ~(take[c] & from_land_lower[c]) & ~(discard_here & landing_early_lower);
+        upper_stays = land_upper[c] & ~(take[c] & from_land_upper[c]) & ~(discard_here & landing_early_upper);
 
-        lower_in = read_now & read_pick[c] & want_lower[c] & ~(take[c] & from_half[c]);
-        upper_in = read_now & read_pick[c] & want_upper[c];
-        lower_out = take[c] & (from_lower[c] | from_land_lower[c]);
-        upper_out = take[c] & (from_upper[c] | from_land_upper[c]);
-        lower_total[c] <= lower_total[c] + 3'(lower_in) - 3'(lower_out);
-        upper_total[c] <= upper_total[c] + 3'(upper_in) - 3'(upper_out);
-        held[c] <= held[c] + 3'(lower_in) + 3'(upper_in) - 3'(lower_out) - 3'(upper_out);
+        // A discard drops the early beats in the rings, landing and on the SRAM pins, and those of
+        // this cycle's read.
+        lower_in = read_now & read_pick[c] & want_lower[c] & ~(copy_now[c] & ~rd_odd[c]) & ~(discard_here & early_lower[c]);
+        upper_in = read_now & read_pick[c] & want_upper[c] & ~(copy_now[c] & rd_odd[c]) & ~(discard_here & early_upper[c]);
+        lower_out = take[c] & (from_lower[c] | from_land_lower[c]) | copy_drop[c] & ~rd_odd[c];
+        upper_out = take[c] & (from_upper[c] | from_land_upper[c]) | copy_drop[c] & rd_odd[c];
+        lower_landing_early = land_lower[c] & landing_early_lower;
+        upper_landing_early = land_upper[c] & landing_early_upper;
+        lower_issue_early = issue_hit[c] & issue_lower & issue_early_lower;
+        upper_issue_early = issue_hit[c] & issue_upper & issue_early_upper;
+        lower_cancel = {3{discard_here}} & (3'(ring_early_lower) + 3'(lower_landing_early) + 3'(lower_issue_early));
+        upper_cancel = {3{discard_here}} & (3'(ring_early_upper) + 3'(upper_landing_early) + 3'(upper_issue_early));
+        lower_total[c] <= lower_total[c] + 3'(lower_in) - 3'(lower_out) - lower_cancel;
+        upper_total[c] <= upper_total[c] + 3'(upper_in) - 3'(upper_out) - upper_cancel;
+        held[c] <= held[c] + 3'(lower_in) + 3'(upper_in) - 3'(lower_out) - 3'(upper_out) - lower_cancel - upper_cancel;
 
         if (lower_leaves)
           lower_head[c] <= slot_step(lower_head[c]);
-        lower_count[c] <= lower_count[c] - 2'(lower_leaves) + 2'(lower_stays);
+        lower_count[c] <= lower_count[c] - 2'(lower_leaves) + 2'(lower_stays) - ({2{discard_here}} & ring_early_lower);
         if (upper_leaves)
           upper_head[c] <= slot_step(upper_head[c]);
-        upper_count[c] <= upper_count[c] - 2'(upper_leaves) + 2'(upper_stays);
+        upper_count[c] <= upper_count[c] - 2'(upper_leaves) + 2'(upper_stays) - ({2{discard_here}} & ring_early_upper);
       end
     end
   end
