@@ -77,14 +77,18 @@ module frame_parser (
   logic        wait_ordered_set;         // after a reset or a cut, until an ordered-set block
 
   logic tlp_running;
+  logic tlp_started;                     // a beat of the running TLP is marked, so a cut ends it
   logic busy;
   logic cut_frame;
+  logic cut_tlp;
   logic continuing;
   logic scan;
 
   assign tlp_running = (tlp_left != 8'd0);
+  assign tlp_started = tlp_running && !tlp_first;
   assign busy        = tlp_running || dllp_half;
   assign cut_frame   = word_ok && !rf_cut && busy && other_start;
+  assign cut_tlp     = cut_frame && tlp_started;
   assign continuing  = word_ok && !rf_cut && !other_start && tlp_running;
   assign scan        = word_ok && !rf_cut && !wait_ordered_set && (data_start || (in_block && !block_start));
 
@@ -304,6 +308,8 @@ module frame_parser (
   end
 
   // STAGE 2 REGISTER
+  // A block that cuts a TLP short is reported once, as that TLP's Receiver Error at
+  // its last beat, so the faults of the cutting word raise no error of their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fp_valid     <= 1'b0;
@@ -313,10 +319,10 @@ module frame_parser (
       fp_rx_err    <= 1'b0;
     end else begin
       fp_valid     <= word_ok;
-      fp_cut       <= (rf_cut || cut_frame) && tlp_running && !tlp_first;
+      fp_cut       <= (rf_cut && tlp_started) || cut_tlp;
       fp_run_valid <= continuing && run_exists;
       fp_new_valid <= new_valid;
-      fp_rx_err    <= framing_error || bad_sync || lane_mismatch || cut_frame;
+      fp_rx_err    <= (framing_error || bad_sync || lane_mismatch || cut_frame) && !cut_tlp;
     end
   end
 
