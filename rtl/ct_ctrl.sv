@@ -52,7 +52,6 @@ module ct_ctrl #(
   localparam int QUEUE_DEPTH = DESC_ENTRIES + 1;
   localparam int INDEX_WIDTH = $clog2(QUEUE_DEPTH);
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
-  localparam int TAG_WIDTH = 7;                 // three queues hold at most 39 TLPs
   localparam int REGION_BEATS = 170;
   localparam int HDR_CREDITS = DESC_ENTRIES;
   // One beat short of the region, so a full region never reads as empty.
@@ -61,7 +60,6 @@ module ct_ctrl #(
   localparam int MAX_STARTED = 2;
 
   typedef logic [INDEX_WIDTH-1:0] index_t;
-  typedef logic [TAG_WIDTH-1:0] tag_t;
 
   function automatic index_t next_index(input index_t index);
     return (index == index_t'(QUEUE_DEPTH - 1)) ? '0 : index + 1'b1;
@@ -71,14 +69,7 @@ module ct_ctrl #(
     return (index == '0) ? index_t'(QUEUE_DEPTH - 1) : index - 1'b1;
   endfunction
 
-  function automatic logic older(input tag_t a, input tag_t b);
-    tag_t difference;
-    difference = a - b;
-    return difference[TAG_WIDTH-1];
-  endfunction
-
   // DESCRIPTOR QUEUES
-  tag_t        desc_tag      [3][QUEUE_DEPTH];
   logic [5:0]  desc_beats    [3][QUEUE_DEPTH];
   logic [1:0]  desc_end_dw   [3][QUEUE_DEPTH];
   logic [7:0]  desc_cred     [3][QUEUE_DEPTH];
@@ -90,7 +81,13 @@ module ct_ctrl #(
   logic [COUNT_WIDTH-1:0] unstarted [3];
   logic [1:0]             started_count;        // started and not yet freed, all classes
   logic [2:0]             nullified_pending;    // a started TLP ended bad and is not yet freed
-  tag_t                   arrival_tag;
+
+  // write positions of the other queues at arrival
+  index_t                 posted_np_mark  [QUEUE_DEPTH];
+  index_t                 posted_cpl_mark [QUEUE_DEPTH];
+  index_t                 np_cpl_mark     [QUEUE_DEPTH];
+  index_t                 cpl_np_mark     [QUEUE_DEPTH];
+  logic                   cpl_older;            // completion head arrived before non-posted head
 
   // arriving TLP
   logic        arriving;
@@ -125,7 +122,6 @@ module ct_ctrl #(
   // START CANDIDATES
   logic [2:0]  head_valid;
   logic [2:0]  head_ready;
-  tag_t        head_tag   [3];
   logic [5:0]  head_beats [3];
   logic [1:0]  head_end_dw[3];
   logic [2:0]  blocked;
@@ -141,7 +137,6 @@ module ct_ctrl #(
 
       if (unstarted[c] != '0) begin
         head_valid[c] = 1'b1;
-        head_tag[c] = desc_tag[c][start_ptr[c]];
         head_beats[c] = desc_beats[c][start_ptr[c]];
         head_end_dw[c] = desc_end_dw[c][start_ptr[c]];
         if (head_done)
@@ -152,7 +147,6 @@ module ct_ctrl #(
           head_ready[c] = ~nullified_pending[c];
       end else begin
         head_valid[c] = allocate & (cs_class == 2'(c));
-        head_tag[c] = arrival_tag;
         head_beats[c] = cs_beats;
         head_end_dw[c] = end_dw_header;
         head_ready[c] = cs_eop | ~nullified_pending[c];
@@ -161,26 +155,47 @@ module ct_ctrl #(
   end
 
   // Non-posted and completion TLPs wait for every older posted TLP; posted ones pass both.
+  // Each posted descriptor marks the other two queues' write positions at its arrival. While it
+  // waits, no TLP at or behind a mark can start, so the start pointer never passes the mark, and
+  // it stands on the mark once every older TLP of that class has started. The distance is at most
+  // the waiting TLPs of one class, fewer than QUEUE_DEPTH, so an index compare cannot alias.
   assign blocked[0] = 1'b0;
-  assign blocked[1] = (unstarted[0] != '0) & older(desc_tag[0][start_ptr[0]], head_tag[1]);
-  assign blocked[2] = (unstarted[0] != '0) & older(desc_tag[0][start_ptr[0]], head_tag[2]);
+  assign blocked[1] = (unstarted[0] != '0) & (posted_np_mark[start_ptr[0]] == start_ptr[1]);
+  assign blocked[2] = (unstarted[0] != '0) & (posted_cpl_mark[start_ptr[0]] == start_ptr[2]);
 
   assign eligible = head_valid & head_ready & bc_gnt & ~blocked;
 
   // OLDEST ELIGIBLE
   logic       slot_free;
-  logic [2:0] pick;
+  logic       cpl_first;
   logic       start_now;
   logic [1:0] start_class;
 
   assign slot_free = (started_count < 2'(MAX_STARTED)) | bc_free_valid;
 
-  assign pick[0] = eligible[0] & (~eligible[1] | older(head_tag[0], head_tag[1])) & (~eligible[2] | older(head_tag[0], head_tag[2]));
-  assign pick[1] = eligible[1] & (~eligible[0] | older(head_tag[1], head_tag[0])) & (~eligible[2] | older(head_tag[1], head_tag[2]));
-  assign pick[2] = eligible[2] & (~eligible[0] | older(head_tag[2], head_tag[0])) & (~eligible[1] | older(head_tag[2], head_tag[1]));
+  // A head that is arriving in this cycle is younger than every waiting TLP.
+  assign cpl_first = (unstarted[1] == '0) | (unstarted[2] != '0) & cpl_older;
 
-  assign start_now = slot_free & (pick != 3'b000);
-  assign start_class = pick[2] ? 2'd2 : (pick[1] ? 2'd1 : 2'd0);
+  assign start_now = slot_free & (eligible != '0);
+
+  // An eligible non-posted or completion TLP has no older posted TLP waiting, so it goes first.
+  always_comb begin
+    if (eligible[2] & (~eligible[1] | cpl_first))
+      start_class = 2'd2;
+    else if (eligible[1])
+      start_class = 2'd1;
+    else
+      start_class = 2'd0;
+  end
+
+  // HEAD AGE
+  // A head's mark is compared with the other queue's next position only while that queue's head
+  // is the older one, so the two lie at most the waiting TLPs apart.
+  logic np_next_younger;
+  logic cpl_next_younger;
+
+  assign np_next_younger = (next_index(start_ptr[1]) == cpl_np_mark[start_ptr[2]]);
+  assign cpl_next_younger = (next_index(start_ptr[2]) == np_cpl_mark[start_ptr[1]]);
 
   // QUEUE UPDATE
   // Frees are registered once for the descriptor and credit side; only the start count sees them
@@ -217,7 +232,7 @@ module ct_ctrl #(
       end
       started_count <= '0;
       nullified_pending <= '0;
-      arrival_tag <= '0;
+      cpl_older <= 1'b0;
       arriving <= 1'b0;
       arriving_class <= '0;
       arriving_entry <= '0;
@@ -253,8 +268,15 @@ module ct_ctrl #(
 
       started_count <= started_count + 2'(start_now) - 2'(bc_free_valid);
 
-      if (sop_event)
-        arrival_tag <= arrival_tag + 1'b1;
+      // A TLP that arrives into an empty queue is the younger head.
+      if (allocate & (cs_class == 2'd1) & (unstarted[1] == '0))
+        cpl_older <= 1'b1;
+      else if (allocate & (cs_class == 2'd2) & (unstarted[2] == '0))
+        cpl_older <= 1'b0;
+      else if (start_now & (start_class == 2'd1))
+        cpl_older <= cpl_older | np_next_younger;
+      else if (start_now & (start_class == 2'd2))
+        cpl_older <= cpl_older & ~cpl_next_younger;
 
       if (allocate) begin
         arriving <= ~cs_eop;
@@ -270,7 +292,6 @@ module ct_ctrl #(
   // Descriptor fields are not reset, because an entry is read only after it was written.
   always_ff @(posedge core_clk) begin
     if (allocate) begin
-      desc_tag[cs_class][alloc_ptr[cs_class]] <= arrival_tag;
       desc_beats[cs_class][alloc_ptr[cs_class]] <= cs_beats;
       desc_end_dw[cs_class][alloc_ptr[cs_class]] <= end_dw_header;
       desc_cred[cs_class][alloc_ptr[cs_class]] <= cs_data_cred;
@@ -278,6 +299,15 @@ module ct_ctrl #(
     end
     if (tail_good)
       desc_done[arriving_class][arriving_entry] <= 1'b1;
+
+    if (allocate & (cs_class == 2'd0)) begin
+      posted_np_mark[alloc_ptr[0]] <= alloc_ptr[1];
+      posted_cpl_mark[alloc_ptr[0]] <= alloc_ptr[2];
+    end
+    if (allocate & (cs_class == 2'd1))
+      np_cpl_mark[alloc_ptr[1]] <= alloc_ptr[2];
+    if (allocate & (cs_class == 2'd2))
+      cpl_np_mark[alloc_ptr[2]] <= alloc_ptr[1];
   end
 
   // PARTITION OUTPUT REGISTER
