@@ -67,15 +67,21 @@ module apb_bridge (
 
   // APB TRANSFER
 
-  logic agree;
-  logic busy;
-  logic start;
-  logic finish;
-  logic force_low;
+  logic       agree;
+  logic       busy;
+  logic       start;
+  logic       finish;
+  logic       retry;
+  logic       ending;
+  logic       force_low;
+  logic [2:0] fresh;
+  logic       retry_due;
 
   assign agree = (req_toggle == ack_toggle_apb);
   assign start = apb_rst_n && apb_psel && apb_penable && !apb_pready && !busy && core_rst_n_apb && agree;
   assign finish = busy && core_rst_n_apb && agree;
+  assign retry = finish && held_err && retry_due;
+  assign ending = finish && !retry;
   assign force_low = !apb_rst_n && !core_rst_n_apb;
 
   // apb_rst_n alone holds the toggle, so an access already with the core finishes there
@@ -91,20 +97,38 @@ module apb_bridge (
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
-      // The ending is the core's answer alone. This side sees the core reset two edges
-      // late, so a transfer it starts then may still be performed after a short reset.
-      apb_pready <= finish;
-      apb_pslverr <= finish && held_err;
+      apb_pready <= ending;
+      apb_pslverr <= ending && held_err;
 
-      if (start) begin
+      if (start || retry)
         req_toggle <= ~req_toggle;
-        busy <= 1'b1;
-      end else if (finish) begin
-        busy <= 1'b0;
-      end
 
-      if (finish)
+      if (start)
+        busy <= 1'b1;
+      else if (ending)
+        busy <= 1'b0;
+
+      if (ending)
         apb_prdata <= held_rdata;
+    end
+  end
+
+  // RETRY AFTER A LATE-SEEN CORE RESET
+  // This side sees the core reset up to three edges late, so a transfer it has just sent
+  // may have met the reset before the core took it. When the core reset is seen within
+  // those edges and the core answers with an error, the held request is sent once more
+  // after the release. The reset has cleared anything the first attempt wrote.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      fresh <= 3'd0;
+      retry_due <= 1'b0;
+    end else if (start || retry) begin
+      fresh <= 3'b111;
+      retry_due <= 1'b0;
+    end else begin
+      fresh <= {fresh[1:0], 1'b0};
+      if (fresh[2] && !core_rst_n_apb)
+        retry_due <= 1'b1;
     end
   end
 
