@@ -58,10 +58,14 @@ Plan review
      - An MWr waiting ungranted in the SRAM was passed by a later MRd through
        its own queue or through the bypass.
      - high
-     - Arrival tags. Non-posted and completion TLPs wait for older posted
-       TLPs, posted TLPs may pass, and the bypass respects the same rule.
+     - Order kept by the queue positions that each descriptor records at
+       arrival (a 7-bit arrival tag first, which read the order reversed once
+       64 TLPs lay between two waiting ones). Non-posted and completion TLPs
+       wait for older posted TLPs, posted TLPs may pass, and the bypass
+       respects the same rule.
      - bench run basic, port 7 (read behind a waiting write) and port 1
-       (write passing a blocked read)
+       (write passing a blocked read); bench run egress (63 to 128 TLPs
+       between the two)
    * - R5
      - An Ack followed by an UpdateFC fills one word, and a single DLLP output
        loses the second.
@@ -83,8 +87,8 @@ Plan review
        made during the reset.
      - high
      - The core toggle follows the APB toggle during a core reset, and the APB
-       side holds PREADY low during it and ends a caught transfer with
-       PSLVERR.
+       side holds PREADY low during it and ends a transfer that the reset
+       cleared with PSLVERR.
      - bench runs resets (``core_rst_n`` alone with an access right after it)
        and apb
    * - R8

@@ -1004,10 +1004,17 @@ Where requests meet
        current CREDIT_LIMIT, so a later request supersedes an earlier one.
    * - APB transfer during ``core_rst_n``
      - PREADY stays low until the bridge sees the reset released, and the
-       transfer then completes normally.
+       transfer then completes normally. This holds when ``core_rst_n`` falls
+       at least 3 ns before the ``apb_clk`` edge that ends the transfer's
+       first access cycle, the edge at which the bridge takes it.
    * - APB transfer waiting for the core when ``core_rst_n`` is asserted
-     - After the reset it ends with PSLVERR, and a read returns 0. A write
-       that reached its register before the reset is cleared by the reset.
+     - A transfer waits for the core from the edge at which the bridge takes
+       it. When ``core_rst_n`` falls one ``apb_clk`` cycle or more after that
+       edge and before the transfer has completed, the transfer ends after
+       the reset with PSLVERR, and a read returns 0. A write that reached its
+       register before the reset is cleared by the reset. When ``core_rst_n``
+       falls from 3 ns before that edge to one cycle after it, the transfer
+       either completes normally after the reset or ends with PSLVERR.
    * - APB transfer in the first ``apb_clk`` cycle after ``core_rst_n`` rises
      - It waits with PREADY low while the bridge still sees the reset, then
        completes normally, with data read after the reset.

@@ -384,8 +384,8 @@ beat per cycle while credits are held back.
 Ordering
 ~~~~~~~~
 
-Each class is a queue, and TLPs of one class start in arrival order.
-Descriptors carry an arrival tag, and the classes are ordered as follows:
+Each class is a queue, and TLPs of one class start in arrival order. The
+classes are ordered as follows:
 
 - A posted TLP may pass non-posted and completion TLPs.
 - A non-posted or completion TLP never passes an older posted TLP. This holds
@@ -396,6 +396,15 @@ Descriptors carry an arrival tag, and the classes are ordered as follows:
 When grants are held for several classes at once, the oldest eligible TLP by
 arrival starts. A posted TLP is always eligible, and a non-posted or
 completion TLP is eligible when no older posted TLP is still waiting.
+
+The order between classes is kept by queue positions, not by an arrival count,
+so it holds however many TLPs arrive and leave between two waiting TLPs. Each
+posted descriptor records the non-posted and completion write positions at its
+arrival, and a non-posted or completion TLP is blocked while the posted head
+waits and the class's start pointer stands at the position that the head
+recorded. Non-posted and completion descriptors record each other's write
+position, and one flag tells which of the two heads arrived first. A head that
+arrives in the current cycle is younger than every waiting TLP.
 
 The bypass is taken when no older TLP of the same class is waiting and the
 ordering rules let the TLP leave. A blocked TLP of another class does not stop
@@ -772,7 +781,8 @@ port accepts a transfer while the logic behind it is in reset.
        transfer that was waiting for the core when the reset arrived ends
        with PSLVERR.
      - Every port is out of reset within 16 core cycles after ``core_rst_n``
-       rises, and its FIFO accepts words within 20 ``rx_clk`` cycles. Parsing
+       rises at the strip's pin, and every port writes PHY words into its FIFO
+       again within 20 ``rx_clk`` cycles of that rise. Parsing
        starts at the first data block after an ordered-set block. An APB
        transfer started during the reset or in the first cycles after it
        waits with PREADY low and then completes normally.
@@ -786,8 +796,11 @@ port accepts a transfer while the logic behind it is in reset.
 The FIFO pointers are reset only when both sides are in reset, because
 clearing one pointer alone changes several Gray bits at once and the other side
 can capture a value that never existed. The rx side resumes writing only when
-its own reset is released and the core side's drain acknowledge, synchronized,
-has fallen again, so the core never discards a word written after the reset.
+its own reset is released and the core side's drain acknowledge has crossed
+back, so the core never discards a word written after the reset. The read side
+leaves a core reset three core cycles after the partition's ``core_rst_n``
+rises, so that the cleared write pointer has crossed before the first compare,
+also with a synchronizer flop that resolves late on either crossing.
 
 The APB bridge passes each access by a request toggle on the APB side and an
 acknowledge toggle on the core side. Neither is reset to a fixed value on its
@@ -795,9 +808,13 @@ own, because that would repeat the last access or answer the next one with
 stale data.
 
 - During ``core_rst_n`` alone, the core toggle follows the APB toggle's
-  synchronized level. A request raised before the reset is absorbed without
-  being performed, and the APB side, which sees a synchronized copy of the core
-  reset, ends that transfer with PSLVERR.
+  synchronized level. A request that reaches the core in reset is absorbed
+  without being performed and answered with an error. The APB side sees the
+  core reset through two synchronizers, so it can send a request after
+  ``core_rst_n`` has fallen. A transfer sent within three ``apb_clk`` edges
+  before the APB side saw the reset is therefore sent again after the release
+  when its answer is that error, and it ends with the answer to the second
+  request. Any other transfer answered with the error ends with PSLVERR.
 - During ``apb_rst_n`` alone, the APB toggle keeps its value. A request already
   raised is performed at most once by the core, and the bridge takes no new
   transfer until the two toggles agree.
