@@ -50,7 +50,9 @@ module tlp_align (
 
   // PENDING BEAT
   // A beat whose tail or LCRC lies in a word that was not yet read waits here
-  // together with its own word until that word reaches stage 2.
+  // with its own word, and completes in the cycle that word reaches the
+  // look-ahead. Stage 2 holds no word then, so slot 1 only ever takes a first
+  // beat behind a last beat of the same word.
   logic         pend_valid;
   logic [127:0] pend_word;
   logic         pend_sop;
@@ -62,36 +64,33 @@ module tlp_align (
   logic [10:0]  pend_tlp_dw;
 
   // BEAT SOURCES
+  logic hold;                            // slot 0 is the pending beat or the cut
   logic lead;                            // pending beat completes, or a cut closes the TLP
   logic run_go;
   logic new_go;
   logic run_wait;
   logic new_wait;
 
-  assign lead     = fp_cut || (pend_valid && fp_valid);
+  assign hold     = pend_valid || fp_cut;
+  assign lead     = fp_cut || (pend_valid && fp_next_ok);
   assign run_go   = fp_run_valid && (!fp_run_next || fp_next_ok);
   assign new_go   = fp_new_valid && fp_next_ok;
   assign run_wait = fp_run_valid && fp_run_next && !fp_next_ok;
   assign new_wait = fp_new_valid && !fp_next_ok;
 
   // SLOT SELECTS
-  // The data selects use only stage 2 marks, and the look-ahead qualifier only
+  // The data selects use only registered marks, and the look-ahead qualifier only
   // gates the valid bits, to keep it off the wide muxes.
-  logic         slot1_run;
   logic [255:0] window0;
   logic [255:0] window1;
   logic [1:0]   shift0;
-  logic [1:0]   shift1;
   logic [2:0]   lcrc_pos0;
-  logic [2:0]   lcrc_pos1;
 
-  assign slot1_run = lead && fp_run_valid;
-
-  assign window0 = lead ? {fp_word, pend_word} : {rf_word, fp_word};
+  assign window0 = {rf_word, hold ? pend_word : fp_word};
   assign window1 = {rf_word, fp_word};
 
   always_comb begin
-    if (lead) begin
+    if (hold) begin
       shift0    = pend_shift;
       lcrc_pos0 = pend_lcrc_pos;
     end else if (fp_run_valid) begin
@@ -103,26 +102,23 @@ module tlp_align (
     end
   end
 
-  assign shift1    = slot1_run ? fp_run_shift : fp_new_shift;
-  assign lcrc_pos1 = slot1_run ? fp_run_lcrc_pos : fp_new_lcrc_pos;
-
   // DW SHIFT
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       ta0_data[32*j +: 32] = window0[32*(j + 32'(shift0)) +: 32];
-      ta1_data[32*j +: 32] = window1[32*(j + 32'(shift1)) +: 32];
+      ta1_data[32*j +: 32] = window1[32*(j + 32'(fp_new_shift)) +: 32];
     end
   end
 
   assign ta0_lcrc = window0[32*lcrc_pos0 +: 32];
-  assign ta1_lcrc = window1[32*lcrc_pos1 +: 32];
+  assign ta1_lcrc = window1[32*fp_new_lcrc_pos +: 32];
 
   // SLOT 0
   assign ta0_valid = lead || run_go || new_go;
 
   always_comb begin
-    if (lead) begin
-      ta0_sop    = fp_cut ? (pend_valid && pend_sop) : pend_sop;
+    if (hold) begin
+      ta0_sop    = pend_valid && pend_sop;
       ta0_eop    = pend_eop || fp_cut;
       ta0_end_dw = pend_end_dw;
       ta0_seq    = pend_seq;
@@ -146,10 +142,12 @@ module tlp_align (
   assign ta0_trunc_reset = fp_cut && fp_cut_reset;
 
   // SLOT 1
-  assign ta1_valid  = (lead && (run_go || new_go)) || (run_go && new_go);
-  assign ta1_sop    = slot1_run ? fp_run_sop : 1'b1;
-  assign ta1_eop    = slot1_run ? fp_run_eop : fp_new_eop;
-  assign ta1_end_dw = slot1_run ? fp_run_end_dw : fp_new_end_dw;
+  // Only a first beat that follows the running TLP's last beat in one word
+  // takes the second slot.
+  assign ta1_valid  = run_go && new_go;
+  assign ta1_sop    = 1'b1;
+  assign ta1_eop    = fp_new_eop;
+  assign ta1_end_dw = fp_new_end_dw;
   assign ta1_seq    = fp_seq;
   assign ta1_tlp_dw = fp_tlp_dw;
 
@@ -157,7 +155,7 @@ module tlp_align (
   always_ff @(posedge clk) begin
     if (!rst_n || fp_cut) begin
       pend_valid <= 1'b0;
-    end else if (fp_valid) begin
+    end else if (fp_valid || fp_next_ok) begin
       pend_valid <= run_wait || new_wait;
     end
   end
