@@ -19,11 +19,13 @@ set sdc_shift constraints/rx_port_shift.sdc
 # FLOORPLAN
 # The height is set for the strip's ratio: eight partitions of 115.02 um with 4 um channels
 # under a 24 um north cap make the strip 976.2 um tall, 6.38 times its 153 um width. The
-# width follows the area: 5,149 um2 of cells after global routing and shift-mode hold repair
-# at 58% of a core 114.48 um tall need 77.55 um of core, 78.09 um of outline, rounded up
-# to the site.
+# width follows the routed area, down to the specification's least die area of 8,900 um2:
+# the 5,072 um2 of the last route scaled by the scan netlist's area (4,454.6 against
+# 4,534.1 um2) give 4,983 um2, which at 58% of a core 114.48 um tall would need 75.05 um
+# of core, so the outline takes the least width of that area, 77.38 um rounded up to the
+# site, and the utilization comes out near 56.7%.
 set partition_height 115.02
-set partition_width_min 78.138
+set partition_width_min 77.382
 set core_margin 0.27                           ;# keeps the rails' ends and their vias inside the outline
 set utilization 0.58
 set tap_distance 25
