@@ -74,7 +74,8 @@
       "tests/cases/rxreset",
       "tests/cases/resets",
       "tests/cases/apb",
-      "tests/cases/workload"
+      "tests/cases/workload",
+      "tests/cases/egress"
     ],
     "seconds": 10,
     "plusargs": [
@@ -84,7 +85,8 @@
       "+test=rxreset",
       "+test=resets",
       "+test=apb",
-      "+test=workload"
+      "+test=workload",
+      "+test=egress"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port_0"
