@@ -2515,6 +2515,82 @@ def egress_start_latency(case, start, trials=3, slot=140):
     return start + slot * trials
 
 
+def egress_read_arriving(case, start, delays):
+    """A posted write waits ungranted ahead of a completion while the non-posted and completion
+    grants are held. A read follows, and the posted class is granted for one cycle timed from the
+    read's capture, so that the write starts in the cycle before the read's first beat reaches the
+    queues and the completion becomes eligible in the read's arrival cycle."""
+    end = start
+    case.control(OP_WAIT, start - 10)
+    for p in range(PORTS):
+        case.control(OP_ORDER, p, 1)
+    case.control(OP_GNT, 8, NP, 1)
+    case.control(OP_GNT, 8, CPL, 1)
+    for p, link in enumerate(case.links):
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.make("MWr32", 1))
+        link.tlp(link.make.make("CplD", 2))
+        link.burst_end()
+        link.idle_blocks(2)
+        link.burst()
+        link.tlp(link.make.make("MRd32", 1))
+        link.burst_end()
+        grant_pulse(case, p, P, link.tags, delays[p])
+        link.rx.assume_drained()
+        end = max(end, captured_by(link, mark, start))
+
+    # The pulse misses on a port whose read arrives earlier or later than the delay assumes, and
+    # the completion then starts on the held grant.
+    case.control(OP_WAIT, end + 40)
+    case.control(OP_GNT, 8, P, 1)
+    case.control(OP_WAIT, end + 80)
+    for p in range(PORTS):
+        case.control(OP_ORDER, p, 0)
+    case.control(OP_GNT, 8, 3, 0)
+    return end + 90
+
+
+def egress_head_after_departed(case, p, start, between, waiting):
+    """A TLP of the waiting class stays ungranted while TLPs of the other class arrive and leave on
+    a held grant, then one more of the other class waits ungranted, and both classes are granted in
+    one cycle. The waiting TLP is the older head."""
+    link = case.links[p]
+    passing = CPL if waiting == NP else NP
+    kinds = {NP: ("MRd32", 1), CPL: ("Cpl", 0)}
+    case.control(OP_WAIT, start)
+    case.control(OP_GNT, p, passing, 1)
+    link.wait(start)
+    link.burst()
+    link.tlp(link.make.make(*kinds[waiting]))
+    link.burst_end()
+    for first in range(0, between, 4):
+        link.burst()
+        for _ in range(min(4, between - first)):
+            link.tlp(link.make.make(*kinds[passing]))
+        link.burst_end()
+
+    fall = start + 20 + between * 4
+    case.control(OP_WAIT, fall)
+    case.control(OP_GNT, p, passing, 0)
+    mark = len(link.entries)
+    link.wait(fall + 10)
+    link.burst()
+    link.tlp(link.make.make(*kinds[passing]))
+    link.burst_end()
+    both = captured_by(link, mark, fall + 10) + 50
+    case.control(OP_WAIT, both)
+    case.control(OP_ORDER, p, 1)
+    case.control(OP_GNT, p, NP, 1)
+    case.control(OP_GNT, p, CPL, 1)
+    case.control(OP_WAIT, both + 40)
+    case.control(OP_ORDER, p, 0)
+    case.control(OP_GNT, p, 3, 0)
+    link.rx.assume_drained()
+    return both + 50
+
+
 def run_egress():
     case = Case("egress", 11)
     case.power_up()
@@ -2531,6 +2607,17 @@ def run_egress():
              for k, between in enumerate((62, 63, 100, 127))]
     now = egress_commitments(case, max(ends))
     now = egress_start_latency(case, now)
+
+    # A pulse 5 cycles after the read's capture starts the write one cycle ahead of the read's
+    # arrival. Ports 1 and 5 take 4 and 6, so that a pipeline one cycle longer or shorter still
+    # leaves ports on which the pulse lands.
+    now = egress_read_arriving(case, now + 20, (5, 4, 5, 5, 5, 6, 5, 5))
+
+    # Ports 0 to 3 hold a read and ports 4 to 7 a completion while 64 to 128 TLPs of the other
+    # class depart.
+    ends = [egress_head_after_departed(case, p, now, between, NP if p < 4 else CPL)
+            for p, between in enumerate((64, 65, 100, 128) * 2)]
+    now = max(ends)
     case.control(OP_WAIT, now)
     case.control(OP_GNT, 8, 3, 1)
     case.finish(reads=False)
