@@ -46,7 +46,7 @@ module buf_ctrl (
   localparam int REGION_WORDS = 85;
   localparam int REGION_BEATS = 2 * REGION_WORDS;
   localparam int RING_SLOTS = 3;                 // per class and half
-  localparam int EARLY_BEATS = 3;                // of a TLP still arriving unstarted, fetched ahead
+  localparam int EARLY_BEATS = 3;                // at least, of a TLP still arriving unstarted, fetched ahead
 
   typedef logic [1:0] slot_t;
 
@@ -224,7 +224,7 @@ module buf_ctrl (
   beat_ptr_t    rd_ptr      [3];                 // next beat to leave
   beat_ptr_t    fetch_ptr   [3];                 // next beat to fetch
   beat_ptr_t    fetch_back  [3];                 // beats from fetch_ptr up to wr_ptr
-  beat_ptr_t    fetch_to_limit [3];              // beats from fetch_ptr up to EARLY_BEATS past sop_ptr, while fetch_limited
+  beat_ptr_t    fetch_to_limit [3];              // beats from fetch_ptr up to the end of the early beats, while fetch_limited
   logic [2:0]   early_now;                       // the beat at fetch_ptr is one of those early beats
   logic [2:0]   early_next;                      // the beat after it is
   logic [2:0]   past_bound;                      // a beat lies between fetch_ptr and the fetch bound
@@ -559,8 +559,8 @@ module buf_ctrl (
       logic      upper_full;
 
       // Distances are counted back from the write pointer, which every other pointer trails. Of a
-      // TLP still arriving unstarted only the first EARLY_BEATS are fetched, which a discard takes
-      // back, and a parked word is not fetched before it is written. The comparisons are made on
+      // TLP still arriving unstarted only the early beats are fetched, which a discard takes back,
+      // and a parked word is not fetched before it is written. The comparisons are made on
       // the next counts and registered, so the decision starts from flags.
       past_limit = past_bound[c] & (~park_owner[c] | back_over_two[c]);
       past_limit_next = past_bound_next[c] & (~park_owner[c] | back_over_three[c]);
@@ -620,21 +620,25 @@ module buf_ctrl (
   // A read for a class running short takes the SRAM from a completed word, which is parked. The
   // parked word waits for a free cycle and is written at the latest when its class's next beat
   // arrives, because that beat replaces the lower half the word needs. A word completing while
-  // another is parked is written at once.
+  // another is parked is written at once, unless it ends a TLP and a class is short. The parked
+  // word is then written and the new one parked, because the class of the parked word can resume
+  // at this TLP boundary and would force a second write right behind this one.
   logic [7:0]   park_address;
   logic [1:0]   write_class;
   logic [127:0] write_lower;
   logic         park_forced;
+  logic         park_swap;
   logic         park_load;
   logic         park_write;
   logic         read_urgent;
   logic         read_now;
 
   assign park_forced = park_valid & |(beat_class_hit & {park_class == 2'd2, park_class == 2'd1, park_class == 2'd0});
+  assign park_swap = word_done & park_valid & (short != '0) & bc_eop;
   assign read_urgent = (short != '0) & ~park_forced & ~(word_done & park_valid);
   assign read_now = read_urgent | (read_pick != '0) & ~park_valid & ~word_done;
-  assign park_load = word_done & read_urgent;
-  assign park_write = park_forced | park_valid & ~read_urgent & ~word_done;
+  assign park_load = word_done & read_urgent | park_swap;
+  assign park_write = park_forced | park_valid & ~read_urgent & ~word_done | park_swap;
 
   // Both writes take their lower half from a half-word register, so one select serves them.
   assign write_class = park_write ? park_class : bc_class;
@@ -824,6 +828,9 @@ module buf_ctrl (
         logic [2:0] upper_cancel;
         beat_ptr_t back_base;
         beat_ptr_t limit_base;
+        beat_ptr_t early_count;
+        logic      sop_here;
+        logic      sop_even;
         beat_ptr_t limit_after;
         logic [2:0] bound_by;
         logic [2:0] bound_next_by;
@@ -848,8 +855,13 @@ module buf_ctrl (
                   | ~(read_now & read_pick[c]) & (copy_now[c] | take[c] & from_bypass[c]);
         fetch_none = ~fetch_two & ~fetch_one;
 
-        // A first beat moves sop_ptr up to the old wr_ptr.
-        limit_base = (beat_in & bc_sop & (bc_class == 2'(c))) ? fetch_back[c] + 8'(EARLY_BEATS) : fetch_to_limit[c];
+        // A first beat moves sop_ptr up to the old wr_ptr. The early beats end with the word that
+        // holds the third one, so that no read at the limit takes a lower half alone and leaves
+        // the class a one-beat read later.
+        sop_here = beat_in & bc_sop & (bc_class == 2'(c));
+        sop_even = ~(sop_here ? wr_ptr[c][0] : sop_ptr[0]);
+        early_count = 8'(EARLY_BEATS) + 8'(sop_even);
+        limit_base = sop_here ? fetch_back[c] + early_count : fetch_to_limit[c];
         limit_after = ({8{fetch_two}} & (limit_base - 8'd2))
                     | ({8{fetch_one}} & (limit_base - 8'd1))
                     | ({8{fetch_none}} & limit_base);
@@ -857,7 +869,7 @@ module buf_ctrl (
 
         // A discard with early beats fetched puts fetch_ptr back on the discarded first beat,
         // which is also where wr_ptr goes.
-        rewind = discard_here & (limit_after < 8'(EARLY_BEATS));
+        rewind = discard_here & (limit_after < early_count);
 
         if (rewind)
           fetch_ptr[c] <= sop_ptr;
@@ -878,8 +890,8 @@ module buf_ctrl (
           limit_left = limit_base - 8'(k);
           bound_by[k] = (back_left > {7'd0, wr_odd_next[c]}) & (~limited_next[c] | (limit_left != '0));
           bound_next_by[k] = (back_left > {6'd0, wr_odd_next[c], ~wr_odd_next[c]}) & (~limited_next[c] | (limit_left > 8'd1));
-          early_by[k] = limited_next[c] & (limit_left <= 8'(EARLY_BEATS));
-          early_next_by[k] = limited_next[c] & (limit_left <= 8'(EARLY_BEATS + 1));
+          early_by[k] = limited_next[c] & (limit_left <= early_count);
+          early_next_by[k] = limited_next[c] & (limit_left <= early_count + 8'd1);
           over_two_by[k] = (back_left > 8'd2);
           over_three_by[k] = (back_left > 8'd3);
         end
