@@ -481,8 +481,8 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - 1
      - in
      - core_clk
-     - one pulse per started TLP, when its last beat is loaded into the egress
-       register
+     - one pulse per started TLP, when its last beat has left the buffer into
+       the beat select register (``eg_data``), which returns its credits
    * - ``bc_free_class``
      - 2
      - in
@@ -493,6 +493,14 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - in
      - core_clk
      - the freed TLP left nullified, return no credit
+   * - ``bc_release``
+     - 1
+     - in
+     - core_clk
+     - one pulse per started TLP, which gives back its start slot: with the
+       free when ``xb_ready`` is high at the edge that loads its last beat into
+       the beat select register, else in the cycle after the crossbar takes
+       that beat
    * - ``tx_ack``, ``tx_nak``, ``tx_ack_seq``
      - 1, 1, 12
      - out
@@ -554,9 +562,9 @@ crosses the boundary in one cycle.
 - A start names either a TLP already stored, in part or whole, or the TLP whose
   first beat is on ``bc_`` in the same cycle (cut-through). ``buf_ctrl``
   executes starts in the order given.
-- At most two TLPs are started and not yet freed, the one in flight and the
-  next, which is taken while the first is in flight. ``ct_ctrl`` counts a
-  ``bc_free_valid`` of the current cycle, so a start can follow in every cycle.
+- At most two TLPs are started and not yet released, the one in flight and
+  the next, which is taken while the first is in flight. ``ct_ctrl`` counts a
+  ``bc_release`` of the current cycle, so a start can follow in every cycle.
 - ``bc_bad`` with ``bc_eop`` marks a TLP that failed after its first beat (LCRC
   failure, nullified by the transmitter, or cut short). If it has not been
   started by that cycle, ``buf_ctrl`` discards it and ``ct_ctrl`` drops its

@@ -109,7 +109,8 @@ Top
   registers. Each class reads ahead into two rings of three beats, one for
   lower and one for upper halves. A TLP whose egress has caught up with its arrival
   takes its beat from the half-word register or through the bypass from
-  ``bc_`` to the egress register. Every beat register is behind a clock gate.
+  ``bc_`` to the beat select register. Every beat register is behind a clock
+  gate.
 
 ``sram_256x256``
   The wrapper of ``fakeram7_256x256``: 256 words of 256 bits, two beats a word,
@@ -177,7 +178,7 @@ token.
        registers, bypass).
    * - 8
      - egress stage
-     - Egress register driving the ``xb_`` pins.
+     - Egress output register driving the ``xb_`` pins.
 
 The cut-through latency is 8 cycles nominal and at most 9, counted from edge 1
 to the edge that presents the first beat at the ``xb_`` pins. The bound holds
@@ -194,7 +195,7 @@ Two rules keep the request and grant out of this path:
   it as a level, so a cut-through TLP starts without a request and grant round
   trip.
 - The next TLP is started while the current one is in flight (at most two are
-  started and not yet freed), so TLPs leave back to back.
+  started and not yet released), so TLPs leave back to back.
 
 The LCRC verdict is formed in the cycle of the last beat at stage 5, so the last
 beat is never held back for it. A TLP that fails after its egress has begun
@@ -343,7 +344,7 @@ flops in all.
    * - SRAM write data
      - 2
      - the word of the SRAM command register
-   * - egress register
+   * - beat select register
      - 1
      - the stage-7 beat (``eg_data``)
    * - egress stage
