@@ -224,6 +224,8 @@ module buf_ctrl (
   beat_ptr_t    rd_ptr      [3];                 // next beat to leave
   beat_ptr_t    fetch_ptr   [3];                 // next beat to fetch
   beat_ptr_t    fetch_back  [3];                 // beats from fetch_ptr up to wr_ptr
+  beat_ptr_t    rd_back     [3];                 // beats from rd_ptr up to wr_ptr
+  logic [3:0]   rd_near     [3];                 // rd_back equals 0, 1, 2 or 3
   beat_ptr_t    fetch_to_limit [3];              // beats from fetch_ptr up to the end of the early beats, while fetch_limited
   logic [2:0]   early_now;                       // the beat at fetch_ptr is one of those early beats
   logic [2:0]   early_next;                      // the beat after it is
@@ -309,7 +311,6 @@ module buf_ctrl (
       logic       none_fetched;
       logic       lower_empty;
       logic       upper_empty;
-      logic [3:0] back_is;
 
       odd = rd_ptr[c][0];
       wr_odd = wr_ptr[c][0];
@@ -327,21 +328,14 @@ module buf_ctrl (
       from_land_lower[c] = ~odd & (lower_count[c] == '0) & land_lower[c];
       from_land_upper[c] = odd & (upper_count[c] == '0) & land_upper[c];
 
-      // wr_ptr - rd_ptr, which is fetch_back plus the beats held, for the newest few beats
-      for (int k = 0; k < 4; k++) begin
-        back_is[k] = 1'b0;
-        for (int j = 0; j <= k; j++)
-          back_is[k] = back_is[k] | (fetch_back[c] == 8'(k - j)) & (held[c] == 3'(j));
-      end
-
       // Near the arrival the next beat can still be in a register while its word is being
       // written or read: the half-word register holds beat wr_ptr - 1 or wr_ptr - 2, whichever
       // is even, sram_wdata the newest word written, and park_beat the upper half of a parked
       // word. A read of that beat on the SRAM pins then loses the beat on landing.
-      from_half[c] = ~odd & lower_empty & (wr_odd ? back_is[1] : back_is[2]);
-      from_written_lower[c] = ~odd & lower_empty & wr_odd & back_is[3] & written_latest[c];
-      from_written_upper[c] = odd & upper_empty & (wr_odd ? back_is[2] : back_is[1]) & written_latest[c];
-      from_park[c] = odd & upper_empty & ~wr_odd & back_is[1] & park_owner[c];
+      from_half[c] = ~odd & lower_empty & (wr_odd ? rd_near[c][1] : rd_near[c][2]);
+      from_written_lower[c] = ~odd & lower_empty & wr_odd & rd_near[c][3] & written_latest[c];
+      from_written_upper[c] = odd & upper_empty & (wr_odd ? rd_near[c][2] : rd_near[c][1]) & written_latest[c];
+      from_park[c] = odd & upper_empty & ~wr_odd & rd_near[c][1] & park_owner[c];
       from_copy[c] = from_half[c] | from_written_lower[c] | from_written_upper[c] | from_park[c];
       from_bypass[c] = none_fetched & (fetch_back[c] == '0) & beat_class_hit[c];
 
@@ -790,6 +784,8 @@ module buf_ctrl (
         rd_ptr[c] <= '0;
         fetch_ptr[c] <= '0;
         fetch_back[c] <= '0;
+        rd_back[c] <= '0;
+        rd_near[c] <= 4'b0001;
         fetch_to_limit[c] <= '0;
         early_now[c] <= 1'b0;
         early_next[c] <= 1'b0;
@@ -827,6 +823,9 @@ module buf_ctrl (
         logic [2:0] lower_cancel;
         logic [2:0] upper_cancel;
         beat_ptr_t back_base;
+        beat_ptr_t near_base;
+        logic [3:0] near_stays;
+        logic [3:0] near_steps;
         beat_ptr_t limit_base;
         beat_ptr_t early_count;
         logic      sop_here;
@@ -841,6 +840,19 @@ module buf_ctrl (
 
         if (take[c])
           rd_ptr[c] <= step(rd_ptr[c]);
+
+        // The distance from rd_ptr to wr_ptr and its small values are formed before the take is
+        // known, which then only selects.
+        if (discard & (bc_class == 2'(c)))
+          near_base = rd_back[c] - sop_distance;
+        else
+          near_base = rd_back[c] + 8'(beat_class_hit[c]);
+        for (int k = 0; k < 4; k++) begin
+          near_stays[k] = (near_base == 8'(k));
+          near_steps[k] = (near_base == 8'(k + 1));
+        end
+        rd_back[c] <= take[c] ? near_base - 8'd1 : near_base;
+        rd_near[c] <= take[c] ? near_steps : near_stays;
 
         // The fetch distance is kept as a count, so the read decision needs no pointer arithmetic.
         discard_here = discard & (bc_class == 2'(c));
@@ -867,9 +879,10 @@ module buf_ctrl (
                     | ({8{fetch_none}} & limit_base);
         fetch_to_limit[c] <= limit_after;
 
-        // A discard with early beats fetched puts fetch_ptr back on the discarded first beat,
-        // which is also where wr_ptr goes.
-        rewind = discard_here & (limit_after < early_count);
+        // A discard with early beats fetched, before or in this cycle, puts fetch_ptr back on the
+        // discarded first beat, which is also where wr_ptr goes. A discard is a last beat, so
+        // early_count is that of sop_ptr here.
+        rewind = discard_here & ((fetch_to_limit[c] < early_count) | read_now & read_pick[c] & (early_lower[c] | early_upper[c]));
 
         if (rewind)
           fetch_ptr[c] <= sop_ptr;
