@@ -563,3 +563,48 @@ was dropped. A sixth finding showed no fault (R35).
      - bench runs dll, errors and rxreset, whose earlier cases the two checks
        fail (run record *Bench resets and the shift-mode inputs*). Open as a
        weakness of the APB port at power-up.
+   * - R38
+     - A block with sync header 01, 00 or 11 that starts right after an STP
+       token in DW3 of a block's last word cuts a TLP that has no beat marked
+       yet. The cut is reported as a Receiver Error outside a TLP, with no
+       Nak, where the specification gives a TLP cut short a Nak. Found on a
+       scratch bench of ``rx_port``.
+     - low
+     - Not changed in the design. The transmitter's replay timer recovers
+       the TLP without the Nak.
+     - none. Open as a weakness of the framing path.
+   * - R39
+     - The APB side sends a transfer again after a core reset when the reset
+       was seen within three ``apb_clk`` edges of the send and the answer is
+       the reset's error. An access that the core had performed just before
+       the reset is then performed a second time after it, and a register
+       access that got a genuine error in that window is retried once before
+       it ends with PSLVERR. A core reset of 4 ``core_clk`` cycles can end
+       before the bridge's synchronizer sees it, and a transfer taken before
+       its fall then keeps the error.
+     - low
+     - Not changed in the design. Every register that an access can reach is
+       reset by ``core_rst_n``, and no register has a read side effect, so
+       the second access leaves the state that the first would have.
+     - bench run resets (a write begun 0.7 ns into core resets of 10, 20 and
+       40 cycles). Open as a weakness of the APB port at a core reset.
+   * - R40
+     - The FIFO's read side waits three ``core_clk`` cycles after a core
+       reset for the cleared write pointer. Removing one or two of those
+       cycles shows only when a synchronizer flop resolves late, which no
+       bench run models, so such a change would pass the bench.
+     - low
+     - Not changed in the design. The three cycles cover both crossings
+       with a late flop on each.
+     - bench run resets (three 4-cycle core resets that reach ports 5, 1 and
+       3 just after an ``rx_clk`` edge). Open as a weakness of the bench.
+   * - R41
+     - Two bench cases rest on fixed timing: the core resets of run resets on
+       the ``rx_clk`` phases and the 1 ps rounding of their half-periods, and
+       the arriving-read case of run egress on a 5-cycle delay from capture
+       to ``ct_ctrl``. A change of those clocks or of the receive pipeline's
+       length moves the case off the cycle that it tests, and the run then
+       passes without testing it.
+     - low
+     - Not changed. The cases must be worked out again after such a change.
+     - none. Open as a weakness of the bench.
