@@ -585,7 +585,9 @@ was dropped. A sixth finding showed no fault (R35).
      - low
      - Not changed in the design. Every register that an access can reach is
        reset by ``core_rst_n``, and no register has a read side effect, so
-       the second access leaves the state that the first would have.
+       the second access leaves the state that the first would have, except
+       that a second write-1-to-clear write also clears a status bit set in
+       the few cycles between the release and the retry.
      - bench run resets (a write begun 0.7 ns into core resets of 10, 20 and
        40 cycles). Open as a weakness of the APB port at a core reset.
    * - R40
