@@ -1597,6 +1597,12 @@ port.
    * - ``+test=workload``
      - The sustained workload, which prints the throughput figure and gives
        the activity for power.
+   * - ``+test=egress``
+     - Order and commitments at the crossbar: a write waiting ungranted with
+       63 to 128 discarded or departed TLPs between it and a read or a
+       completion, a read arriving against a waiting completion, completions
+       and one-beat reads stored with ``xb_ready`` low when a grant falls, and
+       one-cycle grants over partly stored TLPs and one-beat reads.
 
 The tests B1 to B10 from the protocol model belong to the run ``dll`` and B11
 to the run ``errors``.
@@ -1604,7 +1610,12 @@ to the run ``errors``.
 The workload run prints ``FIGURE egress_beats_per_kcycle N``, the lowest port's
 egress beats per 1,000 core cycles over a window of at least 2,000 cycles in
 which every port has a backlog and is granted and ready, with a mix of TLPs
-from one to 34 beats in all three classes. The goal is 1000.
+from one to 34 beats in all three classes, four in five of them 4k+1 DW long.
+The goal is 1000. The monitor of every run fails an idle cycle inside a TLP
+whose last word was captured 40 cycles or more before, a second TLP of a class
+behind the TLP in flight after the class's grant falls, and a committed TLP's
+first beat later than 3 cycles after the grant's last edge unless it follows the
+TLP in flight.
 
 Besides the sign-off command, the project's own scripts check the capture-flop
 skew and the cut-through latency on all eight placed instances, the ``rx_clk``

@@ -21,35 +21,39 @@ copies and the trunk's layers*).
 
 ## State
 
-The figures below come from one `make signoff` run from a clean checkout, in two
-periods (`PERIOD=1`, then `PERIOD=2`, 14 threads; record *Clean rebuild of both
-levels*), on commit 08fc8a6:
+The RTL at this commit holds the mends of eight defects found after the last
+layout (run record *RTL defects and the partition rebuilt on them*). Six are
+mended. Two in `buf_ctrl` are mended in part, and the bench runs that still show
+them (basic, dll and workload) fail and stand in signoff/pending, with the checks
+that cannot be judged while they fail (coverage, mutants, power, IR drop):
 
-- `rx_port`: **SIGNOFF PASS** (26 passed).
-- `rx_strip`: **SIGNOFF OPEN** (25 passed; open: parasitics, electrical, goals).
-  Every other item passes. The three open items are tool rows in signoff/pending,
-  where the command cannot serve the design and the project's own checks stand in
-  (below), so the strip is not signed off by the command while they stand.
-- Every own check (`make checks CHECK_STAGE=final`), the scan shift of both levels
-  and the four-state simulation pass.
-- `make handoff` on that run's databases built every view. At commit 08fc8a6 its
-  read-back of the strip failed on the 1,176 PHY port nets, which have no wire
-  and so no parasitics (the same cause as the tool rows); the check now counts
-  those ports apart, and the hand-off of the same databases passes (record
-  *Clean rebuild of both levels*, Hand-off views).
+- After a class's grant falls, a second TLP of the class can still follow the TLP
+  in flight when `xb_ready` falls after a TLP counted as gone (Interface
+  specification, Requests and grants).
+- Idle cycles remain inside stored TLPs under the workload's mix of 4k+1 DW TLPs,
+  3 in the throughput window, which reads 999 beats per 1,000 cycles against 1000.
 
-The run started at commit 6871a80 and its checkout moved to 08fc8a6 during the
-top's global route; the two commits differ only in the top's shift constraints,
-two run records and runs/signoff.csv, which no flow stage reads, so every stage
-and every sign-off step ran on the files of 08fc8a6.
+The partition was rebuilt on the mended RTL from a clean checkout (14 threads,
+2,905 s, 14.0 GB, router violations 0). Its sign-off reads SIGNOFF_STATE.
+Its routed utilization is 56.6% against 58% within one point, since the mended
+partition is smaller and the specification's least die area of 8,900 um2 sets
+its outline (signoff/pending). The top was not laid out again: its figures below,
+and the layout picture, are those of the clean rebuild of commit 08fc8a6 on the
+RTL before the mends (record *Clean rebuild of both levels*), where `rx_port`
+read **SIGNOFF PASS** and `rx_strip` **SIGNOFF OPEN** on the tool rows alone.
 
-**Release 1.0 is not yet cut.** It waits for one `make signoff` run from a clean
-checkout with the ECO stage among its steps, followed by `make handoff`, at one
-commit.
+**Release 1.0 is not yet cut.** It waits for the two open mends and one
+`make signoff` run of both levels from a clean checkout on the RTL that holds
+them, followed by `make handoff`, at one commit.
+
+The scripted ECO stage (`make eco-rx_port`, `make eco-rx_strip`) is not a step of
+the build or of CI. It last ran on the signed-off partition of commit d050c1c
+(record *Clock slew at the gate copies and the routed data slews*).
 
 ## Targets
 
-Figures are from that run unless the row names another. Timing is at SS with 5%
+Figures are from the clean rebuild of commit 08fc8a6, on the RTL before the mends,
+unless the row names another. Timing is at SS with 5%
 OCV and 30 ps uncertainty, on extracted parasitics. The flat checks read every
 partition under the top from the netlists and SPEF of both levels.
 
@@ -86,7 +90,8 @@ and the top's setup and hold.
 
 ## Closed and open
 
-Closed: the partition's sign-off; the top's stitch, clock tree and global route
+Closed on the RTL before the mends (clean rebuild of commit 08fc8a6): the
+partition's sign-off; the top's stitch, clock tree and global route
 without overflow; the top's detailed route with 0 violations; setup and hold in
 func and shift mode at every corner, read by sign-off and flat; core_clk insertion
 and skew; the clock and data slew limits; the cut-through stage; the SRAM output
@@ -108,9 +113,15 @@ Open:
 - core_clk shares: the trunk (333.2 to 339.5 ps against 330 ps) and the root stage
   (51.0 ps against 45 ps) miss their shares on three routes, though the insertion
   (593.7 ps) meets 595 ps (signoff/pending).
-- The ECO stage is not yet a step of `make signoff`: it runs on the partition
-  (`make eco-rx_port`), and this rebuild left no violation for it at either level.
-- Release 1.0, which waits for the rebuild with the ECO stage among its steps.
+- The two `buf_ctrl` mends in part (State, above), and with them the bench runs
+  basic, dll and workload, the gate-level runs, coverage, mutants, power and IR
+  drop at both levels (signoff/pending).
+- The top's layout on the mended RTL, its sign-off and the hand-off views.
+- The partition's utilization under the least die area (signoff/pending).
+- The ECO stage is not a step of `make signoff`: it runs on the partition
+  (`make eco-rx_port`), and the clean rebuild left no violation for it at either
+  level.
+- Release 1.0 (State, above).
 - Sign-off takes one Liberty set for a macro in every mode, so its shift-mode timing
   of the strip reads the partitions' functional models; the flat shift sessions
   stand in for the partitions' shift paths.
@@ -121,7 +132,11 @@ Open:
 - Weaknesses listed in the design review: a link-down pulse shorter than 32
   core_clk cycles breaks the credit and sequence state (R36), and an APB transfer
   begun in the first 4 apb_clk cycles of the power-up reset meets the bridge's
-  undefined start-up state (R37); the interface specification rules both out.
+  undefined start-up state (R37); the interface specification rules both out. A
+  block that cuts a TLP right after its STP token in DW3 gives no Nak (R38), the
+  APB retry at a core reset can perform an access twice (R39), the FIFO's read
+  hold after a core reset is tested only without late synchronizer flops (R40),
+  and two bench cases rest on fixed clock and pipeline timing (R41).
 - With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
   so the read rings of two plus two beats per class do not cover every mix of
   lengths at that size (planned size 8).
@@ -145,7 +160,7 @@ ends with a line `ci: N passed, N failed`.
 
 | command | what it does |
 |---|---|
-| `make bench`, `make cases` | the seven bench runs in Verilator; the cases from the reference model |
+| `make bench`, `make cases` | the eight bench runs in Verilator; the cases from the reference model |
 | `make place-rx_port`, `make gds-rx_port`, `make abstract-rx_port` | the partition through placement, to GDS, and its abstract and timing views |
 | `make global-route-rx_strip`, `make gds-rx_strip` | the top to global route, and on to GDS |
 | `make signoff` | rebuilds both levels and runs `signoff run` at each and every own check, with each step's time and peak memory; `PERIOD=1` ends at the top's global route, `PERIOD=2` starts at its detailed route |
