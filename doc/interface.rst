@@ -747,7 +747,9 @@ after ``xb_gnt_p[c]`` falls the port can still send one more TLP of class c.
 Its first beat appears either within 3 cycles after the last edge at which
 ``xb_gnt_p[c]`` was sampled high, or right behind the TLP that was in flight
 then, which can be up to one maximum TLP (34 beats) later plus the cycles in
-which ``xb_ready_p`` is low. The crossbar must take that TLP.
+which ``xb_ready_p`` is low. A TLP is in flight from its start until its last
+beat is taken, and its first beat reaches the pins within 3 cycles of the start
+unless it follows the TLP started before it. The crossbar must take that TLP.
 
 A port starts TLPs in this order:
 
