@@ -132,21 +132,54 @@ synthesis ran again at commit 49b1261 and the stages after it stood.
      - 14.0 GB
      - 24,824 cells synthesized (25,433 before), 29,525 routed (30,305);
        router violations 0 after 24 min 33 s
-   * - sign-off
-     - SIGNOFF_TIME
-     - SIGNOFF_MEM
-     - SIGNOFF_VERDICT
+   * - sign-off, first run (7 jobs)
+     - 1,167 s
+     -
+     - SIGNOFF FAIL: gatesim, power and ir failed on the bench runs of the
+       open mends before their rows stood in signoff/pending
+   * - sign-off, second run (7 jobs), with those rows
+     - 1,518 s
+     - 7.7 GB
+     - SIGNOFF OPEN (20 passed; open: bench, coverage, mutants, gatesim,
+       power, ir)
+   * - scan shift
+     - 115 s
+     -
+     - 2 of 2 chains (1,311 and 5,695 flops)
 
 The flow's own final report reads setup +17.6 ps at SS (+29.5 ps before), hold
 +6.1 ps at TT and +1.0 ps at FF (+3.3 ps before), with no negative slack.
 
-SIGNOFF_LINES
+The second sign-off run, at commit 7ddf7dc:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 206 s
+   PASS  lvs          7 of 7 items passed, 236 s
+   PASS  crossings    6 of 6 items passed, 337 s
+   PASS  equiv        5 of 5 items passed, 564 s
+   OPEN  bench        10 of 13 items passed, 723 s
+   OPEN  coverage     1 of 2 items passed, 1009 s
+   OPEN  power        0 of 1 items passed, 1252 s
+   OPEN  ir           0 of 1 items passed, 1252 s
+   OPEN  mutants      0 of 1 items passed, 1314 s
+   OPEN  gatesim      10 of 16 items passed, 1329 s
+   PASS  drc          3 of 3 items passed, 1330 s
+   SIGNOFF OPEN rx_port (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, power, ir
+
+Sign-off reads setup +17.6 ps at SS and hold +1.0 ps at FF (runs/signoff.csv),
+4,975.24 um2 of cells in a die of 8,900.48 um2, and 183,388 um of wire. Every open
+item is a bench run of the two open mends or a check that reads those runs: the
+coverage and mutant checks need every run to pass without a mutant, and power and
+IR drop take their activity from run workload on the final netlist. Their last
+figures are those of *Clean rebuild of both levels*, on the RTL before the mends.
 
 Not run
 -------
 
 The top was not laid out on the mended RTL, and with it neither the flat checks,
 the scan shift of the strip, the own checks at the final stage nor the hand-off
-views. The partition's scan shift was not run on the new netlist. The figures of
+views. The partition's utilization was read off its final database with the
+same cell filter as scripts/check_cells.tcl, which itself runs only with the top. The figures of
 the top in the README are those of *Clean rebuild of both levels*, on the RTL
 before these mends.

@@ -631,3 +631,13 @@ clock tree have no hold, overflow or DRC figures.
      - every read-back passes; at 08fc8a6 handoff_parasitics failed on the 1,176 PHY port nets with no wire
      - 1,504 s, 5.6 GB; 1.3 GB of views
      - 27_clean_rebuild.rst
+   * - partition on the mended RTL (make final-rx_port gds-rx_port abstract-rx_port THREADS=14 from a clean checkout at commit 3aa3dfb; sign-off at 7ddf7dc)
+     - rx_port
+     - synthesis to GDS, abstract and views; sign-off; scan shift
+     - +17.6
+     - 0.0
+     - +1.0 FF
+     - 0
+     - router 0 violations; drc, lvs, routing clean; SIGNOFF OPEN (20 passed; open only on the rows of the two open buffer-control mends); 56.6% utilization in 8,900.5 um2
+     - 2,905 s, 14.0 GB; sign-off 1,518 s, 7.7 GB
+     - 28_rtl_defects_and_partition.rst

@@ -34,7 +34,10 @@ that cannot be judged while they fail (coverage, mutants, power, IR drop):
   3 in the throughput window, which reads 999 beats per 1,000 cycles against 1000.
 
 The partition was rebuilt on the mended RTL from a clean checkout (14 threads,
-2,905 s, 14.0 GB, router violations 0). Its sign-off reads SIGNOFF_STATE.
+2,905 s, 14.0 GB, router violations 0). Its sign-off reads **SIGNOFF OPEN**
+(20 passed; open: bench, coverage, mutants, gatesim, power, ir, all on the rows of
+the two open mends), setup +17.6 ps at SS and hold +1.0 ps at FF, and both of its
+chains shift.
 Its routed utilization is 56.6% against 58% within one point, since the mended
 partition is smaller and the specification's least die area of 8,900 um2 sets
 its outline (signoff/pending). The top was not laid out again: its figures below,
