@@ -1042,12 +1042,12 @@ north.
      - clock muxes, ``apb_bridge``, ``err_agg``, top registers, reset
        synchronizers. APB, clock, reset and scan pins.
    * - partitions
-     - 0 to 78.138
+     - 0 to 77.382
      - port p from 837.12 - 119.02p to 952.14 - 119.02p (on the 0.048 um
        track grid)
-     - ``rx_port``, 78.138 x 115.02 um each, a 4 um channel below each
+     - ``rx_port``, 77.382 x 115.02 um each, a 4 um channel below each
    * - top channel
-     - 79.138 to 117.984
+     - 78.382 to 117.984
      - 0 to 952.16
      - ``buf_ctrl`` and egress stage of each port beside its partition, the
        ``core_clk`` trunk, ``reg_chain``
@@ -1339,9 +1339,15 @@ and its width follows its area:
   shift-mode hold repair, 56% of its core, since the clock-gate order of the
   scan chains halved the hold buffers (Scan chains). Those cells need
   5,149 / 0.58 = 8,878 um2 of core, 77.55 um of width in a core 114.48 um tall,
-  and the outline is 78.138 um wide on the 0.054 um site grid, 8,987 um2
+  and the outline was 78.138 um wide on the 0.054 um site grid, 8,987 um2
   against the goal of 8,900 to 9,700 um2.
-- The strip adds a 1 um halo, a top channel of 38.85 um, which keeps the
+- The RTL's later mends made the scan netlist 1.75% smaller (4,454.6 against
+  4,534.1 um2), which puts the routed cells near 4,983 um2. 58% of those would
+  need a 75.59 um outline of 8,695 um2, under the least die area, so the
+  outline takes the least width of 8,900 um2, 77.382 um, and the routed
+  partition runs at 56.6%.
+- The strip adds a 1 um halo, a top channel of 39.60 um (38.85 um beside the
+  78.138 um partition), which keeps the
   channel's area at the shorter height, the 33.25 um SRAM column and a
   1.75 um gap, 153 um in all. It is 6.38:1 and 149,352 um2, against at least
   6:1 and at most 165,000 um2.
