@@ -36,9 +36,7 @@ module buf_ctrl (
   output logic [1:0]   eg_end_dw,
   output logic [1:0]   eg_class,
   output logic         eg_nullify,
-  output logic         eg_slot,
   input  logic         eg_ready,
-  input  logic         eg_flowing,
   input  logic         eg_return
 );
 
@@ -409,7 +407,6 @@ module buf_ctrl (
       eg_class <= '0;
       eg_nullify <= 1'b0;
       eg_end_dw <= '0;
-      eg_slot <= 1'b0;
       bc_free_valid <= 1'b0;
       bc_free_class <= '0;
       bc_free_nullified <= 1'b0;
@@ -419,14 +416,13 @@ module buf_ctrl (
       if (load)
         eg_valid <= fire;
       bc_free_valid <= fire & last;
-      // A start slot comes back with the free while xb_ready is high, and otherwise stays with
-      // the last beat until the crossbar takes it, so a stalled egress holds at most two TLPs.
-      bc_release <= fire & last & eg_flowing | eg_return;
+      // A start slot comes back only when the crossbar takes the last beat. Given back earlier,
+      // a fall of xb_ready could leave two TLPs committed behind the one on the pins.
+      bc_release <= eg_return;
       if (fire) begin
         sent <= last ? '0 : sent + 1'b1;
         eg_sop <= (sent == '0);
         eg_eop <= last;
-        eg_slot <= last & ~eg_flowing;
         eg_class <= egress_class;
         eg_nullify <= cut_hit;
         if (bypass_cut)

@@ -12,9 +12,7 @@ module egress_stage (
   input  logic [1:0]   eg_end_dw,
   input  logic [1:0]   eg_class,
   input  logic         eg_nullify,
-  input  logic         eg_slot,
   output logic         eg_ready,
-  output logic         eg_flowing,
   output logic         eg_return,
 
   // crossbar
@@ -40,7 +38,6 @@ module egress_stage (
     logic [1:0] end_dw;
     logic [1:0] cls;
     logic       nullify;
-    logic       slot;
   } tag_t;
 
   tag_t         in_tag;
@@ -51,7 +48,7 @@ module egress_stage (
   logic         accept;
   logic         advance;
 
-  assign in_tag = {eg_sop, eg_eop, eg_end_dw, eg_class, eg_nullify, eg_slot};
+  assign in_tag = {eg_sop, eg_eop, eg_end_dw, eg_class, eg_nullify};
 
   // xb_ready only steers the output register; buf_ctrl sees the registered skid state
   assign eg_ready = ~skid_valid;
@@ -109,11 +106,7 @@ module egress_stage (
   assign xb_nullify = out_tag.nullify;
 
   // START SLOT RETURN
-  // A last beat that still holds its TLP's start slot gives it back when the crossbar takes it.
-  // A last beat entering the egress register gives its slot back at once only while xb_ready is
-  // high and no slot returns from the pins, so that at most one slot returns per cycle.
-  assign eg_return = xb_valid & xb_ready & out_tag.eop & out_tag.slot;
-  assign eg_flowing = xb_ready & ~eg_return;
+  assign eg_return = xb_valid & xb_ready & out_tag.eop;
 
   // GRANT AND REQUEST REGISTERS
   always_ff @(posedge core_clk) begin

@@ -492,9 +492,7 @@ module rx_strip
   logic [1:0]   eg_end_dw         [PORTS];
   logic [1:0]   eg_class          [PORTS];
   logic         eg_nullify        [PORTS];
-  logic         eg_slot           [PORTS];
   logic         eg_ready          [PORTS];
-  logic         eg_flowing        [PORTS];
   logic         eg_return         [PORTS];
 
   // partition transmitter requests, registered once more below
@@ -545,9 +543,7 @@ module rx_strip
       .eg_end_dw         (eg_end_dw[p]),
       .eg_class          (eg_class[p]),
       .eg_nullify        (eg_nullify[p]),
-      .eg_slot           (eg_slot[p]),
       .eg_ready          (eg_ready[p]),
-      .eg_flowing        (eg_flowing[p]),
       .eg_return         (eg_return[p])
     );
 
@@ -630,9 +626,7 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[0]),
     .eg_class   (eg_class[0]),
     .eg_nullify (eg_nullify[0]),
-    .eg_slot    (eg_slot[0]),
     .eg_ready   (eg_ready[0]),
-    .eg_flowing (eg_flowing[0]),
     .eg_return  (eg_return[0]),
     .xb_valid   (xb_valid_0),
     .xb_data    (xb_data_0),
@@ -730,9 +724,7 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[1]),
     .eg_class   (eg_class[1]),
     .eg_nullify (eg_nullify[1]),
-    .eg_slot    (eg_slot[1]),
     .eg_ready   (eg_ready[1]),
-    .eg_flowing (eg_flowing[1]),
     .eg_return  (eg_return[1]),
     .xb_valid   (xb_valid_1),
     .xb_data    (xb_data_1),
@@ -830,9 +822,7 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[2]),
     .eg_class   (eg_class[2]),
     .eg_nullify (eg_nullify[2]),
-    .eg_slot    (eg_slot[2]),
     .eg_ready   (eg_ready[2]),
-    .eg_flowing (eg_flowing[2]),
     .eg_return  (eg_return[2]),
     .xb_valid   (xb_valid_2),
     .xb_data    (xb_data_2),
@@ -930,9 +920,7 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[3]),
     .eg_class   (eg_class[3]),
     .eg_nullify (eg_nullify[3]),
-    .eg_slot    (eg_slot[3]),
     .eg_ready   (eg_ready[3]),
-    .eg_flowing (eg_flowing[3]),
     .eg_return  (eg_return[3]),
     .xb_valid   (xb_valid_3),
     .xb_data    (xb_data_3),
@@ -1030,9 +1018,7 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[4]),
     .eg_class   (eg_class[4]),
     .eg_nullify (eg_nullify[4]),
-    .eg_slot    (eg_slot[4]),
     .eg_ready   (eg_ready[4]),
-    .eg_flowing (eg_flowing[4]),
     .eg_return  (eg_return[4]),
     .xb_valid   (xb_valid_4),
     .xb_data    (xb_data_4),
@@ -1130,9 +1116,7 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[5]),
     .eg_class   (eg_class[5]),
     .eg_nullify (eg_nullify[5]),
-    .eg_slot    (eg_slot[5]),
     .eg_ready   (eg_ready[5]),
-    .eg_flowing (eg_flowing[5]),
     .eg_return  (eg_return[5]),
     .xb_valid   (xb_valid_5),
     .xb_data    (xb_data_5),
@@ -1230,9 +1214,7 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[6]),
     .eg_class   (eg_class[6]),
     .eg_nullify (eg_nullify[6]),
-    .eg_slot    (eg_slot[6]),
     .eg_ready   (eg_ready[6]),
-    .eg_flowing (eg_flowing[6]),
     .eg_return  (eg_return[6]),
     .xb_valid   (xb_valid_6),
     .xb_data    (xb_data_6),
@@ -1330,9 +1312,7 @@ module rx_strip
     .eg_end_dw  (eg_end_dw[7]),
     .eg_class   (eg_class[7]),
     .eg_nullify (eg_nullify[7]),
-    .eg_slot    (eg_slot[7]),
     .eg_ready   (eg_ready[7]),
-    .eg_flowing (eg_flowing[7]),
     .eg_return  (eg_return[7]),
     .xb_valid   (xb_valid_7),
     .xb_data    (xb_data_7),
