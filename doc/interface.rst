@@ -497,10 +497,8 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - 1
      - in
      - core_clk
-     - one pulse per started TLP, which gives back its start slot: with the
-       free when ``xb_ready`` is high at the edge that loads its last beat into
-       the beat select register, else in the cycle after the crossbar takes
-       that beat
+     - one pulse per started TLP, in the cycle after the crossbar takes its
+       last beat, which gives back its start slot
    * - ``tx_ack``, ``tx_nak``, ``tx_ack_seq``
      - 1, 1, 12
      - out
@@ -761,8 +759,11 @@ A port starts TLPs in this order:
 - When several granted classes have an eligible TLP, the oldest by arrival
   starts first.
 
-A new TLP can start in the cycle after the previous one's last beat, so TLPs
-leave back to back.
+A released slot reaches ``ct_ctrl`` in the cycle after the crossbar takes the
+last beat of the TLP in flight, and the TLP started on it shows its first beat
+three cycles after that take. The next TLP, started earlier, fills those cycles
+when it has three beats or more, so TLPs leave back to back. A next TLP of two
+beats leaves one idle cycle behind it, and one of a single beat two.
 
 Transmitter requests
 --------------------

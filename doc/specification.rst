@@ -195,7 +195,9 @@ Two rules keep the request and grant out of this path:
   it as a level, so a cut-through TLP starts without a request and grant round
   trip.
 - The next TLP is started while the current one is in flight (at most two are
-  started and not yet released), so TLPs leave back to back.
+  started and not yet released), so TLPs of three beats or more leave back to
+  back. A TLP of one or two beats leaves two or one idle cycles behind it,
+  since a slot comes back only when the crossbar takes a last beat.
 
 The LCRC verdict is formed in the cycle of the last beat at stage 5, so the last
 beat is never held back for it. A TLP that fails after its egress has begun
