@@ -4,6 +4,13 @@ export FLOW_HOME
 
 FLOW_BUILD := build/flow
 FLOW_RTL = rtl/rx_pkg.sv $(filter-out rtl/rx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The partition reads only the files of its own hierarchy, so a change in the top's RTL
+# leaves its stages standing.
+PARTITION_MODULES := ack_nak aer align_buf clk_gate clk_mux ct_ctrl frame_parser lane_capture lcrc_check \
+  port_regs rst_sync rx_fifo rx_port seq_check sync_2ff tlp_align tlp_decode
+FLOW_RTL_rx_port = rtl/rx_pkg.sv $(addprefix rtl/,$(addsuffix .sv,$(PARTITION_MODULES)))
+FLOW_RTL_rx_strip = $(FLOW_RTL)
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
 LEVELS := rx_port rx_strip
 STAGES := synth scan floorplan pdn global-place stitch place
@@ -41,7 +48,7 @@ $(FLOW_BUILD)/%.inputs: FORCE
 
 # STAGES
 $(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.inputs
-	$(call stage,$(@D)/synth.log,LEVEL=$* OUTPUT=$(@D) RTL="$(FLOW_RTL)" yosys -c flow/synth.tcl)
+	$(call stage,$(@D)/synth.log,LEVEL=$* OUTPUT=$(@D) RTL="$(FLOW_RTL_$*)" yosys -c flow/synth.tcl)
 	@grep -m1 -A0 "cells" $(@D)/synth_stat.txt || true
 
 $(FLOW_BUILD)/%/scan.odb: $(FLOW_BUILD)/%/scan.inputs
@@ -139,7 +146,7 @@ $(FLOW_BUILD)/rx_port/rx_port_%.lib: $(FLOW_BUILD)/rx_port/abstract.inputs
 $(FLOW_BUILD)/rx_port/rx_port.lef: $(FLOW_BUILD)/rx_port/rx_port_SS.lib
 
 # RX_PORT INPUTS
-$(FLOW_BUILD)/rx_port/synth.inputs: $(FLOW_RTL) flow/synth.tcl flow/rx_port.tcl
+$(FLOW_BUILD)/rx_port/synth.inputs: $(FLOW_RTL_rx_port) flow/synth.tcl flow/rx_port.tcl
 $(FLOW_BUILD)/rx_port/scan.inputs: $(FLOW_BUILD)/rx_port/synth.v flow/scan_replace.tcl flow/kit.tcl flow/rx_port.tcl
 $(FLOW_BUILD)/rx_port/floorplan.inputs: $(FLOW_BUILD)/rx_port/scan.odb flow/floorplan_rx_port.tcl flow/kit.tcl \
   flow/rx_port.tcl constraints/rx_port_func.sdc
@@ -166,7 +173,7 @@ TOP_VIA_rx_port = V5
 
 # RX_STRIP INPUTS
 # The top is synthesized with rx_port as a black box and placed with the partition's views.
-$(FLOW_BUILD)/rx_strip/synth.inputs: $(FLOW_RTL) flow/synth.tcl flow/rx_strip.tcl
+$(FLOW_BUILD)/rx_strip/synth.inputs: $(FLOW_RTL_rx_strip) flow/synth.tcl flow/rx_strip.tcl
 $(FLOW_BUILD)/rx_strip/scan.inputs: $(FLOW_BUILD)/rx_strip/synth.v flow/scan_replace.tcl flow/kit.tcl flow/rx_strip.tcl \
   $(FLOW_BUILD)/rx_port/rx_port.lef
 $(FLOW_BUILD)/rx_strip/floorplan.inputs: $(FLOW_BUILD)/rx_strip/scan.odb flow/floorplan_rx_strip.tcl flow/kit.tcl \
