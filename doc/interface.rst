@@ -452,6 +452,12 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - core_clk
      - start egress of the oldest not yet started TLP of ``bc_start_class``,
        given only while that class's ``bc_gnt`` is high
+   * - ``bc_start_early``
+     - 1
+     - out
+     - core_clk
+     - with ``bc_start_valid``: an early start, which holds only with
+       ``bc_release`` in the next cycle
    * - ``bc_start_class``
      - 2
      - out
@@ -499,6 +505,12 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - core_clk
      - one pulse per started TLP, in the cycle after the crossbar takes its
        last beat, which gives back its start slot
+   * - ``bc_last_shown``
+     - 1
+     - in
+     - core_clk
+     - the beat on the ``xb_`` pins is a TLP's last beat (``xb_valid`` and
+       ``xb_eop``, from a copy register)
    * - ``tx_ack``, ``tx_nak``, ``tx_ack_seq``
      - 1, 1, 12
      - out
@@ -563,6 +575,11 @@ crosses the boundary in one cycle.
 - At most two TLPs are started and not yet released, the one in flight and
   the next, which is taken while the first is in flight. ``ct_ctrl`` counts a
   ``bc_release`` of the current cycle, so a start can follow in every cycle.
+- With both slots held and ``bc_last_shown`` high, ``ct_ctrl`` may send an
+  early start of a stored TLP. It holds only when ``bc_release`` is high in
+  the next cycle, that is when the crossbar took the last beat at the start's
+  edge. ``buf_ctrl`` then executes it and ``ct_ctrl`` counts it, and otherwise
+  both drop it. No start is sent in that next cycle.
 - ``bc_bad`` with ``bc_eop`` marks a TLP that failed after its first beat (LCRC
   failure, nullified by the transmitter, or cut short). If it has not been
   started by that cycle, ``buf_ctrl`` discards it and ``ct_ctrl`` drops its
@@ -759,11 +776,12 @@ A port starts TLPs in this order:
 - When several granted classes have an eligible TLP, the oldest by arrival
   starts first.
 
-A released slot reaches ``ct_ctrl`` in the cycle after the crossbar takes the
-last beat of the TLP in flight, and the TLP started on it shows its first beat
-three cycles after that take. The next TLP, started earlier, fills those cycles
-when it has three beats or more, so TLPs leave back to back. A next TLP of two
-beats leaves one idle cycle behind it, and one of a single beat two.
+A slot comes back when the crossbar takes the last beat of the TLP in flight.
+While that beat is on the pins, the port sends the start of the TLP after the
+next at once, and the start holds only if the crossbar takes the beat at the
+same edge. Its first beat then shows two cycles after that edge, so TLPs of two
+beats or more leave back to back, and a TLP of one beat between two others
+leaves one idle cycle behind it.
 
 Transmitter requests
 --------------------

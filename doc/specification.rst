@@ -195,9 +195,10 @@ Two rules keep the request and grant out of this path:
   it as a level, so a cut-through TLP starts without a request and grant round
   trip.
 - The next TLP is started while the current one is in flight (at most two are
-  started and not yet released), so TLPs of three beats or more leave back to
-  back. A TLP of one or two beats leaves two or one idle cycles behind it,
-  since a slot comes back only when the crossbar takes a last beat.
+  started and not yet released), so TLPs leave back to back. A slot comes back
+  only when the crossbar takes a last beat, and a start sent early while that
+  beat is on the pins holds only if the beat is taken at the start's edge. A
+  TLP of one beat between two others therefore leaves one idle cycle behind it.
 
 The LCRC verdict is formed in the cycle of the last beat at stage 5, so the last
 beat is never held back for it. A TLP that fails after its egress has begun

@@ -13,6 +13,7 @@ module buf_ctrl (
   input  logic [1:0]   bc_class,
   input  logic         bc_bad,
   input  logic         bc_start_valid,
+  input  logic         bc_start_early,
   input  logic [1:0]   bc_start_class,
   input  logic [5:0]   bc_start_beats,
   input  logic [1:0]   bc_start_end_dw,
@@ -89,6 +90,12 @@ module buf_ctrl (
   // a one-beat TLP that failed was never given a descriptor and is dropped here as well
   assign beat_in = bc_valid & ~(bc_sop & bc_eop & bc_bad);
 
+  // An early start holds only when the crossbar took the last beat before it, as ct_ctrl reads
+  // from the same release.
+  logic start_in;
+
+  assign start_in = bc_start_valid & (~bc_start_early | bc_release);
+
   always_comb begin
     for (int c = 0; c < 3; c++)
       beat_class_hit[c] = beat_in & (bc_class == 2'(c));
@@ -126,7 +133,7 @@ module buf_ctrl (
       logic       busy_next;
       logic [1:0] class_next;
 
-      start_here = bc_start_valid & (bc_start_class == 2'(c));
+      start_here = start_in & (bc_start_class == 2'(c));
       discard_here = discard & (bc_class == 2'(c));
       unstarted_next[c] = unstarted[c] + 4'(beat_class_hit[c] & bc_sop) - 4'(start_here) - 4'(discard_here);
       busy_next = beat_in ? ~bc_eop : wr_busy;
@@ -359,7 +366,7 @@ module buf_ctrl (
 
   // An empty start queue lets the start arrive with its first beat, which keeps cut-through at stage 7.
   assign egress_queued = start_valid[0];
-  assign egress_valid = start_valid[0] | bc_start_valid;
+  assign egress_valid = start_valid[0] | start_in;
   assign egress_class = egress_queued ? start_class[0] : bc_start_class;
   assign egress_end_dw = egress_queued ? start_end_dw[0] : bc_start_end_dw;
   assign egress_last = egress_queued ? (sent + 1'b1 == start_beats[0]) : (bc_start_beats == 6'd1);
@@ -456,7 +463,7 @@ module buf_ctrl (
   logic start_push;
 
   assign done = fire & last;
-  assign start_push = bc_start_valid & ~(done & ~egress_queued);
+  assign start_push = start_in & ~(done & ~egress_queued);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -32,6 +32,7 @@ module ct_ctrl #(
   output logic [1:0]   bc_class,
   output logic         bc_bad,
   output logic         bc_start_valid,
+  output logic         bc_start_early,
   output logic [1:0]   bc_start_class,
   output logic [5:0]   bc_start_beats,
   output logic [1:0]   bc_start_end_dw,
@@ -41,6 +42,7 @@ module ct_ctrl #(
   input  logic [1:0]   bc_free_class,
   input  logic         bc_free_nullified,
   input  logic         bc_release,
+  input  logic         bc_last_shown,
 
   // UpdateFC requests
   output logic         tx_fc_valid,
@@ -127,6 +129,7 @@ module ct_ctrl #(
   logic [1:0]  head_end_dw[3];
   logic [2:0]  blocked;
   logic [2:0]  eligible;
+  logic [2:0]  head_stored;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -135,6 +138,7 @@ module ct_ctrl #(
 
       head_done = desc_done[c][start_ptr[c]];
       own_tail = cs_valid & cs_eop & ~cs_sop & (cs_class == 2'(c));
+      head_stored[c] = (unstarted[c] != '0) & head_done;
 
       if (unstarted[c] != '0) begin
         head_valid[c] = 1'b1;
@@ -168,16 +172,29 @@ module ct_ctrl #(
 
   // OLDEST ELIGIBLE
   logic       slot_free;
+  logic       early_slot;
   logic       cpl_first;
   logic       start_now;
   logic [1:0] start_class;
 
+  // Early start. While the last beat of the TLP in flight is on the pins, the next start is sent
+  // at once and counts only if the crossbar takes that beat at this edge, which buf_ctrl and the
+  // release of the next cycle show alike. It is then entered a cycle late, and dropped otherwise.
+  // Only stored TLPs start early, so no arriving beat or discard meets the entry.
+  logic       early_pending;
+  logic [1:0] early_class;
+  logic       enter;
+  logic [1:0] enter_class;
+
   assign slot_free = (started_count < 2'(MAX_STARTED)) | bc_release;
+  assign early_slot = bc_last_shown & ((eligible & ~head_stored) == '0);
 
   // A head that is arriving in this cycle is younger than every waiting TLP.
   assign cpl_first = (unstarted[1] == '0) | (unstarted[2] != '0) & cpl_older;
 
-  assign start_now = slot_free & (eligible != '0);
+  assign start_now = (slot_free | early_slot) & (eligible != '0) & ~early_pending;
+  assign enter = start_now & slot_free | early_pending & bc_release;
+  assign enter_class = early_pending ? early_class : start_class;
 
   // An eligible non-posted or completion TLP has no older posted TLP waiting, so it goes first.
   always_comb begin
@@ -187,6 +204,11 @@ module ct_ctrl #(
       start_class = 2'd1;
     else
       start_class = 2'd0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start_now)
+      early_class <= start_class;
   end
 
   // HEAD AGE
@@ -232,6 +254,7 @@ module ct_ctrl #(
         unstarted[c] <= '0;
       end
       started_count <= '0;
+      early_pending <= 1'b0;
       nullified_pending <= '0;
       cpl_older <= 1'b0;
       arriving <= 1'b0;
@@ -245,7 +268,7 @@ module ct_ctrl #(
         logic discard_here;
 
         alloc_here = allocate & (cs_class == 2'(c));
-        start_here = start_now & (start_class == 2'(c));
+        start_here = enter & (enter_class == 2'(c));
         discard_here = discard & (arriving_class == 2'(c));
 
         if (alloc_here)
@@ -267,16 +290,17 @@ module ct_ctrl #(
           nullified_pending[c] <= 1'b0;
       end
 
-      started_count <= started_count + 2'(start_now) - 2'(bc_release);
+      started_count <= started_count + 2'(enter) - 2'(bc_release);
+      early_pending <= start_now & ~slot_free;
 
       // A TLP that arrives into an empty queue is the younger head.
       if (allocate & (cs_class == 2'd1) & (unstarted[1] == '0))
         cpl_older <= 1'b1;
       else if (allocate & (cs_class == 2'd2) & (unstarted[2] == '0))
         cpl_older <= 1'b0;
-      else if (start_now & (start_class == 2'd1))
+      else if (enter & (enter_class == 2'd1))
         cpl_older <= cpl_older | np_next_younger;
-      else if (start_now & (start_class == 2'd2))
+      else if (enter & (enter_class == 2'd2))
         cpl_older <= cpl_older & ~cpl_next_younger;
 
       if (allocate) begin
@@ -319,6 +343,7 @@ module ct_ctrl #(
       bc_eop <= 1'b0;
       bc_bad <= 1'b0;
       bc_start_valid <= 1'b0;
+      bc_start_early <= 1'b0;
       bc_start_class <= '0;
       bc_start_beats <= '0;
       bc_start_end_dw <= '0;
@@ -329,6 +354,7 @@ module ct_ctrl #(
       bc_eop <= cs_valid & cs_eop;
       bc_bad <= cs_valid & cs_eop & cs_bad;
       bc_start_valid <= start_now;
+      bc_start_early <= start_now & ~slot_free;
       if (start_now) begin
         bc_start_class <= start_class;
         bc_start_beats <= head_beats[start_class];

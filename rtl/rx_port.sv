@@ -33,6 +33,7 @@ module rx_port #(
   output logic [1:0]   bc_class,
   output logic         bc_bad,
   output logic         bc_start_valid,
+  output logic         bc_start_early,
   output logic [1:0]   bc_start_class,
   output logic [5:0]   bc_start_beats,
   output logic [1:0]   bc_start_end_dw,
@@ -42,6 +43,7 @@ module rx_port #(
   input  logic [1:0]   bc_free_class,
   input  logic         bc_free_nullified,
   input  logic         bc_release,
+  input  logic         bc_last_shown,
 
   // TRANSMITTER
   output logic         tx_ack,
@@ -460,6 +462,7 @@ module rx_port #(
     .bc_class          (bc_class),
     .bc_bad            (bc_bad),
     .bc_start_valid    (bc_start_valid),
+    .bc_start_early    (bc_start_early),
     .bc_start_class    (bc_start_class),
     .bc_start_beats    (bc_start_beats),
     .bc_start_end_dw   (bc_start_end_dw),
@@ -469,6 +472,7 @@ module rx_port #(
     .bc_free_class     (bc_free_class),
     .bc_free_nullified (bc_free_nullified),
     .bc_release        (bc_release),
+    .bc_last_shown     (bc_last_shown),
     .tx_fc_valid       (tx_fc_valid),
     .tx_fc_class       (tx_fc_class),
     .tx_fc_hdr         (tx_fc_hdr),
