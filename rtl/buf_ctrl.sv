@@ -529,6 +529,7 @@ module buf_ctrl (
   logic [2:0] want_upper;
   logic [2:0] can_read;
   logic [2:0] held_short;                        // fewer than three after this cycle's take
+  logic [2:0] held_low;                          // fewer than four
   logic [2:0] on_egress;
   logic [2:0] on_deck;
 
@@ -568,17 +569,28 @@ module buf_ctrl (
 
       can_read[c] = (want_lower[c] | want_upper[c]) & ~(want_lower[c] & lower_full) & ~(want_upper[c] & upper_full);
       held_short[c] = (held[c] < 3'd3) | (held[c] == 3'd3) & (lower_leaves | upper_leaves);
+      held_low[c] = (held[c] < 3'd4) | (held[c] == 3'd4) & (lower_leaves | upper_leaves);
     end
   end
 
   // READ PRIORITY
   // A class holding fewer than three beats, reads in flight included, reads first, the class on
   // egress ahead of the next started TLP and that ahead of the rest, so that a TLP started in the
-  // cycle of its first beat finds two beats ready. With every class at three beats or more, the
-  // same order fills the rings.
+  // cycle of its first beat finds two beats ready. The class on egress holding three beats reads
+  // before the rest running short, but only in a cycle free of writes. With every class at three
+  // beats or more, the same order fills the rings.
+  //
+  // With one beat a cycle arriving and leaving, reads and writes alternate and the class on
+  // egress holds two or three beats. A read for another class there leaves it a read behind,
+  // and the two writes of a TLP boundary then empty its rings, so such a read waits until the
+  // class on egress holds four.
   logic [2:0] short;
   logic [2:0] fewest;
+  logic [2:0] egress_short;
+  logic [2:0] deck_short;
+  logic [2:0] egress_low;
   logic [2:0] candidates;
+  logic       urgent;
   logic [2:0] read_pick;
   logic [7:0] read_address;
 
@@ -590,14 +602,21 @@ module buf_ctrl (
     fewest[1] = can_read[1] & (~can_read[0] | held[1] < held[0]) & (~can_read[2] | held[1] <= held[2]);
     fewest[2] = can_read[2] & (~can_read[0] | held[2] < held[0]) & (~can_read[1] | held[2] < held[1]);
 
+    egress_short = short & on_egress;
+    deck_short = short & on_deck;
+    egress_low = can_read & held_low & on_egress;
+
     // Flat form of the order above: each level is taken when no level ahead of it has a class.
     // A short class can read, so every level past the short ones needs only no short class.
-    candidates = (short & on_egress)
-               | (short & on_deck & {3{~|(short & on_egress)}})
-               | (short & fewest & {3{~|(short & on_egress) & ~|(short & on_deck)}})
-               | (can_read & on_egress & {3{~|short}})
+    candidates = egress_short
+               | (deck_short & {3{~|egress_short}})
+               | (egress_low & {3{~|egress_short & ~|deck_short}})
+               | (short & fewest & {3{~|egress_short & ~|deck_short & ~|egress_low}})
+               | (can_read & on_egress & {3{~|short & ~|egress_low}})
                | (can_read & on_deck & {3{~|short & ~|(can_read & on_egress)}})
                | (fewest & {3{~|short & ~|(can_read & on_egress) & ~|(can_read & on_deck)}});
+
+    urgent = (egress_short != '0) | (deck_short != '0) | (short != '0) & (egress_low == '0);
 
     read_pick = candidates & ~{candidates[1] | candidates[0], candidates[0], 1'b0};
 
@@ -607,12 +626,12 @@ module buf_ctrl (
   end
 
   // SRAM PORT
-  // A read for a class running short takes the SRAM from a completed word, which is parked. The
-  // parked word waits for a free cycle and is written at the latest when its class's next beat
-  // arrives, because that beat replaces the lower half the word needs. A word completing while
-  // another is parked is written at once, unless it ends a TLP and a class is short. The parked
-  // word is then written and the new one parked, because the class of the parked word can resume
-  // at this TLP boundary and would force a second write right behind this one.
+  // An urgent read, one of the short levels above, takes the SRAM from a completed word, which is
+  // parked. The parked word waits for a free cycle and is written at the latest when its class's
+  // next beat arrives, because that beat replaces the lower half the word needs. A word completing
+  // while another is parked is written at once, unless it ends a TLP and an urgent read waits. The
+  // parked word is then written and the new one parked, because the class of the parked word can
+  // resume at this TLP boundary and would force a second write right behind this one.
   logic [7:0]   park_address;
   logic [1:0]   write_class;
   logic [127:0] write_lower;
@@ -624,8 +643,8 @@ module buf_ctrl (
   logic         read_now;
 
   assign park_forced = park_valid & |(beat_class_hit & {park_class == 2'd2, park_class == 2'd1, park_class == 2'd0});
-  assign park_swap = word_done & park_valid & (short != '0) & bc_eop;
-  assign read_urgent = (short != '0) & ~park_forced & ~(word_done & park_valid);
+  assign park_swap = word_done & park_valid & urgent & bc_eop;
+  assign read_urgent = urgent & ~park_forced & ~(word_done & park_valid);
   assign read_now = read_urgent | (read_pick != '0) & ~park_valid & ~word_done;
   assign park_load = word_done & read_urgent | park_swap;
   assign park_write = park_forced | park_valid & ~read_urgent & ~word_done | park_swap;
