@@ -21,6 +21,7 @@ module buf_ctrl (
   output logic [1:0]   bc_free_class,
   output logic         bc_free_nullified,
   output logic         bc_release,
+  input  logic [2:0]   bc_gnt,
 
   // SRAM
   output logic         sram_ce,
@@ -230,7 +231,7 @@ module buf_ctrl (
   beat_ptr_t    fetch_ptr   [3];                 // next beat to fetch
   beat_ptr_t    fetch_back  [3];                 // beats from fetch_ptr up to wr_ptr
   beat_ptr_t    rd_back     [3];                 // beats from rd_ptr up to wr_ptr
-  logic [3:0]   rd_near     [3];                 // rd_back equals 0, 1, 2 or 3
+  logic [4:0]   rd_near     [3];                 // rd_back equals 0, 1, 2, 3 or 4
   beat_ptr_t    fetch_to_limit [3];              // beats from fetch_ptr up to the end of the early beats, while fetch_limited
   logic [2:0]   early_now;                       // the beat at fetch_ptr is one of those early beats
   logic [2:0]   early_next;                      // the beat after it is
@@ -307,6 +308,7 @@ module buf_ctrl (
   logic [2:0] copy_drop;                         // a copy leaves while the read of its beat is on the pins
   logic [2:0] beat_stored;                       // ready without the beat on bc_data
   logic [2:0] beat_ready;
+  logic [2:0] primed;                            // a first beat may leave
   logic [2:0] cut_here;
 
   always_comb begin
@@ -346,6 +348,12 @@ module buf_ctrl (
 
       beat_stored[c] = from_lower[c] | from_upper[c] | from_land_lower[c] | from_land_upper[c] | from_copy[c];
       beat_ready[c] = beat_stored[c] | from_bypass[c];
+
+      // While its class is granted, a TLP leaves only with four beats of its class held, or with
+      // at most four stored, which the registers near the arrival may hold. At one beat a cycle
+      // each way a class on egress gets one read in two cycles, so a read lost near the start
+      // would leave a gap inside the TLP. A TLP committed after the grant fell leaves at once.
+      primed[c] = (held[c] >= 3'd4) | (rd_near[c] != '0) | ~bc_gnt[c];
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
     end
   end
@@ -377,7 +385,7 @@ module buf_ctrl (
   end
 
   assign load = ~eg_valid | eg_ready;
-  assign fire = load & egress_valid & |(egress_hot & beat_ready);
+  assign fire = load & egress_valid & |(egress_hot & beat_ready & (primed | {3{sent != '0}}));
   assign take = {3{fire}} & egress_hot;
   assign copy_drop = take & from_copy & fetched;
   assign bypass_cut = |(egress_hot & from_bypass) & bc_eop & bc_bad;
@@ -807,7 +815,7 @@ module buf_ctrl (
         fetch_ptr[c] <= '0;
         fetch_back[c] <= '0;
         rd_back[c] <= '0;
-        rd_near[c] <= 4'b0001;
+        rd_near[c] <= 5'b00001;
         fetch_to_limit[c] <= '0;
         early_now[c] <= 1'b0;
         early_next[c] <= 1'b0;
@@ -846,8 +854,8 @@ module buf_ctrl (
         logic [2:0] upper_cancel;
         beat_ptr_t back_base;
         beat_ptr_t near_base;
-        logic [3:0] near_stays;
-        logic [3:0] near_steps;
+        logic [4:0] near_stays;
+        logic [4:0] near_steps;
         beat_ptr_t limit_base;
         beat_ptr_t early_count;
         logic      sop_here;
@@ -869,7 +877,7 @@ module buf_ctrl (
           near_base = rd_back[c] - sop_distance;
         else
           near_base = rd_back[c] + 8'(beat_class_hit[c]);
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < 5; k++) begin
           near_stays[k] = (near_base == 8'(k));
           near_steps[k] = (near_base == 8'(k + 1));
         end

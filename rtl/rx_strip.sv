@@ -534,6 +534,7 @@ module rx_strip
       .bc_free_class     (bc_free_class[p]),
       .bc_free_nullified (bc_free_nullified[p]),
       .bc_release        (bc_release[p]),
+      .bc_gnt            (bc_gnt[p]),
       .sram_ce           (sram_ce[p]),
       .sram_we           (sram_we[p]),
       .sram_addr         (sram_addr[p]),
