@@ -323,8 +323,9 @@ module egress_monitor #(
   // After xb_gnt[c] falls, the TLP in flight ends and at most one more TLP of class c follows. Its
   // first beat appears within START_EDGES edges of the grant's last high edge, or right behind
   // the TLP in flight then. A TLP counts as in flight when its first beat was on the pins at that
-  // edge and its last beat is taken two or more edges later; the free of a TLP whose last beat
-  // leaves at the next edge may already have let the next start follow.
+  // edge and its last beat is taken two or more edges later. A TLP whose last beat leaves at the
+  // next edge does not count, whether or not its first beat was on the pins, since its take may
+  // already have let the next start follow.
   task automatic grant_step();
     for (int c = 0; c < 3; c++) begin
       if (xb_gnt[c]) begin
@@ -373,6 +374,9 @@ module egress_monitor #(
     for (int c = 0; c < 3; c++) begin
       if (fall_active[c] && fall_flight[c] == FLIGHT_OPEN) begin
         fall_flight[c] = cycle >= fall_edge[c] + 2 ? FLIGHT_KEPT : FLIGHT_ENDED;
+      end else if (fall_active[c] && fall_flight[c] == FLIGHT_NONE && cycle == fall_edge[c] + 1) begin
+        fall_flight[c] = FLIGHT_ENDED;
+        fall_starts[c] = fall_starts[c] - 1;
       end
     end
     end_edge = cycle;
