@@ -757,14 +757,20 @@ a TLP and may keep it high without a request, which is how a cut-through TLP
 leaves in 8 cycles.
 
 A TLP of class c is started only while ``xb_gnt_p[c]``, registered once at the
-top, is high. The next TLP is started while the current one is in flight, so
-after ``xb_gnt_p[c]`` falls the port can still send one more TLP of class c.
-Its first beat appears either within 3 cycles after the last edge at which
-``xb_gnt_p[c]`` was sampled high, or right behind the TLP that was in flight
-then, which can be up to one maximum TLP (34 beats) later plus the cycles in
-which ``xb_ready_p`` is low. A TLP is in flight from its start until its last
-beat is taken, and its first beat reaches the pins within 3 cycles of the start
-unless it follows the TLP started before it. The crossbar must take that TLP.
+top, is high, so the last start on the grant is made at the edge after the last
+edge at which ``xb_gnt_p[c]`` was sampled high. A TLP is in flight from its
+start until its last beat is taken, and one whose last beat is taken at that
+edge no longer counts. The next TLP is started while the current one is in
+flight, so after ``xb_gnt_p[c]`` falls the port can still send one more TLP of
+class c, and the crossbar must take it. Its first beat appears either within 3
+cycles after the last edge at which ``xb_gnt_p[c]`` was sampled high, or right
+behind the TLP that was in flight then, which can be up to one maximum TLP (34
+beats) later plus the cycles in which ``xb_ready_p`` is low.
+
+A TLP's first beat reaches the pins within 3 cycles of its start unless it
+follows the TLP started before it. While its class is granted, a stored TLP's
+first beat may also wait for four beats of its class to be read from the SRAM,
+so that the TLP leaves without a gap.
 
 A port starts TLPs in this order:
 
@@ -780,7 +786,7 @@ A slot comes back when the crossbar takes the last beat of the TLP in flight.
 While that beat is on the pins, the port sends the start of the TLP after the
 next at once, and the start holds only if the crossbar takes the beat at the
 same edge. Its first beat then shows two cycles after that edge, so TLPs of two
-beats or more leave back to back, and a TLP of one beat between two others
+beats or more can leave back to back, and a TLP of one beat between two others
 leaves one idle cycle behind it.
 
 Transmitter requests

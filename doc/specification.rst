@@ -195,7 +195,7 @@ Two rules keep the request and grant out of this path:
   it as a level, so a cut-through TLP starts without a request and grant round
   trip.
 - The next TLP is started while the current one is in flight (at most two are
-  started and not yet released), so TLPs leave back to back. A slot comes back
+  started and not yet released), so TLPs can leave back to back. A slot comes back
   only when the crossbar takes a last beat, and a start sent early while that
   beat is on the pins holds only if the beat is taken at the start's edge. A
   TLP of one beat between two others therefore leaves one idle cycle behind it.
@@ -312,11 +312,19 @@ upper halves, so that every register loads from one fixed half of the read data
 and needs no input mux. Both beats of a word read are kept, the one not yet
 needed in its class's ring. A class holding fewer than three beats, counting
 reads in flight, reads first: the class on egress, then the class of the next
-started TLP, then the class holding the fewest beats. With every class at three
-beats or more, the same order fills the rings. A TLP that is
-still arriving and not yet started is fetched no further than its first beat,
-because a discard takes its beats back, and a parked word is never fetched
-before it is written.
+started TLP. The class on egress holding fewer than four comes next, in a cycle
+with no word to write, and only then the other classes short of three, the one
+holding the fewest first. With every class at three beats or more, the same
+order fills the rings. A TLP that is still arriving and not yet started is
+fetched no further than the word that holds its third beat, because a discard
+takes its beats back, and a parked word is never fetched before it is written.
+
+With one beat a cycle arriving and leaving, writes and reads alternate, and the
+class on egress gets one read in two cycles, enough to keep pace but not to
+make up a read lost near a TLP's start. While its class is granted, a TLP's
+first beat therefore leaves only once four beats of its class are held or in
+flight, or once at most four are stored, which the registers near the arrival
+may hold. A TLP committed after its grant fell leaves at once.
 
 The egress beat is a one-hot AND-OR select over the rings, the two halves of
 the word landing from the SRAM, the half-word registers (an even beat that
