@@ -610,3 +610,32 @@ was dropped. A sixth finding showed no fault (R35).
      - low
      - Not changed. The cases must be worked out again after such a change.
      - none. Open as a weakness of the bench.
+   * - R42
+     - A start slot comes back only when the crossbar takes the last beat of
+       the TLP in flight, and a start sent early on that take reaches the pins
+       two cycles after it. A TLP of one beat between two others therefore
+       leaves one idle cycle behind it. No start can close that gap without
+       leaving two TLPs committed behind one that the crossbar has not taken
+       when the grant falls (Interface specification, Requests and grants).
+     - medium
+     - Not changed in the design. The workload figure counts these cycles
+       with those of R43 (signoff/pending).
+     - bench run workload (figure). Open as a conflict between the commitment
+       after a grant falls and the goal of 1000 beats per 1,000 cycles.
+   * - R43
+     - With one beat a cycle arriving and leaving, the SRAM alternates writes
+       and reads, and the class on egress gets one read in two cycles. A TLP
+       waits for four beats of its class before it leaves, which moves the
+       read shortfall from inside TLPs to between them: over 80 seeds of the
+       workload generator (a scratch set, seed 2 being the committed run) 6
+       idle cycles inside stored TLPs remained on 6 seeds, against 31 with a
+       wait for three beats and 133 with none, and the figure read 987 to 994.
+       The committed run has none and reads 989.
+     - medium
+     - Not changed further. Read rings of four beats a half (about 6,100
+       more flops in the top) would let the class on egress ride out a lost
+       read, and a parked word that keeps its lower half (about 1,000 flops)
+       would remove the forced write that the class's next beat causes. Neither
+       was built.
+     - bench run workload (seed 2 only). Open as a weakness of the buffer at
+       full rate both ways.
