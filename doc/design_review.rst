@@ -633,9 +633,11 @@ was dropped. A sixth finding showed no fault (R35).
        The committed run has none and reads 989.
      - medium
      - Not changed further. Read rings of four beats a half (about 6,100
-       more flops in the top) would let the class on egress ride out a lost
-       read, and a parked word that keeps its lower half (about 1,000 flops)
-       would remove the forced write that the class's next beat causes. Neither
-       was built.
+       more flops in the top) let the class on egress ride out a lost read:
+       a scratch variant of the RTL read 992 to 998 over the same 80 seeds
+       with 2 idle cycles inside stored TLPs, and 997 to 999 with 12 when the
+       start waits for three beats. A parked word that keeps its lower half
+       (about 1,000 flops) would remove the forced write that the class's next
+       beat causes. Neither is in the design or its layout.
      - bench run workload (seed 2 only). Open as a weakness of the buffer at
        full rate both ways.
