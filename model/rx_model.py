@@ -1649,6 +1649,26 @@ def run_errors():
         link.tlp(make[0].sized(P, 2))
         link.burst_end()
 
+    # port 0: Receiver Overflow of non-posted header credits
+    # Non-posted TLPs that leave first bring the class's header count to 4 to 7 modulo 8, so
+    # that the count at the overflow has bit 2 set.
+    link.wait(1500)
+    link.rx.assume_drained()
+    while link.rx.received[NP][0] % 8 < 4:
+        link.tlp(make[0].sized(NP, 1))
+    link.wait(1700)
+    link.rx.freeze(NP)
+    link.rx.assume_drained()
+    for _ in range(HDR_CREDITS):
+        link.tlp(make[0].sized(NP, 1))
+    link.tlp(make[0].sized(NP, 1))
+    link.wait(2150)
+    link.rx.release(NP)
+    case.control(OP_WAIT, 1650)
+    case.control(OP_GNT, 0, NP, 0)
+    case.control(OP_WAIT, 2150)
+    case.control(OP_GNT, 0, NP, 1)
+
     # port 1: Receiver Overflow of header and of data credits
     link = links[1]
     link.wait(950)
