@@ -1587,13 +1587,15 @@ port.
        cut-through TLP with a bad LCRC stored behind its first beat while
        ``xb_ready`` is low, once for each nonzero end DW.
    * - ``+test=errors``
-     - Port 0 sends Malformed TLPs of every kind, port 1 Receiver Overflows of
-       header and of data credits, with a completion that takes exactly the
-       last data credits and is accepted and one of a single DW behind it that
-       overflows, port 2 framing faults between and inside TLPs, and port 3
-       several errors in one TLP. Ports 4 to 7 exercise
-       masks, severity, the first error pointer and header log, and a closed
-       virtual bridge, and all eight meet on the message output.
+     - Port 0 sends Malformed TLPs of every kind and then a Receiver Overflow
+       of non-posted header credits at a non-posted header CREDITS_RECEIVED of
+       12, whose bit 2 is set. Port 1 has Receiver Overflows of header and of
+       data credits, with a completion that takes exactly the last data credits
+       and is accepted and one of a single DW behind it that overflows, port 2
+       framing faults between and inside TLPs, and port 3 several errors in one
+       TLP. Ports 4 to 7 exercise masks, severity, the first error pointer and
+       header log, and a closed virtual bridge, and all eight meet on the
+       message output.
    * - ``+test=rxreset``
      - Port 3 has its rx reset inside a long TLP at eight word offsets while
        the other ports carry traffic.
