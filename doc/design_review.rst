@@ -296,10 +296,10 @@ arrival, so it did not hold. What it does leave is R24.
 Surviving mutants
 -----------------
 
-Six mutants survived the bench in the sign-off's mutants item. Each got a
-directed test where a legal stimulus can reach it. The other four stay as
-listed misses with the reason below, and the design was not changed for any of
-them.
+Seven mutants survived the bench in the sign-off's mutants item, the last in
+the draw on the RTL with the mended buffer control. Each got a directed test
+where a legal stimulus can reach it. The other four stay as listed misses with
+the reason below, and the design was not changed for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +318,11 @@ them.
      - bench run dll, port 5: a cut-through write stored behind its first beat
        while ``xb_ready`` is low fails its LCRC and must leave nullified with
        its true end DW, once for each end DW of 1, 2 and 3. Killed.
+   * - strip
+     - bit 2 of the non-posted header count received on port 0 held at 0
+     - bench run errors, port 0: non-posted TLPs leave until the count is 4,
+       then 8 are held with the grant low and one more must overflow its
+       header credits at a count of 12 and be dropped and reported. Killed.
    * - strip
      - bit 5 of the header limit of port 6 restarted at link down
      - None within the interface. The bit is the advertised header credits
