@@ -21,33 +21,23 @@ copies and the trunk's layers*).
 
 ## State
 
-The RTL at this commit holds the mends of eight defects found after the last
-layout (run record *RTL defects and the partition rebuilt on them*). Six are
-mended. Two in `buf_ctrl` are mended in part, and the bench runs that still show
-them (basic, dll and workload) fail and stand in signoff/pending, with the checks
-that cannot be judged while they fail (coverage, mutants, power, IR drop):
+The RTL at this commit holds the mends of the eight defects found after the last
+layout (run records *RTL defects and the partition rebuilt on them* and
+*Commitments, early starts and the start wait*), and every bench run passes at
+both levels. A start slot comes back only when the crossbar takes the last beat
+of the TLP in flight, the next start is sent early on that take, and a TLP waits
+for four beats of its class before it leaves, so that no gap opens inside a
+stored TLP. The workload therefore reads 989 beats per 1,000 cycles against the
+goal of 1000 (signoff/pending; design review, R42 and R43).
 
-- After a class's grant falls, a second TLP of the class can still follow the TLP
-  in flight when `xb_ready` falls after a TLP counted as gone (Interface
-  specification, Requests and grants).
-- Idle cycles remain inside stored TLPs under the workload's mix of 4k+1 DW TLPs,
-  3 in the throughput window, which reads 999 beats per 1,000 cycles against 1000.
+Both levels were laid out again on this RTL in one run. The partition reads
+**SIGNOFF PASS** (26 passed), setup +19.0 ps at SS and hold +0.8 ps at FF, its
+two chains shift, and its hand-off views were written and read back from it.
+Its utilization stays under 58% since the specification's least die area sets
+its outline (signoff/pending). TOP_STATE
 
-The partition was rebuilt on the mended RTL from a clean checkout (14 threads,
-2,905 s, 14.0 GB, router violations 0). Its sign-off reads **SIGNOFF OPEN**
-(20 passed; open: bench, coverage, mutants, gatesim, power, ir, all on the rows of
-the two open mends), setup +17.6 ps at SS and hold +1.0 ps at FF, and both of its
-chains shift.
-Its routed utilization is 56.6% against 58% within one point, since the mended
-partition is smaller and the specification's least die area of 8,900 um2 sets
-its outline (signoff/pending). The top was not laid out again: its figures below,
-and the layout picture, are those of the clean rebuild of commit 08fc8a6 on the
-RTL before the mends (record *Clean rebuild of both levels*), where `rx_port`
-read **SIGNOFF PASS** and `rx_strip` **SIGNOFF OPEN** on the tool rows alone.
-
-**Release 1.0 is not yet cut.** It waits for the two open mends and one
-`make signoff` run of both levels from a clean checkout on the RTL that holds
-them, followed by `make handoff`, at one commit.
+**Release 1.0 is not yet cut.** It waits for the top's sign-off and hand-off
+views on this RTL and for the open items below.
 
 The scripted ECO stage (`make eco-rx_port`, `make eco-rx_strip`) is not a step of
 the build or of CI. It last ran on the signed-off partition of commit d050c1c
@@ -55,16 +45,18 @@ the build or of CI. It last ran on the signed-off partition of commit d050c1c
 
 ## Targets
 
-Figures are from the clean rebuild of commit 08fc8a6, on the RTL before the mends,
-unless the row names another. Timing is at SS with 5%
+The partition's figures and the throughput are from the run of record *Commitments,
+early starts and the start wait* on this RTL. The top's figures are still those of
+the clean rebuild of commit 08fc8a6, on the RTL before the mends, unless the row
+names another. Timing is at SS with 5%
 OCV and 30 ps uncertainty, on extracted parasitics. The flat checks read every
 partition under the top from the netlists and SPEF of both levels.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| egress throughput per port | 1000 beats per 1000 cycles | 1000 | signoff rx_port and rx_strip, bench |
+| egress throughput per port | 1000 beats per 1000 cycles | **989**, below the goal (signoff/pending) | signoff rx_port, bench run workload |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port, every stage meets setup at SS | scripts/check_cut_through.tcl |
-| partition setup and hold | 0 ps | setup +29.5 ps at SS, hold +3.3 ps at FF | signoff rx_port |
+| partition setup and hold | 0 ps | setup +19.0 ps at SS, hold +0.8 ps at FF | signoff rx_port |
 | top setup and hold | 0 ps | func: setup +7.8 ps at SS, +174.3 ps at TT, +246.3 ps at FF; hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: setup +949.4 ps at SS, hold +1.0 ps at FF | signoff rx_strip (slack) |
 | flat timing of the strip | 0 ps | func SS setup +3.0 ps, hold +19.2 ps; func FF setup +232.2 ps, hold +1.0 ps; shift SS setup +949.4 ps, hold +31.4 ps; shift FF setup +973.0 ps, hold +6.5 ps; SRAM output hold +135.1 ps at FF | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF, every port | scripts/check_capture_skew.tcl |
@@ -73,17 +65,17 @@ partition under the top from the netlists and SPEF of both levels.
 | core_clk insertion and skew | 595 ps, 100 ps | 593.7 ps (partition 1), 94.7 ps with the SRAM clock pins (earliest 499.0 ps); the top's registers end at 573.7 ps | scripts/check_clock_insertion.tcl |
 | core_clk stages | root 45 ps, trunk 330 ps, tap 30 ps, branch 180 ps | root 51.0 ps and trunk 333.2 to 339.5 ps, **over their shares**; partitions' taps 24.7 to 28.0 ps and branches 175.7 to 176.3 ps (mean 158.6 to 159.1 ps); the top's leaves 66.6 to 137.3 ps behind taps of 33.2 to 87.1 ps with their balancing delay | scripts/check_clock_insertion.tcl |
 | SLVT share | at most 28% of cells | 3.5% of the partition, 4.5% of the top, 3.8% in all | scripts/check_cells.tcl |
-| static IR drop | 0.75% in a partition, 2.25% at the top | 0.30% in the partition; top 1.62% VDD and 1.07% VSS | signoff rx_port, rx_strip (ir) |
-| partition utilization | 58% | 57.1% routed, within the check's one point | scripts/check_cells.tcl |
-| partition die area | 8,900 to 9,700 um2 | 8,987 um2 | signoff rx_port |
+| static IR drop | 0.75% in a partition, 2.25% at the top | 0.34% in the partition; top (08fc8a6) 1.62% VDD and 1.07% VSS | signoff rx_port, rx_strip (ir) |
+| partition utilization | 58% | 57.1% placed in sign-off's figure; the own check's routed count is pending (signoff/pending) | signoff rx_port |
+| partition die area | 8,900 to 9,700 um2 | 8,900.5 um2 (77.382 x 115.02 um) | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
-| partition cells | about 24,000 | 25,433 synthesized, 30,305 routed | signoff rx_port, scripts/check_cells.tcl |
+| partition cells | about 24,000 | 24,941 synthesized, 29,583 placed | signoff rx_port |
 | top's own cells | about 92,000; limit 184,000 synthesized | 91,874 synthesized, 111,412 routed | signoff rx_strip (size), scripts/check_cells.tcl |
 | top's shift-path hold buffers | below 2% of the top's instances | **5,091**, 4.57% of 111,428 at global route (3,151, 2.92% at the tree stage); functional 2,013 and SRAM inputs 611 | make hold-buffers (scripts/count_hold_buffers.tcl) |
-| scan shift through every chain | every chain | 2 of 2 partition chains, 8 of 8 strip chains (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
+| scan shift through every chain | every chain | 2 of 2 partition chains; 8 of 8 strip chains (08fc8a6) (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 4 of 4 in the strip's (lines 70, 73, 74 and 85): every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
-| power | none | 11.14 mW a partition; 207.9 mW for the strip | signoff rx_port, rx_strip |
-| DRC, LVS, routing | clean | partition clean; top routed with 0 violations, LVS 7 of 7, drc 3 of 3 (the deck on 314 of 1,568 windows), routing 6 of 6 | signoff rx_port, rx_strip |
+| power | none | 10.46 mW a partition; 207.9 mW for the strip (08fc8a6) | signoff rx_port, rx_strip |
+| DRC, LVS, routing | clean | partition clean; top (08fc8a6) routed with 0 violations, LVS 7 of 7, drc 3 of 3 (the deck on 314 of 1,568 windows), routing 6 of 6 | signoff rx_port, rx_strip |
 | top's detailed route | fits the machine | 0 violations after 6 iterations, 2,129 s on 14 threads, 21.4 GB peak (jemalloc), alone on the machine | make signoff, step detail-route-rx_strip |
 
 Figures that rest on the SRAM's abstract `fakeram7_256x256` model, which has only a
@@ -92,6 +84,10 @@ setup and hold at the SRAM pins, the SRAM clock lead and with it the core_clk sk
 and the top's setup and hold.
 
 ## Closed and open
+
+Closed on this RTL: every bench run, coverage and mutants at both levels; the
+partition's layout, sign-off (gate-level runs, power and IR drop among them), scan
+shift and hand-off views.
 
 Closed on the RTL before the mends (clean rebuild of commit 08fc8a6): the
 partition's sign-off; the top's stitch, clock tree and global route
@@ -105,7 +101,14 @@ rebuild of both levels from a clean checkout; the hand-off views (`make handoff`
 
 Open:
 
-- Tool rows (signoff/pending), tried again on signoff 1.6d on this run: the PHY
+- The top's sign-off, scan shift, own checks and hand-off views on this RTL
+  (TOP_OPEN).
+- The throughput goal: 989 beats per 1,000 cycles against 1000, from the idle
+  cycle behind a one-beat TLP under the commitment after a grant falls (R42) and
+  from the SRAM's alternating writes and reads at full rate both ways (R43), where
+  idle cycles inside stored TLPs remain on other seeds of the workload generator
+  (signoff/pending).
+- Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
   (scripts/check_phy_ports.tcl stands in); the aspect-ratio goal reads a height
@@ -116,10 +119,6 @@ Open:
 - core_clk shares: the trunk (333.2 to 339.5 ps against 330 ps) and the root stage
   (51.0 ps against 45 ps) miss their shares on three routes, though the insertion
   (593.7 ps) meets 595 ps (signoff/pending).
-- The two `buf_ctrl` mends in part (State, above), and with them the bench runs
-  basic, dll and workload, the gate-level runs, coverage, mutants, power and IR
-  drop at both levels (signoff/pending).
-- The top's layout on the mended RTL, its sign-off and the hand-off views.
 - The partition's utilization under the least die area (signoff/pending).
 - The ECO stage is not a step of `make signoff`: it runs on the partition
   (`make eco-rx_port`), and the clean rebuild left no violation for it at either
