@@ -641,3 +641,13 @@ clock tree have no hold, overflow or DRC figures.
      - router 0 violations; drc, lvs, routing clean; SIGNOFF OPEN (20 passed; open only on the rows of the two open buffer-control mends); 56.6% utilization in 8,900.5 um2
      - 2,905 s, 14.0 GB; sign-off 1,518 s, 7.7 GB
      - 28_rtl_defects_and_partition.rst
+   * - partition with the early start (make final-rx_port gds-rx_port abstract-rx_port THREADS=14 at commit b8487e5; sign-off at ecc4c4a)
+     - rx_port
+     - synthesis to GDS, abstract and views; sign-off; scan shift; hand-off views
+     - +19.0
+     - 0.0
+     - +0.8 FF
+     - 0
+     - router 0 violations; drc, lvs, routing clean; SIGNOFF PASS (26 passed); 57.1% placed in 8,900.5 um2
+     - 3,523 s, 18.1 GB with bench work beside it; sign-off 2,271 s, 7.8 GB; hand-off 402 s
+     - 29_commitments_and_start_wait.rst
