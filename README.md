@@ -71,7 +71,7 @@ partition under the top from the netlists and SPEF of both levels.
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
 | partition cells | about 24,000 | 24,941 synthesized, 29,583 placed | signoff rx_port |
 | top's own cells | about 92,000; limit 184,000 synthesized | 91,874 synthesized, 111,412 routed | signoff rx_strip (size), scripts/check_cells.tcl |
-| top's shift-path hold buffers | below 2% of the top's instances | **5,091**, 4.57% of 111,428 at global route (3,151, 2.92% at the tree stage); functional 2,013 and SRAM inputs 611 | make hold-buffers (scripts/count_hold_buffers.tcl) |
+| top's shift-path hold buffers | below 2% of the top's instances | **5,121**, 4.16% of 123,156 at global route on this RTL; functional 2,053 and SRAM inputs 32 | make hold-buffers (scripts/count_hold_buffers.tcl) |
 | scan shift through every chain | every chain | 2 of 2 partition chains; 8 of 8 strip chains (08fc8a6) (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 4 of 4 in the strip's (lines 70, 73, 74 and 85): every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
 | power | none | 10.46 mW a partition; 207.9 mW for the strip (08fc8a6) | signoff rx_port, rx_strip |
