@@ -70,7 +70,7 @@ partition under the top from the netlists and SPEF of both levels.
 | partition die area | 8,900 to 9,700 um2 | 8,900.5 um2 (77.382 x 115.02 um) | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
 | partition cells | about 24,000 | 24,941 synthesized, 29,583 placed | signoff rx_port |
-| top's own cells | about 92,000; limit 184,000 synthesized | 91,874 synthesized, 111,412 routed | signoff rx_strip (size), scripts/check_cells.tcl |
+| top's own cells | about 92,000; limit 184,000 synthesized | 100,424 synthesized on this RTL, 123,156 instances at global route; 111,412 routed at 08fc8a6 | synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
 | top's shift-path hold buffers | below 2% of the top's instances | **5,121**, 4.16% of 123,156 at global route on this RTL; functional 2,053 and SRAM inputs 32 | make hold-buffers (scripts/count_hold_buffers.tcl) |
 | scan shift through every chain | every chain | 2 of 2 partition chains; 8 of 8 strip chains (08fc8a6) (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 4 of 4 in the strip's (lines 70, 73, 74 and 85): every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
@@ -114,7 +114,7 @@ Open:
   (scripts/check_phy_ports.tcl stands in); the aspect-ratio goal reads a height
   and width that the command does not measure at the strip
   (`make check-floorplan-rx_strip` stands in, 6.38:1).
-- Shift-path hold buffers: 4.57% of the top's instances at global route against
+- Shift-path hold buffers: 4.16% of the top's instances at global route against
   2%, missed by every stitch tried (signoff/pending lists the attempts).
 - core_clk shares: the trunk (333.2 to 339.5 ps against 330 ps) and the root stage
   (51.0 ps against 45 ps) miss their shares on three routes, though the insertion
