@@ -160,3 +160,25 @@ peak):
 The three survivors of the partition's draw are the three listed in the design
 review. Scan shift (``make THREADS=4 scan-shift-rx_port``, 130 s): chains 0
 and 1 (1,311 and 5,698 flops) pass.
+
+The top
+-------
+
+The top's stages from synthesis to global route took 9,520 s (6.3 GB peak),
+with CI (00:42 to 01:14 and 02:02 to 02:35 UTC), the partition's sign-off and
+its hand-off views beside them, so the stage times run long. From each stage
+log's creation and last write:
+
+.. code-block:: text
+
+   synthesis, scan, floorplan, grid          185, 27, 30, 200 s    100,424 cells (99,716 on the RTL of commit 6884b65)
+   global placement, stitch, placement       607, 25, 464 s        placement: wns max 0.0, worst slack max 11.9
+   clock tree and its repair                 39 min                setup repair from -137.0 ps (margins included) to +20.1 ps, 421 hold buffers
+   global route and its repair               87 min                0 overflow, 1,715,646 um; 769 and 73 hold buffers in two passes
+
+   timing of global_routed at SS   wns max 0.0   worst slack max 23.4    worst slack min 27.3
+   timing of global_routed at FF   wns max 0.0   worst slack max 266.6   worst slack min 10.0
+
+``make hold-buffers LEVEL=rx_strip STAGE=global_routed``: 7,206 hold buffers in
+123,156 instances (5.85%), 5,121 on shift paths (4.16%), 2,053 functional and 32
+at the SRAM inputs, every one classified.
