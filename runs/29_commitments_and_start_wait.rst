@@ -182,3 +182,17 @@ log's creation and last write:
 ``make hold-buffers LEVEL=rx_strip STAGE=global_routed``: 7,206 hold buffers in
 123,156 instances (5.85%), 5,121 on shift paths (4.16%), 2,053 functional and 32
 at the SRAM inputs, every one classified.
+
+The top's detailed route began at 03:19 UTC, alone on 14 threads. Its first
+iteration ended with 60,733 violations after 37 min, and the second was at 60%
+after 12 min more (04:07 UTC), slower than the 35 min that the six iterations
+took on the earlier RTL. The final stage, the top's sign-off, its scan shift,
+the own checks and the top's hand-off views follow it in the same run, and
+their figures belong to the next part of this record.
+
+Open after this part
+--------------------
+
+- The top's detailed route and everything after it, above.
+- The throughput goal (signoff/pending; design review, R42 and R43).
+- The rest of the open items that the README lists.

@@ -30,11 +30,20 @@ for four beats of its class before it leaves, so that no gap opens inside a
 stored TLP. The workload therefore reads 989 beats per 1,000 cycles against the
 goal of 1000 (signoff/pending; design review, R42 and R43).
 
-Both levels were laid out again on this RTL in one run. The partition reads
+Both levels are laid out again on this RTL in one run (record *Commitments,
+early starts and the start wait*). The partition reads
 **SIGNOFF PASS** (26 passed), setup +19.0 ps at SS and hold +0.8 ps at FF, its
 two chains shift, and its hand-off views were written and read back from it.
 Its utilization stays under 58% since the specification's least die area sets
-its outline (signoff/pending). TOP_STATE
+its outline (signoff/pending).
+
+The top's global route on this RTL has no overflow, with setup +23.4 ps at SS
+and hold +10.0 ps at FF in the flow's own reports. Its detailed route, final stage, sign-off (with the tool rows), scan
+shift, own checks and hand-off views had not ended when this commit landed, so
+the top's figures below (other than its synthesized cells and hold buffers) and
+the layout picture are still those of the clean rebuild of commit 08fc8a6 on the
+RTL before the mends (record *Clean rebuild of both levels*), where `rx_strip`
+read **SIGNOFF OPEN** on the tool rows alone.
 
 **Release 1.0 is not yet cut.** It waits for the top's sign-off and hand-off
 views on this RTL and for the open items below.
@@ -101,8 +110,9 @@ rebuild of both levels from a clean checkout; the hand-off views (`make handoff`
 
 Open:
 
-- The top's sign-off, scan shift, own checks and hand-off views on this RTL
-  (TOP_OPEN).
+- The top's detailed route, sign-off, scan shift, own checks and hand-off views
+  on this RTL, which the run of record *Commitments, early starts and the start
+  wait* had not reached or ended when this commit landed.
 - The throughput goal: 989 beats per 1,000 cycles against 1000, from the idle
   cycle behind a one-beat TLP under the commitment after a grant falls (R42) and
   from the SRAM's alternating writes and reads at full rate both ways (R43), where
