@@ -2611,6 +2611,53 @@ def egress_head_after_departed(case, p, start, between, waiting):
     return both + 50
 
 
+OP_BACK_TO_BACK = 44                   # every cycle with a stored TLP waiting carries a beat
+
+
+def egress_back_to_back(case, start, between):
+    """Nothing is granted while every port stores one-beat TLPs of all three classes in random
+    order, eight of each class, or with between, three of each class, each between two TLPs of 2
+    to 6 beats. Then every class is granted and stays granted with xb_ready high, and one beat
+    must leave in every cycle from the batch's first beat to its last."""
+    end = start
+    total = 0
+    for p, link in enumerate(case.links):
+        budget = {P: HDR_CREDITS, NP: HDR_CREDITS, CPL: HDR_CREDITS}
+        batch = []
+        if between:
+            ones = [P, NP, CPL] * 3
+            link.rng.shuffle(ones)
+            for cls in ones:
+                budget[cls] -= 1
+            for cls in ones + [None]:
+                longer = link.rng.choice([c for c in (P, NP, CPL) if budget[c] > 0])
+                budget[longer] -= 1
+                batch.append(link.make.sized(longer, link.rng.randint(2, 6)))
+                if cls is not None:
+                    batch.append(link.make.sized(cls, 1))
+        else:
+            ones = [P, NP, CPL] * HDR_CREDITS
+            link.rng.shuffle(ones)
+            batch = [link.make.sized(cls, 1) for cls in ones]
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        for tlp in batch:
+            link.tlp(tlp)
+        link.burst_end()
+        link.rx.assume_drained()
+        end = max(end, captured_by(link, mark, start))
+        total = max(total, sum(t.beats for t in batch))
+    grant = end + 40
+    case.control(OP_WAIT, grant)
+    case.control(OP_BACK_TO_BACK, 8, 1)
+    case.control(OP_GNT, 8, 3, 1)
+    case.control(OP_WAIT, grant + total + 40)
+    case.control(OP_BACK_TO_BACK, 8, 0)
+    case.control(OP_GNT, 8, 3, 0)
+    return grant + total + 50
+
+
 def run_egress():
     case = Case("egress", 11)
     case.power_up()
@@ -2638,6 +2685,10 @@ def run_egress():
     ends = [egress_head_after_departed(case, p, now, between, NP if p < 4 else CPL)
             for p, between in enumerate((64, 65, 100, 128) * 2)]
     now = max(ends)
+
+    # Stored TLPs of one beat, alone and between longer ones, leave back to back.
+    now = egress_back_to_back(case, now + 20, between=False)
+    now = egress_back_to_back(case, now + 20, between=True)
     case.control(OP_WAIT, now)
     case.control(OP_GNT, 8, 3, 1)
     case.finish(reads=False)

@@ -12,15 +12,16 @@ module buf_ctrl (
   input  logic [1:0]   bc_end_dw,
   input  logic [1:0]   bc_class,
   input  logic         bc_bad,
+  input  logic         bc_discard,
   input  logic         bc_start_valid,
-  input  logic         bc_start_early,
   input  logic [1:0]   bc_start_class,
   input  logic [5:0]   bc_start_beats,
   input  logic [1:0]   bc_start_end_dw,
   output logic         bc_free_valid,
   output logic [1:0]   bc_free_class,
   output logic         bc_free_nullified,
-  output logic         bc_release,
+  output logic         bc_started,
+  output logic         bc_dropped,
   input  logic [2:0]   bc_gnt,
 
   // SRAM
@@ -76,8 +77,7 @@ module buf_ctrl (
   logic       beat_in;
   logic       discard;
   logic [2:0] beat_class_hit;
-  logic [2:0] unstarted_any;
-  logic [2:0] fetch_limited;                     // class has an unstarted TLP still arriving
+  logic [2:0] fetch_limited;                     // class has an unstarted TLP still arriving, never sent
 
   beat_ptr_t    wr_ptr    [3];
   logic [3:0]   unstarted [3];
@@ -85,24 +85,29 @@ module buf_ctrl (
   beat_ptr_t    sop_distance;                  // beats of the arriving TLP already counted in wr_ptr
   logic         wr_busy;
   logic [1:0]   wr_class;
+  logic         wr_sent;                         // the arriving TLP was sent on bc_start at least once
   logic [2:0][127:0] half_beat;                  // last even beat of the class, lower half of its word
   logic [127:0] sop_save;                        // half_beat of the class at the current first beat
 
   // a one-beat TLP that failed was never given a descriptor and is dropped here as well
   assign beat_in = bc_valid & ~(bc_sop & bc_eop & bc_bad);
 
-  // An early start holds only when the crossbar took the last beat before it, as ct_ctrl reads
-  // from the same release.
-  logic start_in;
+  // A send on bc_start is dropped with the sends before it when its grant has fallen, and the send
+  // right behind a drop is dropped as well, since ct_ctrl learns of the drop a cycle later.
+  logic       start_in;
+  logic       drop_now;
+  logic       drop_next;
+  logic [1:0] dropped [3];
 
-  assign start_in = bc_start_valid & (~bc_start_early | bc_release);
+  assign start_in = bc_start_valid & ~drop_next & ~drop_now;
 
   always_comb begin
     for (int c = 0; c < 3; c++)
       beat_class_hit[c] = beat_in & (bc_class == 2'(c));
   end
 
-  assign discard = bc_eop & bc_bad & |(beat_class_hit & unstarted_any);
+  // ct_ctrl decides the discard, because only it knows whether the TLP was ever sent.
+  assign discard = bc_discard;
 
   // WORD COMPLETION
   // A word completes when its upper beat arrives. The last beat of a discarded TLP completes
@@ -136,10 +141,11 @@ module buf_ctrl (
 
       start_here = start_in & (bc_start_class == 2'(c));
       discard_here = discard & (bc_class == 2'(c));
-      unstarted_next[c] = unstarted[c] + 4'(beat_class_hit[c] & bc_sop) - 4'(start_here) - 4'(discard_here);
+      unstarted_next[c] = unstarted[c] + 4'(beat_class_hit[c] & bc_sop) - 4'(start_here) - 4'(discard_here)
+                        + 4'(dropped[c]);
       busy_next = beat_in ? ~bc_eop : wr_busy;
       class_next = (beat_in & bc_sop) ? bc_class : wr_class;
-      limited_next[c] = busy_next & (class_next == 2'(c)) & (unstarted_next[c] != '0);
+      limited_next[c] = busy_next & (class_next == 2'(c)) & (unstarted_next[c] != '0) & ~(wr_sent & ~(beat_in & bc_sop));
       wr_odd_next[c] = discard_here ? sop_ptr[0] : wr_ptr[c][0] ^ beat_class_hit[c];
     end
   end
@@ -150,16 +156,15 @@ module buf_ctrl (
         wr_ptr[c] <= '0;
         unstarted[c] <= '0;
       end
-      unstarted_any <= '0;
       fetch_limited <= '0;
       wr_busy <= 1'b0;
       wr_class <= '0;
+      wr_sent <= 1'b0;
       sop_ptr <= '0;
       sop_distance <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         unstarted[c] <= unstarted_next[c];
-        unstarted_any[c] <= (unstarted_next[c] != '0);
         fetch_limited[c] <= limited_next[c];
 
         if (discard & (bc_class == 2'(c)))
@@ -170,6 +175,7 @@ module buf_ctrl (
 
       if (beat_in)
         wr_busy <= ~bc_eop;
+      wr_sent <= (beat_in ? ~bc_eop : wr_busy) & (wr_sent & ~(beat_in & bc_sop) | (unstarted_next[(beat_in & bc_sop) ? bc_class : wr_class] == '0));
       if (beat_in & bc_sop) begin
         sop_ptr <= wr_ptr[bc_class];
         sop_distance <= 8'd1;
@@ -349,16 +355,21 @@ module buf_ctrl (
       beat_stored[c] = from_lower[c] | from_upper[c] | from_land_lower[c] | from_land_upper[c] | from_copy[c];
       beat_ready[c] = beat_stored[c] | from_bypass[c];
 
-      // While its class is granted, a TLP leaves only with four beats of its class held, or with
-      // at most four stored, which the registers near the arrival may hold. At one beat a cycle
-      // each way a class on egress gets one read in two cycles, so a read lost near the start
-      // would leave a gap inside the TLP. A TLP committed after the grant fell leaves at once.
-      primed[c] = (held[c] >= 3'd4) | (rd_near[c] != '0) | ~bc_gnt[c];
+      // A TLP starts only with four beats of its class held, or with at most four stored, which
+      // the registers near the arrival may hold. At one beat a cycle each way a class on egress
+      // gets one read in two cycles, so a read lost near the start would leave a gap inside the TLP.
+      primed[c] = (held[c] >= 3'd4) | (rd_near[c] != '0);
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
     end
   end
 
   // EGRESS SEQUENCING
+  // A TLP starts when its first beat is loaded into the egress register, on its grant and with at
+  // most two TLPs started and not taken, counting the take of a last beat at the same edge. The
+  // take comes straight from xb_ready, so that TLPs of one beat leave back to back.
+  logic       arrive_valid;
+  logic [1:0] in_flight;
+  logic       slot_open;
   logic       egress_valid;
   logic       egress_queued;
   logic [1:0] egress_class;
@@ -372,7 +383,8 @@ module buf_ctrl (
   logic       cut_hit;
   logic       last;
 
-  // An empty start queue lets the start arrive with its first beat, which keeps cut-through at stage 7.
+  // An empty start queue lets the send arrive with its first beat, which keeps cut-through at stage 7.
+  assign arrive_valid = bc_start_valid & ~drop_next;
   assign egress_queued = start_valid[0];
   assign egress_valid = start_valid[0] | start_in;
   assign egress_class = egress_queued ? start_class[0] : bc_start_class;
@@ -384,8 +396,17 @@ module buf_ctrl (
       egress_hot[c] = (egress_class == 2'(c));
   end
 
+  assign slot_open = (in_flight != 2'd2) | eg_return;
+  assign drop_now = (egress_queued | arrive_valid) & (sent == '0) & ~|(egress_hot & bc_gnt);
+
+  always_comb begin
+    for (int c = 0; c < 3; c++)
+      dropped[c] = {1'b0, drop_now & start_valid[0] & (start_class[0] == 2'(c))}
+                 + {1'b0, drop_now & start_valid[1] & (start_class[1] == 2'(c))};
+  end
+
   assign load = ~eg_valid | eg_ready;
-  assign fire = load & egress_valid & |(egress_hot & beat_ready & (primed | {3{sent != '0}}));
+  assign fire = load & egress_valid & |(egress_hot & beat_ready & (primed & bc_gnt & {3{slot_open}} | {3{sent != '0}}));
   assign take = {3{fire}} & egress_hot;
   assign copy_drop = take & from_copy & fetched;
   assign bypass_cut = |(egress_hot & from_bypass) & bc_eop & bc_bad;
@@ -425,15 +446,19 @@ module buf_ctrl (
       bc_free_valid <= 1'b0;
       bc_free_class <= '0;
       bc_free_nullified <= 1'b0;
-      bc_release <= 1'b0;
+      bc_started <= 1'b0;
+      bc_dropped <= 1'b0;
+      drop_next <= 1'b0;
+      in_flight <= '0;
       sent <= '0;
     end else begin
       if (load)
         eg_valid <= fire;
       bc_free_valid <= fire & last;
-      // A start slot comes back only when the crossbar takes the last beat. Given back earlier,
-      // a fall of xb_ready could leave two TLPs committed behind the one on the pins.
-      bc_release <= eg_return;
+      bc_started <= fire & (sent == '0);
+      bc_dropped <= drop_now;
+      drop_next <= drop_now;
+      in_flight <= in_flight + 2'(fire & (sent == '0)) - 2'(eg_return);
       if (fire) begin
         sent <= last ? '0 : sent + 1'b1;
         eg_sop <= (sent == '0);
@@ -466,7 +491,7 @@ module buf_ctrl (
   end
 
   // START QUEUE UPDATE
-  // The partition keeps at most two TLPs started and not freed.
+  // The partition keeps at most two TLPs sent and not freed.
   logic done;
   logic start_push;
 
@@ -478,7 +503,10 @@ module buf_ctrl (
       start_valid[0] <= 1'b0;
       start_valid[1] <= 1'b0;
     end else begin
-      if (done & egress_queued) begin
+      if (drop_now) begin
+        start_valid[0] <= 1'b0;
+        start_valid[1] <= 1'b0;
+      end else if (done & egress_queued) begin
         start_valid[0] <= start_valid[1] | start_push;
         start_valid[1] <= start_valid[1] & start_push;
       end else if (start_push) begin
@@ -548,8 +576,11 @@ module buf_ctrl (
   logic [2:0] on_egress;
   logic [2:0] on_deck;
 
+  logic [2:0] surely_fires;
+
   always_comb begin
     for (int c = 0; c < 3; c++) begin
+      surely_fires[c] = (sent != '0) | bc_gnt[c] & (in_flight != 2'd2) & primed[c];
       on_egress[c] = start_valid[0] & (start_class[0] == 2'(c));
       on_deck[c] = start_valid[1] & (start_class[1] == 2'(c));
     end
@@ -576,9 +607,10 @@ module buf_ctrl (
 
       // A read lands two cycles after the decision, so a half counts as full when its ring
       // slots are all taken by beats held or in flight after this cycle's take. A fetched beat
-      // is always ready, so its take needs only the queued start and the egress register.
-      lower_leaves = load & on_egress[c] & (from_lower[c] | from_land_lower[c]);
-      upper_leaves = load & on_egress[c] & (from_upper[c] | from_land_upper[c]);
+      // is always ready, so its take needs only the queued start, the egress register and, for a
+      // first beat, the grant and a slot that is open without a take at this edge.
+      lower_leaves = load & on_egress[c] & surely_fires[c] & (from_lower[c] | from_land_lower[c]);
+      upper_leaves = load & on_egress[c] & surely_fires[c] & (from_upper[c] | from_land_upper[c]);
       lower_full = (lower_total[c] > 3'(RING_SLOTS)) | (lower_total[c] == 3'(RING_SLOTS)) & ~lower_leaves;
       upper_full = (upper_total[c] > 3'(RING_SLOTS)) | (upper_total[c] == 3'(RING_SLOTS)) & ~upper_leaves;
 

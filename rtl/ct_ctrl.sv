@@ -31,8 +31,8 @@ module ct_ctrl #(
   output logic [1:0]   bc_end_dw,
   output logic [1:0]   bc_class,
   output logic         bc_bad,
+  output logic         bc_discard,
   output logic         bc_start_valid,
-  output logic         bc_start_early,
   output logic [1:0]   bc_start_class,
   output logic [5:0]   bc_start_beats,
   output logic [1:0]   bc_start_end_dw,
@@ -41,8 +41,8 @@ module ct_ctrl #(
   input  logic         bc_free_valid,
   input  logic [1:0]   bc_free_class,
   input  logic         bc_free_nullified,
-  input  logic         bc_release,
-  input  logic         bc_last_shown,
+  input  logic         bc_started,
+  input  logic         bc_dropped,
 
   // UpdateFC requests
   output logic         tx_fc_valid,
@@ -76,13 +76,14 @@ module ct_ctrl #(
   logic [5:0]  desc_beats    [3][QUEUE_DEPTH];
   logic [1:0]  desc_end_dw   [3][QUEUE_DEPTH];
   logic [7:0]  desc_cred     [3][QUEUE_DEPTH];
-  logic        desc_done     [3][QUEUE_DEPTH];   // last beat arrived good
+  logic        desc_done     [3][QUEUE_DEPTH];   // last beat arrived, good or cut after a send
 
   index_t                 alloc_ptr [3];
   index_t                 start_ptr [3];
   index_t                 free_ptr  [3];
   logic [COUNT_WIDTH-1:0] unstarted [3];
-  logic [1:0]             started_count;        // started and not yet released, all classes
+  logic [1:0]             scheduled;            // sent on bc_start and not yet freed, all classes
+  logic [1:0]             waiting;              // sent on bc_start and not yet started
   logic [2:0]             nullified_pending;    // a started TLP ended bad and is not yet freed
 
   // write positions of the other queues at arrival
@@ -106,7 +107,9 @@ module ct_ctrl #(
   logic       tail_good;
   logic       tail_bad;
   logic       arriving_started;
+  logic       arriving_sent;                    // the arriving TLP was sent on bc_start at least once
   logic       discard;
+  logic       tail_cut;
   logic [1:0] end_dw_header;
 
   assign sop_event = cs_valid & cs_sop;
@@ -116,7 +119,10 @@ module ct_ctrl #(
   assign tail_good = tail_event & ~cs_bad;
   assign tail_bad = tail_event & cs_bad;
   assign arriving_started = (unstarted[arriving_class] == '0);
-  assign discard = tail_bad & ~arriving_started;
+  // A TLP sent on bc_start and dropped again is no longer discarded, since buffer control has
+  // already fetched past its early beats. It leaves nullified once it starts.
+  assign discard = tail_bad & ~arriving_started & ~arriving_sent;
+  assign tail_cut = tail_bad & ~discard;
 
   // The last-beat DW count comes from header DW0 (Fmt, TD, Length), because a start can leave
   // before the last beat has arrived.
@@ -129,7 +135,6 @@ module ct_ctrl #(
   logic [1:0]  head_end_dw[3];
   logic [2:0]  blocked;
   logic [2:0]  eligible;
-  logic [2:0]  head_stored;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -138,7 +143,6 @@ module ct_ctrl #(
 
       head_done = desc_done[c][start_ptr[c]];
       own_tail = cs_valid & cs_eop & ~cs_sop & (cs_class == 2'(c));
-      head_stored[c] = (unstarted[c] != '0) & head_done;
 
       if (unstarted[c] != '0) begin
         head_valid[c] = 1'b1;
@@ -171,30 +175,20 @@ module ct_ctrl #(
   assign eligible = head_valid & head_ready & bc_gnt & ~blocked;
 
   // OLDEST ELIGIBLE
+  // A TLP sent on bc_start is started by buffer control when its first beat leaves for the egress
+  // register, on a grant that still holds. Sent TLPs that find their grant gone are dropped there,
+  // and bc_dropped puts them back here in their queues.
   logic       slot_free;
-  logic       early_slot;
   logic       cpl_first;
   logic       start_now;
   logic [1:0] start_class;
 
-  // Early start. While the last beat of the TLP in flight is on the pins, the next start is sent
-  // at once and counts only if the crossbar takes that beat at this edge, which buf_ctrl and the
-  // release of the next cycle show alike. It is then entered a cycle late, and dropped otherwise.
-  // Only stored TLPs start early, so no arriving beat or discard meets the entry.
-  logic       early_pending;
-  logic [1:0] early_class;
-  logic       enter;
-  logic [1:0] enter_class;
-
-  assign slot_free = (started_count < 2'(MAX_STARTED)) | bc_release;
-  assign early_slot = bc_last_shown & ((eligible & ~head_stored) == '0);
+  assign slot_free = (scheduled < 2'(MAX_STARTED)) | bc_free_valid;
 
   // A head that is arriving in this cycle is younger than every waiting TLP.
   assign cpl_first = (unstarted[1] == '0) | (unstarted[2] != '0) & cpl_older;
 
-  assign start_now = (slot_free | early_slot) & (eligible != '0) & ~early_pending;
-  assign enter = start_now & slot_free | early_pending & bc_release;
-  assign enter_class = early_pending ? early_class : start_class;
+  assign start_now = slot_free & (eligible != '0) & ~bc_dropped;
 
   // An eligible non-posted or completion TLP has no older posted TLP waiting, so it goes first.
   always_comb begin
@@ -206,9 +200,68 @@ module ct_ctrl #(
       start_class = 2'd0;
   end
 
+  // SENT TLPS NOT YET STARTED
+  // The two newest sends, newest first, with the head order as it stood before each. A queue that
+  // was empty then had no head to compare, so its next head is the younger one.
+  logic [1:0] sent_class     [2];
+  logic       sent_cpl_older [2];
+  logic       sent_np_empty  [2];
+  logic       sent_cpl_empty [2];
+  logic [1:0] back           [3];               // TLPs put back into each queue
+  logic       back_any_np;
+  logic [2:0] sent_waiting;                     // a TLP of the class is sent and not started
+  logic       back_cpl_older;
+  logic       cpl_older_base;                   // cpl_older after this cycle's arrival alone
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      back[c] = '0;
+      if (bc_dropped) begin
+        if (waiting != '0 && sent_class[0] == 2'(c))
+          back[c] = back[c] + 2'd1;
+        if (waiting == 2'd2 && sent_class[1] == 2'(c))
+          back[c] = back[c] + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 3; c++)
+      sent_waiting[c] = (waiting != '0) & (sent_class[0] == 2'(c)) | (waiting == 2'd2) & (sent_class[1] == 2'(c));
+  end
+
+  // The oldest non-posted or completion TLP put back sets the head order.
+  always_comb begin
+    logic [1:0] k;
+
+    k = (waiting == 2'd2 && sent_class[1] != 2'd0) ? 2'd1 : 2'd0;
+    back_any_np = bc_dropped & (back[1] != '0 | back[2] != '0);
+    if (sent_class[k[0]] == 2'd1)
+      back_cpl_older = sent_cpl_older[k[0]] & ~sent_cpl_empty[k[0]];
+    else
+      back_cpl_older = sent_cpl_older[k[0]] | sent_np_empty[k[0]];
+  end
+
+  always_comb begin
+    if (allocate & (cs_class == 2'd1) & (unstarted[1] == '0))
+      cpl_older_base = 1'b1;
+    else if (allocate & (cs_class == 2'd2) & (unstarted[2] == '0))
+      cpl_older_base = 1'b0;
+    else
+      cpl_older_base = cpl_older;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (start_now)
-      early_class <= start_class;
+    if (start_now) begin
+      sent_class[0] <= start_class;
+      sent_class[1] <= sent_class[0];
+      sent_cpl_older[0] <= cpl_older_base;
+      sent_cpl_older[1] <= sent_cpl_older[0];
+      sent_np_empty[0] <= (unstarted[1] == '0) & ~(allocate & (cs_class == 2'd1));
+      sent_np_empty[1] <= sent_np_empty[0];
+      sent_cpl_empty[0] <= (unstarted[2] == '0) & ~(allocate & (cs_class == 2'd2));
+      sent_cpl_empty[1] <= sent_cpl_empty[0];
+    end
   end
 
   // HEAD AGE
@@ -221,8 +274,8 @@ module ct_ctrl #(
   assign cpl_next_younger = (next_index(start_ptr[2]) == np_cpl_mark[start_ptr[1]]);
 
   // QUEUE UPDATE
-  // Frees are registered once for the descriptor and credit side. The start count sees each
-  // release at once, so that a start can follow in every cycle.
+  // Frees are registered once for the descriptor and credit side. The send count sees each free
+  // at once, so that a send can follow in every cycle.
   logic       freed_valid;
   logic [1:0] freed_class;
   logic       freed_nullified;
@@ -253,11 +306,12 @@ module ct_ctrl #(
         free_ptr[c] <= '0;
         unstarted[c] <= '0;
       end
-      started_count <= '0;
-      early_pending <= 1'b0;
+      scheduled <= '0;
+      waiting <= '0;
       nullified_pending <= '0;
       cpl_older <= 1'b0;
       arriving <= 1'b0;
+      arriving_sent <= 1'b0;
       arriving_class <= '0;
       arriving_entry <= '0;
       arriving_cred <= '0;
@@ -268,7 +322,7 @@ module ct_ctrl #(
         logic discard_here;
 
         alloc_here = allocate & (cs_class == 2'(c));
-        start_here = enter & (enter_class == 2'(c));
+        start_here = start_now & (start_class == 2'(c));
         discard_here = discard & (arriving_class == 2'(c));
 
         if (alloc_here)
@@ -278,29 +332,40 @@ module ct_ctrl #(
 
         if (start_here)
           start_ptr[c] <= next_index(start_ptr[c]);
+        else if (back[c] == 2'd1)
+          start_ptr[c] <= prev_index(start_ptr[c]);
+        else if (back[c] == 2'd2)
+          start_ptr[c] <= prev_index(prev_index(start_ptr[c]));
 
         if (free_event[c])
           free_ptr[c] <= next_index(free_ptr[c]);
 
-        unstarted[c] <= unstarted[c] + COUNT_WIDTH'(alloc_here) - COUNT_WIDTH'(start_here) - COUNT_WIDTH'(discard_here);
+        unstarted[c] <= unstarted[c] + COUNT_WIDTH'(alloc_here) - COUNT_WIDTH'(start_here) - COUNT_WIDTH'(discard_here)
+                      + COUNT_WIDTH'(back[c]);
 
-        if (tail_bad & arriving_started & (arriving_class == 2'(c)))
+        if (tail_cut & (arriving_class == 2'(c)))
           nullified_pending[c] <= 1'b1;
         else if (free_event[c] & freed_nullified)
           nullified_pending[c] <= 1'b0;
       end
 
-      started_count <= started_count + 2'(enter) - 2'(bc_release);
-      early_pending <= start_now & ~slot_free;
+      // A drop puts back every TLP sent and not started, and no send is made in that cycle.
+      if (bc_dropped) begin
+        scheduled <= scheduled - waiting - 2'(bc_free_valid);
+        waiting <= '0;
+      end else begin
+        scheduled <= scheduled + 2'(start_now) - 2'(bc_free_valid);
+        waiting <= waiting + 2'(start_now) - 2'(bc_started);
+      end
 
       // A TLP that arrives into an empty queue is the younger head.
-      if (allocate & (cs_class == 2'd1) & (unstarted[1] == '0))
-        cpl_older <= 1'b1;
-      else if (allocate & (cs_class == 2'd2) & (unstarted[2] == '0))
-        cpl_older <= 1'b0;
-      else if (enter & (enter_class == 2'd1))
+      if (back_any_np)
+        cpl_older <= back_cpl_older;
+      else if (allocate & (cs_class == 2'd1) & (unstarted[1] == '0) | allocate & (cs_class == 2'd2) & (unstarted[2] == '0))
+        cpl_older <= cpl_older_base;
+      else if (start_now & (start_class == 2'd1))
         cpl_older <= cpl_older | np_next_younger;
-      else if (enter & (enter_class == 2'd2))
+      else if (start_now & (start_class == 2'd2))
         cpl_older <= cpl_older & ~cpl_next_younger;
 
       if (allocate) begin
@@ -308,8 +373,11 @@ module ct_ctrl #(
         arriving_class <= cs_class;
         arriving_entry <= alloc_ptr[cs_class];
         arriving_cred <= cs_data_cred;
+        arriving_sent <= start_now & (start_class == cs_class) & (unstarted[cs_class] == '0);
       end else if (tail_event) begin
         arriving <= 1'b0;
+      end else if (start_now & (start_class == arriving_class) & (start_ptr[arriving_class] == arriving_entry)) begin
+        arriving_sent <= 1'b1;
       end
     end
   end
@@ -322,7 +390,7 @@ module ct_ctrl #(
       desc_cred[cs_class][alloc_ptr[cs_class]] <= cs_data_cred;
       desc_done[cs_class][alloc_ptr[cs_class]] <= cs_eop;
     end
-    if (tail_good)
+    if (tail_good | tail_cut)
       desc_done[arriving_class][arriving_entry] <= 1'b1;
 
     if (allocate & (cs_class == 2'd0)) begin
@@ -342,8 +410,8 @@ module ct_ctrl #(
       bc_sop <= 1'b0;
       bc_eop <= 1'b0;
       bc_bad <= 1'b0;
+      bc_discard <= 1'b0;
       bc_start_valid <= 1'b0;
-      bc_start_early <= 1'b0;
       bc_start_class <= '0;
       bc_start_beats <= '0;
       bc_start_end_dw <= '0;
@@ -353,15 +421,15 @@ module ct_ctrl #(
       bc_sop <= cs_valid & cs_sop;
       bc_eop <= cs_valid & cs_eop;
       bc_bad <= cs_valid & cs_eop & cs_bad;
+      bc_discard <= discard;
       bc_start_valid <= start_now;
-      bc_start_early <= start_now & ~slot_free;
       if (start_now) begin
         bc_start_class <= start_class;
         bc_start_beats <= head_beats[start_class];
         bc_start_end_dw <= head_end_dw[start_class];
       end
       for (int c = 0; c < 3; c++)
-        bc_req[c] <= head_valid[c] & ~blocked[c];
+        bc_req[c] <= head_valid[c] & ~blocked[c] | sent_waiting[c];
     end
   end
 

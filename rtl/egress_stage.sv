@@ -14,7 +14,6 @@ module egress_stage (
   input  logic         eg_nullify,
   output logic         eg_ready,
   output logic         eg_return,
-  output logic         eg_last_shown,
 
   // crossbar
   output logic         xb_valid,
@@ -57,18 +56,15 @@ module egress_stage (
   assign advance = ~xb_valid | xb_ready;
 
   // OUTPUT AND SKID REGISTERS
-  // eg_last_shown copies xb_valid & xb_eop, so that the partition takes it from a flop.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       xb_valid <= 1'b0;
       skid_valid <= 1'b0;
       out_tag <= '0;
-      eg_last_shown <= 1'b0;
     end else if (advance) begin
       xb_valid <= skid_valid | accept;
       skid_valid <= 1'b0;
       out_tag <= skid_valid ? skid_tag : in_tag;
-      eg_last_shown <= skid_valid ? skid_tag.eop : accept & in_tag.eop;
     end else if (accept) begin
       skid_valid <= 1'b1;
     end
@@ -109,7 +105,7 @@ module egress_stage (
   assign xb_class = out_tag.cls;
   assign xb_nullify = out_tag.nullify;
 
-  // START SLOT RETURN
+  // TAKE OF A LAST BEAT
   assign eg_return = xb_valid & xb_ready & out_tag.eop;
 
   // GRANT AND REQUEST REGISTERS

@@ -37,6 +37,7 @@ module egress_monitor #(
   input  logic [1:0]   ready_mode,
   input  logic [5:0]   gnt_mode,
   input  logic         order_mode,
+  input  logic         back_to_back,
   input  logic         window,
   input  logic         final_check,
   input  int           pulse_count,
@@ -662,6 +663,23 @@ module egress_monitor #(
     return waiting;
   endfunction
 
+  // BACK TO BACK
+  // From the first beat after back_to_back rises, every cycle in which a fully received TLP waits
+  // carries a beat, between TLPs as well as inside them.
+  logic back_seen = 1'b0;
+  int   back_idle = 0;
+
+  task automatic back_to_back_step();
+    if (!back_to_back) begin
+      back_seen = 1'b0;
+    end else if (xb_valid && xb_ready) begin
+      back_seen = 1'b1;
+    end else if (back_seen && backlog()) begin
+      violation(back_idle, $sformatf("idle cycle while a fully received TLP waits and every beat must follow the last (%s)",
+                                     in_tlp ? "inside a TLP" : "between TLPs"));
+    end
+  endtask
+
   // Idle cycles with a backlog are gathered into gaps, each named by the TLP before it and the
   // TLP whose beat ends it. This runs ahead of the beat of the same edge.
   task automatic window_step();
@@ -748,6 +766,7 @@ module egress_monitor #(
       end
     end else begin
       window_step();
+      back_to_back_step();
       grant_step();
       if (pending) begin
         request_step();
@@ -1070,9 +1089,9 @@ module egress_monitor #(
       if (pulses_fired != pulse_count) begin
         fail($sformatf("%0d of %0d grant pulses given", pulses_fired, pulse_count));
       end
-      if (late_starts + extra_starts + stored_idle > 1) begin
-        $display("port %0d: %0d late first beats and %0d starts beyond the commitment after a grant fell, %0d idle cycles inside stored TLPs",
-                 PORT, late_starts, extra_starts, stored_idle);
+      if (late_starts + extra_starts + stored_idle + back_idle > 1) begin
+        $display("port %0d: %0d late first beats and %0d starts beyond the commitment after a grant fell, %0d idle cycles inside stored TLPs, %0d idle cycles where beats must leave back to back",
+                 PORT, late_starts, extra_starts, stored_idle, back_idle);
       end
       if (dllp_ptr != dllp_count) begin
         fail($sformatf("%0d of %0d DLLPs seen", dllp_ptr, dllp_count));

@@ -25,6 +25,7 @@ module rx_strip_tb;
   localparam int OP_FC = 19;
   localparam int OP_MSG = 30;
   localparam int OP_PULSE = 31;
+  localparam int OP_BACK_TO_BACK = 44;
   localparam int WINDOW_MIN = 2000;
   localparam int MAX_MESSAGES = 64;
 
@@ -108,6 +109,7 @@ module rx_strip_tb;
   logic [1:0]   ready_mode [PORTS] = '{default: 2'd1};
   logic [5:0]   gnt_mode [PORTS] = '{default: 6'b010101};
   logic         order_mode [PORTS] = '{default: 1'b0};
+  logic         back_to_back [PORTS] = '{default: 1'b0};
   logic         window = 1'b0;
   logic         final_check = 1'b0;
   logic [1:0]   msg_ready_mode = 2'd1;
@@ -570,6 +572,7 @@ module rx_strip_tb;
       .ready_mode     (ready_mode[p]),
       .gnt_mode       (gnt_mode[p]),
       .order_mode     (order_mode[p]),
+      .back_to_back   (back_to_back[p]),
       .window         (window),
       .final_check    (final_check),
       .pulse_count    (pulse_count[p]),
@@ -932,6 +935,13 @@ module rx_strip_tb;
           end
         end
         OP_ORDER: order_mode[a] = b[0];
+        OP_BACK_TO_BACK: begin
+          for (int p = 0; p < PORTS; p++) begin
+            if (a == PORTS || a == p) begin
+              back_to_back[p] = b[0];
+            end
+          end
+        end
         OP_PULSE: begin
           pulse_class[a] = b[1:0];
           pulse_tag[a] = c[11:0];
