@@ -21,7 +21,6 @@ module buf_ctrl (
   output logic [1:0]   bc_free_class,
   output logic         bc_free_nullified,
   output logic         bc_started,
-  output logic         bc_dropped,
   input  logic [2:0]   bc_gnt,
 
   // SRAM
@@ -46,10 +45,17 @@ module buf_ctrl (
   // SIZES
   localparam int REGION_WORDS = 85;
   localparam int REGION_BEATS = 2 * REGION_WORDS;
-  localparam int RING_SLOTS = 3;                 // per class and half
+  localparam int RING_SLOTS = 5;                 // per class and half
+  localparam int SLOT_BITS = $clog2(RING_SLOTS);
+  localparam int COUNT_BITS = $clog2(RING_SLOTS + 1);
+  localparam int TOTAL_BITS = $clog2(RING_SLOTS + 2);
+  localparam int HELD_BITS = $clog2(2 * RING_SLOTS + 1);
   localparam int EARLY_BEATS = 3;                // at least, of a TLP still arriving unstarted, fetched ahead
 
-  typedef logic [1:0] slot_t;
+  typedef logic [SLOT_BITS-1:0] slot_t;
+  typedef logic [COUNT_BITS-1:0] count_t;
+  typedef logic [TOTAL_BITS-1:0] total_t;
+  typedef logic [HELD_BITS-1:0] held_t;
 
   typedef logic [7:0] beat_ptr_t;                // beat index within a region
 
@@ -62,11 +68,11 @@ module buf_ctrl (
   endfunction
 
   // slot behind the newest beat of a ring
-  function automatic slot_t slot_free(input slot_t head, input logic [1:0] count);
-    logic [2:0] sum;
+  function automatic slot_t slot_free(input slot_t head, input count_t count);
+    logic [SLOT_BITS:0] sum;
 
-    sum = 3'(head) + 3'(count);
-    return (sum >= 3'(RING_SLOTS)) ? slot_t'(sum - 3'(RING_SLOTS)) : slot_t'(sum);
+    sum = (SLOT_BITS+1)'(head) + (SLOT_BITS+1)'(count);
+    return (sum >= (SLOT_BITS+1)'(RING_SLOTS)) ? slot_t'(sum - (SLOT_BITS+1)'(RING_SLOTS)) : slot_t'(sum);
   endfunction
 
   function automatic logic [7:0] word_address(input int cls, input logic [6:0] word);
@@ -92,14 +98,13 @@ module buf_ctrl (
   // a one-beat TLP that failed was never given a descriptor and is dropped here as well
   assign beat_in = bc_valid & ~(bc_sop & bc_eop & bc_bad);
 
-  // A send on bc_start is dropped with the sends before it when its grant has fallen, and the send
-  // right behind a drop is dropped as well, since ct_ctrl learns of the drop a cycle later.
+  // A send that would start while its grant has fallen is dropped with the sends behind it, in the
+  // same cycle as ct_ctrl, which takes the drop from the same state.
   logic       start_in;
   logic       drop_now;
-  logic       drop_next;
   logic [1:0] dropped [3];
 
-  assign start_in = bc_start_valid & ~drop_next & ~drop_now;
+  assign start_in = bc_start_valid & ~drop_now;
 
   always_comb begin
     for (int c = 0; c < 3; c++)
@@ -248,12 +253,12 @@ module buf_ctrl (
   logic [3*RING_SLOTS-1:0][127:0] ahead_lower;
   logic [3*RING_SLOTS-1:0][127:0] ahead_upper;
   slot_t        lower_head  [3];                 // ring slot of the oldest beat
-  logic [1:0]   lower_count [3];
+  count_t       lower_count [3];
   slot_t        upper_head  [3];
-  logic [1:0]   upper_count [3];
-  logic [2:0]   lower_total [3];                 // lower halves in the ring, landing or on the pins
-  logic [2:0]   upper_total [3];
-  logic [2:0]   held        [3];                 // both totals
+  count_t       upper_count [3];
+  total_t       lower_total [3];                 // lower halves in the ring, landing or on the pins
+  total_t       upper_total [3];
+  held_t        held        [3];                 // both totals
 
   // read decided in the last cycle, on the SRAM pins now
   logic         issue;
@@ -315,6 +320,7 @@ module buf_ctrl (
   logic [2:0] beat_stored;                       // ready without the beat on bc_data
   logic [2:0] beat_ready;
   logic [2:0] primed;                            // a first beat may leave
+  logic [5:0] egress_beats;                      // beats of the TLP to leave next
   logic [2:0] cut_here;
 
   always_comb begin
@@ -355,10 +361,12 @@ module buf_ctrl (
       beat_stored[c] = from_lower[c] | from_upper[c] | from_land_lower[c] | from_land_upper[c] | from_copy[c];
       beat_ready[c] = beat_stored[c] | from_bypass[c];
 
-      // A TLP starts only with four beats of its class held, or with at most four stored, which
-      // the registers near the arrival may hold. At one beat a cycle each way a class on egress
-      // gets one read in two cycles, so a read lost near the start would leave a gap inside the TLP.
-      primed[c] = (held[c] >= 3'd4) | (rd_near[c] != '0);
+      // A TLP starts only with four beats of its class held, or all of its beats, or with every
+      // stored beat of its class fetched but those that only a half-word or parked register holds.
+      // At one beat a cycle each way a class on egress gets one read in two cycles, so a read lost
+      // near the start would leave a gap inside the TLP.
+      primed[c] = (held[c] >= held_t'(4)) | (6'(held[c]) >= egress_beats)
+                | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd});
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
     end
   end
@@ -384,10 +392,11 @@ module buf_ctrl (
   logic       last;
 
   // An empty start queue lets the send arrive with its first beat, which keeps cut-through at stage 7.
-  assign arrive_valid = bc_start_valid & ~drop_next;
+  assign arrive_valid = bc_start_valid;
   assign egress_queued = start_valid[0];
   assign egress_valid = start_valid[0] | start_in;
   assign egress_class = egress_queued ? start_class[0] : bc_start_class;
+  assign egress_beats = egress_queued ? start_beats[0] : bc_start_beats;
   assign egress_end_dw = egress_queued ? start_end_dw[0] : bc_start_end_dw;
   assign egress_last = egress_queued ? (sent + 1'b1 == start_beats[0]) : (bc_start_beats == 6'd1);
 
@@ -447,8 +456,6 @@ module buf_ctrl (
       bc_free_class <= '0;
       bc_free_nullified <= 1'b0;
       bc_started <= 1'b0;
-      bc_dropped <= 1'b0;
-      drop_next <= 1'b0;
       in_flight <= '0;
       sent <= '0;
     end else begin
@@ -456,8 +463,6 @@ module buf_ctrl (
         eg_valid <= fire;
       bc_free_valid <= fire & last;
       bc_started <= fire & (sent == '0);
-      bc_dropped <= drop_now;
-      drop_next <= drop_now;
       in_flight <= in_flight + 2'(fire & (sent == '0)) - 2'(eg_return);
       if (fire) begin
         sent <= last ? '0 : sent + 1'b1;
@@ -573,6 +578,7 @@ module buf_ctrl (
   logic [2:0] can_read;
   logic [2:0] held_short;                        // fewer than three after this cycle's take
   logic [2:0] held_low;                          // fewer than four
+  logic [2:0] held_margin;                       // fewer than six
   logic [2:0] on_egress;
   logic [2:0] on_deck;
 
@@ -611,37 +617,42 @@ module buf_ctrl (
       // first beat, the grant and a slot that is open without a take at this edge.
       lower_leaves = load & on_egress[c] & surely_fires[c] & (from_lower[c] | from_land_lower[c]);
       upper_leaves = load & on_egress[c] & surely_fires[c] & (from_upper[c] | from_land_upper[c]);
-      lower_full = (lower_total[c] > 3'(RING_SLOTS)) | (lower_total[c] == 3'(RING_SLOTS)) & ~lower_leaves;
-      upper_full = (upper_total[c] > 3'(RING_SLOTS)) | (upper_total[c] == 3'(RING_SLOTS)) & ~upper_leaves;
+      lower_full = (lower_total[c] > total_t'(RING_SLOTS)) | (lower_total[c] == total_t'(RING_SLOTS)) & ~lower_leaves;
+      upper_full = (upper_total[c] > total_t'(RING_SLOTS)) | (upper_total[c] == total_t'(RING_SLOTS)) & ~upper_leaves;
 
       can_read[c] = (want_lower[c] | want_upper[c]) & ~(want_lower[c] & lower_full) & ~(want_upper[c] & upper_full);
-      held_short[c] = (held[c] < 3'd3) | (held[c] == 3'd3) & (lower_leaves | upper_leaves);
-      held_low[c] = (held[c] < 3'd4) | (held[c] == 3'd4) & (lower_leaves | upper_leaves);
+      held_short[c] = (held[c] < held_t'(3)) | (held[c] == held_t'(3)) & (lower_leaves | upper_leaves);
+      held_low[c] = (held[c] < held_t'(4)) | (held[c] == held_t'(4)) & (lower_leaves | upper_leaves);
+      held_margin[c] = (held[c] < held_t'(6)) | (held[c] == held_t'(6)) & (lower_leaves | upper_leaves);
     end
   end
 
   // READ PRIORITY
   // A class holding fewer than three beats, reads in flight included, reads first, the class on
   // egress ahead of the next started TLP and that ahead of the rest, so that a TLP started in the
-  // cycle of its first beat finds two beats ready. The class on egress holding three beats reads
-  // before the rest running short, but only in a cycle free of writes. With every class at three
-  // beats or more, the same order fills the rings.
+  // cycle of its first beat finds two beats ready. A class on egress whose TLP waits to start for
+  // its beats counts as short. Then the class on egress and the next started TLP read up to four
+  // beats each and the class on egress up to six, and past those the class holding the fewest
+  // beats reads, so that every class keeps the beats with which its next TLP starts.
   //
-  // With one beat a cycle arriving and leaving, reads and writes alternate and the class on
-  // egress holds two or three beats. A read for another class there leaves it a read behind,
-  // and the two writes of a TLP boundary then empty its rings, so such a read waits until the
-  // class on egress holds four.
+  // With one beat a cycle arriving and leaving, reads and writes alternate, so the class on
+  // egress gets one read in two cycles and cannot make up a read given to another class. The
+  // margin of six lets it lose one and still hold the four beats with which its next TLP starts.
   logic [2:0] short;
   logic [2:0] fewest;
   logic [2:0] egress_short;
   logic [2:0] deck_short;
   logic [2:0] egress_low;
+  logic [2:0] deck_low;
+  logic [2:0] egress_margin;
   logic [2:0] candidates;
   logic       urgent;
   logic [2:0] read_pick;
   logic [7:0] read_address;
 
   always_comb begin
+    logic [2:0] level [6];
+
     for (int c = 0; c < 3; c++)
       short[c] = can_read[c] & held_short[c];
 
@@ -649,19 +660,24 @@ module buf_ctrl (
     fewest[1] = can_read[1] & (~can_read[0] | held[1] < held[0]) & (~can_read[2] | held[1] <= held[2]);
     fewest[2] = can_read[2] & (~can_read[0] | held[2] < held[0]) & (~can_read[1] | held[2] < held[1]);
 
-    egress_short = short & on_egress;
+    egress_short = (short | can_read & ~primed & {3{sent == '0}}) & on_egress;
     deck_short = short & on_deck;
     egress_low = can_read & held_low & on_egress;
+    deck_low = can_read & held_low & on_deck;
+    egress_margin = can_read & held_margin & on_egress;
 
-    // Flat form of the order above: each level is taken when no level ahead of it has a class.
-    // A short class can read, so every level past the short ones needs only no short class.
-    candidates = egress_short
-               | (deck_short & {3{~|egress_short}})
-               | (egress_low & {3{~|egress_short & ~|deck_short}})
-               | (short & fewest & {3{~|egress_short & ~|deck_short & ~|egress_low}})
-               | (can_read & on_egress & {3{~|short & ~|egress_low}})
-               | (can_read & on_deck & {3{~|short & ~|(can_read & on_egress)}})
-               | (fewest & {3{~|short & ~|(can_read & on_egress) & ~|(can_read & on_deck)}});
+    level[0] = egress_short;
+    level[1] = deck_short;
+    level[2] = egress_low;
+    level[3] = deck_low;
+    level[4] = egress_margin;
+    level[5] = fewest;
+
+    candidates = '0;
+    for (int k = 5; k >= 0; k--) begin
+      if (level[k] != '0)
+        candidates = level[k];
+    end
 
     urgent = (egress_short != '0) | (deck_short != '0) | (short != '0) & (egress_low == '0);
 
@@ -882,8 +898,8 @@ module buf_ctrl (
         logic      upper_landing_early;
         logic      lower_issue_early;
         logic      upper_issue_early;
-        logic [2:0] lower_cancel;
-        logic [2:0] upper_cancel;
+        total_t    lower_cancel;
+        total_t    upper_cancel;
         beat_ptr_t back_base;
         beat_ptr_t near_base;
         logic [4:0] near_stays;
@@ -993,18 +1009,18 @@ module buf_ctrl (
         upper_landing_early = land_upper[c] & landing_early_upper;
         lower_issue_early = issue_hit[c] & issue_lower & issue_early_lower;
         upper_issue_early = issue_hit[c] & issue_upper & issue_early_upper;
-        lower_cancel = {3{discard_here}} & (3'(ring_early_lower) + 3'(lower_landing_early) + 3'(lower_issue_early));
-        upper_cancel = {3{discard_here}} & (3'(ring_early_upper) + 3'(upper_landing_early) + 3'(upper_issue_early));
-        lower_total[c] <= lower_total[c] + 3'(lower_in) - 3'(lower_out) - lower_cancel;
-        upper_total[c] <= upper_total[c] + 3'(upper_in) - 3'(upper_out) - upper_cancel;
-        held[c] <= held[c] + 3'(lower_in) + 3'(upper_in) - 3'(lower_out) - 3'(upper_out) - lower_cancel - upper_cancel;
+        lower_cancel = {TOTAL_BITS{discard_here}} & (total_t'(ring_early_lower) + total_t'(lower_landing_early) + total_t'(lower_issue_early));
+        upper_cancel = {TOTAL_BITS{discard_here}} & (total_t'(ring_early_upper) + total_t'(upper_landing_early) + total_t'(upper_issue_early));
+        lower_total[c] <= lower_total[c] + total_t'(lower_in) - total_t'(lower_out) - lower_cancel;
+        upper_total[c] <= upper_total[c] + total_t'(upper_in) - total_t'(upper_out) - upper_cancel;
+        held[c] <= held[c] + held_t'(lower_in) + held_t'(upper_in) - held_t'(lower_out) - held_t'(upper_out) - held_t'(lower_cancel) - held_t'(upper_cancel);
 
         if (lower_leaves)
           lower_head[c] <= slot_step(lower_head[c]);
-        lower_count[c] <= lower_count[c] - 2'(lower_leaves) + 2'(lower_stays) - ({2{discard_here}} & ring_early_lower);
+        lower_count[c] <= lower_count[c] - count_t'(lower_leaves) + count_t'(lower_stays) - count_t'({2{discard_here}} & ring_early_lower);
         if (upper_leaves)
           upper_head[c] <= slot_step(upper_head[c]);
-        upper_count[c] <= upper_count[c] - 2'(upper_leaves) + 2'(upper_stays) - ({2{discard_here}} & ring_early_upper);
+        upper_count[c] <= upper_count[c] - count_t'(upper_leaves) + count_t'(upper_stays) - count_t'({2{discard_here}} & ring_early_upper);
       end
     end
   end

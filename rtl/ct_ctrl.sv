@@ -42,7 +42,6 @@ module ct_ctrl #(
   input  logic [1:0]   bc_free_class,
   input  logic         bc_free_nullified,
   input  logic         bc_started,
-  input  logic         bc_dropped,
 
   // UpdateFC requests
   output logic         tx_fc_valid,
@@ -176,19 +175,30 @@ module ct_ctrl #(
 
   // OLDEST ELIGIBLE
   // A TLP sent on bc_start is started by buffer control when its first beat leaves for the egress
-  // register, on a grant that still holds. Sent TLPs that find their grant gone are dropped there,
-  // and bc_dropped puts them back here in their queues.
+  // register, on a grant that still holds. When the oldest sent TLP has not started, no TLP is
+  // in progress ahead of it and its grant has fallen, buffer control drops it and every send
+  // behind it. With bc_started and bc_free_valid of this cycle, the counts here stand as buffer
+  // control's do, so the same drop is taken here in the same cycle, with no send.
+  logic [1:0] sent_class     [2];
   logic       slot_free;
   logic       cpl_first;
   logic       start_now;
   logic [1:0] start_class;
+  logic [1:0] scheduled_now;
+  logic [1:0] waiting_now;
+  logic [1:0] oldest_class;
+  logic       dropping;
 
   assign slot_free = (scheduled < 2'(MAX_STARTED)) | bc_free_valid;
+  assign scheduled_now = scheduled - 2'(bc_free_valid);
+  assign waiting_now = waiting - 2'(bc_started);
+  assign oldest_class = (waiting_now == 2'd2) ? sent_class[1] : sent_class[0];
+  assign dropping = (waiting_now != '0) & (scheduled_now == waiting_now) & ~bc_gnt[oldest_class];
 
   // A head that is arriving in this cycle is younger than every waiting TLP.
   assign cpl_first = (unstarted[1] == '0) | (unstarted[2] != '0) & cpl_older;
 
-  assign start_now = slot_free & (eligible != '0) & ~bc_dropped;
+  assign start_now = slot_free & (eligible != '0) & ~dropping;
 
   // An eligible non-posted or completion TLP has no older posted TLP waiting, so it goes first.
   always_comb begin
@@ -203,39 +213,32 @@ module ct_ctrl #(
   // SENT TLPS NOT YET STARTED
   // The two newest sends, newest first, with the head order as it stood before each. A queue that
   // was empty then had no head to compare, so its next head is the younger one.
-  logic [1:0] sent_class     [2];
   logic       sent_cpl_older [2];
   logic       sent_np_empty  [2];
   logic       sent_cpl_empty [2];
   logic [1:0] back           [3];               // TLPs put back into each queue
   logic       back_any_np;
-  logic [2:0] sent_waiting;                     // a TLP of the class is sent and not started
   logic       back_cpl_older;
   logic       cpl_older_base;                   // cpl_older after this cycle's arrival alone
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       back[c] = '0;
-      if (bc_dropped) begin
-        if (waiting != '0 && sent_class[0] == 2'(c))
+      if (dropping) begin
+        if (sent_class[0] == 2'(c))
           back[c] = back[c] + 2'd1;
-        if (waiting == 2'd2 && sent_class[1] == 2'(c))
+        if (waiting_now == 2'd2 && sent_class[1] == 2'(c))
           back[c] = back[c] + 2'd1;
       end
     end
-  end
-
-  always_comb begin
-    for (int c = 0; c < 3; c++)
-      sent_waiting[c] = (waiting != '0) & (sent_class[0] == 2'(c)) | (waiting == 2'd2) & (sent_class[1] == 2'(c));
   end
 
   // The oldest non-posted or completion TLP put back sets the head order.
   always_comb begin
     logic [1:0] k;
 
-    k = (waiting == 2'd2 && sent_class[1] != 2'd0) ? 2'd1 : 2'd0;
-    back_any_np = bc_dropped & (back[1] != '0 | back[2] != '0);
+    k = (waiting_now == 2'd2 && sent_class[1] != 2'd0) ? 2'd1 : 2'd0;
+    back_any_np = dropping & (back[1] != '0 | back[2] != '0);
     if (sent_class[k[0]] == 2'd1)
       back_cpl_older = sent_cpl_older[k[0]] & ~sent_cpl_empty[k[0]];
     else
@@ -349,9 +352,9 @@ module ct_ctrl #(
           nullified_pending[c] <= 1'b0;
       end
 
-      // A drop puts back every TLP sent and not started, and no send is made in that cycle.
-      if (bc_dropped) begin
-        scheduled <= scheduled - waiting - 2'(bc_free_valid);
+      // A drop puts back every TLP sent and not started.
+      if (dropping) begin
+        scheduled <= scheduled_now - waiting_now;
         waiting <= '0;
       end else begin
         scheduled <= scheduled + 2'(start_now) - 2'(bc_free_valid);
@@ -429,7 +432,7 @@ module ct_ctrl #(
         bc_start_end_dw <= head_end_dw[start_class];
       end
       for (int c = 0; c < 3; c++)
-        bc_req[c] <= head_valid[c] & ~blocked[c] | sent_waiting[c];
+        bc_req[c] <= head_valid[c] & ~blocked[c];
     end
   end
 

@@ -43,7 +43,6 @@ module rx_port #(
   input  logic [1:0]   bc_free_class,
   input  logic         bc_free_nullified,
   input  logic         bc_started,
-  input  logic         bc_dropped,
 
   // TRANSMITTER
   output logic         tx_ack,
@@ -472,7 +471,6 @@ module rx_port #(
     .bc_free_class     (bc_free_class),
     .bc_free_nullified (bc_free_nullified),
     .bc_started        (bc_started),
-    .bc_dropped        (bc_dropped),
     .tx_fc_valid       (tx_fc_valid),
     .tx_fc_class       (tx_fc_class),
     .tx_fc_hdr         (tx_fc_hdr),

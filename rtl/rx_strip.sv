@@ -479,7 +479,6 @@ module rx_strip
   logic [1:0]   bc_free_class     [PORTS];
   logic         bc_free_nullified [PORTS];
   logic         bc_started        [PORTS];
-  logic         bc_dropped        [PORTS];
 
   logic         sram_ce           [PORTS];
   logic         sram_we           [PORTS];
@@ -534,7 +533,6 @@ module rx_strip
       .bc_free_class     (bc_free_class[p]),
       .bc_free_nullified (bc_free_nullified[p]),
       .bc_started        (bc_started[p]),
-      .bc_dropped        (bc_dropped[p]),
       .bc_gnt            (bc_gnt[p]),
       .sram_ce           (sram_ce[p]),
       .sram_we           (sram_we[p]),
@@ -598,7 +596,6 @@ module rx_strip
     .bc_free_class     (bc_free_class[0]),
     .bc_free_nullified (bc_free_nullified[0]),
     .bc_started        (bc_started[0]),
-    .bc_dropped        (bc_dropped[0]),
     .tx_ack            (port_tx_ack[0]),
     .tx_nak            (port_tx_nak[0]),
     .tx_ack_seq        (port_tx_ack_seq[0]),
@@ -698,7 +695,6 @@ module rx_strip
     .bc_free_class     (bc_free_class[1]),
     .bc_free_nullified (bc_free_nullified[1]),
     .bc_started        (bc_started[1]),
-    .bc_dropped        (bc_dropped[1]),
     .tx_ack            (port_tx_ack[1]),
     .tx_nak            (port_tx_nak[1]),
     .tx_ack_seq        (port_tx_ack_seq[1]),
@@ -798,7 +794,6 @@ module rx_strip
     .bc_free_class     (bc_free_class[2]),
     .bc_free_nullified (bc_free_nullified[2]),
     .bc_started        (bc_started[2]),
-    .bc_dropped        (bc_dropped[2]),
     .tx_ack            (port_tx_ack[2]),
     .tx_nak            (port_tx_nak[2]),
     .tx_ack_seq        (port_tx_ack_seq[2]),
@@ -898,7 +893,6 @@ module rx_strip
     .bc_free_class     (bc_free_class[3]),
     .bc_free_nullified (bc_free_nullified[3]),
     .bc_started        (bc_started[3]),
-    .bc_dropped        (bc_dropped[3]),
     .tx_ack            (port_tx_ack[3]),
     .tx_nak            (port_tx_nak[3]),
     .tx_ack_seq        (port_tx_ack_seq[3]),
@@ -998,7 +992,6 @@ module rx_strip
     .bc_free_class     (bc_free_class[4]),
     .bc_free_nullified (bc_free_nullified[4]),
     .bc_started        (bc_started[4]),
-    .bc_dropped        (bc_dropped[4]),
     .tx_ack            (port_tx_ack[4]),
     .tx_nak            (port_tx_nak[4]),
     .tx_ack_seq        (port_tx_ack_seq[4]),
@@ -1098,7 +1091,6 @@ module rx_strip
     .bc_free_class     (bc_free_class[5]),
     .bc_free_nullified (bc_free_nullified[5]),
     .bc_started        (bc_started[5]),
-    .bc_dropped        (bc_dropped[5]),
     .tx_ack            (port_tx_ack[5]),
     .tx_nak            (port_tx_nak[5]),
     .tx_ack_seq        (port_tx_ack_seq[5]),
@@ -1198,7 +1190,6 @@ module rx_strip
     .bc_free_class     (bc_free_class[6]),
     .bc_free_nullified (bc_free_nullified[6]),
     .bc_started        (bc_started[6]),
-    .bc_dropped        (bc_dropped[6]),
     .tx_ack            (port_tx_ack[6]),
     .tx_nak            (port_tx_nak[6]),
     .tx_ack_seq        (port_tx_ack_seq[6]),
@@ -1298,7 +1289,6 @@ module rx_strip
     .bc_free_class     (bc_free_class[7]),
     .bc_free_nullified (bc_free_nullified[7]),
     .bc_started        (bc_started[7]),
-    .bc_dropped        (bc_dropped[7]),
     .tx_ack            (port_tx_ack[7]),
     .tx_nak            (port_tx_nak[7]),
     .tx_ack_seq        (port_tx_ack_seq[7]),

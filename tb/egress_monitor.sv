@@ -284,6 +284,7 @@ module egress_monitor #(
 
   logic        gnt_prev [3] = '{default: 1'b0};
   int          gnt_rise [3] = '{default: 0};
+  int          gnt_fall = 0;                // last edge at which any grant was seen falling
   int          gnt_high_at [3] = '{default: -1};
   logic        fall_active [3] = '{default: 1'b0};
   int          fall_edge [3] = '{default: 0};
@@ -336,6 +337,7 @@ module egress_monitor #(
         gnt_high_at[c] = cycle;
         fall_active[c] = 1'b0;
       end else if (gnt_prev[c]) begin
+        gnt_fall = cycle;
         fall_active[c] = 1'b1;
         fall_edge[c] = cycle - 1;
         fall_flight[c] = open_prev ? FLIGHT_OPEN : FLIGHT_NONE;
@@ -452,7 +454,8 @@ module egress_monitor #(
 
   // STALLS
   // A class granted for more than START_EDGES + 1 edges with a stored eligible TLP waiting must
-  // start a TLP, so the port stays idle for at most START_EDGES + 1 edges.
+  // start a TLP, so the port stays idle for at most START_EDGES + 1 edges. A grant that falls may
+  // take a TLP sent on it before it starts, so the count also begins again at every fall.
   task automatic stall_step();
     int idle_class;
 
@@ -462,7 +465,8 @@ module egress_monitor #(
         int j;
 
         j = next_waiting(c);
-        if (xb_gnt[c] && cycle - gnt_rise[c] > START_EDGES + 1 && stored_waiting(c, j) && eligible_now(c, j)) begin
+        if (xb_gnt[c] && cycle - gnt_rise[c] > START_EDGES + 1 && cycle - gnt_fall > START_EDGES + 1 &&
+            stored_waiting(c, j) && eligible_now(c, j)) begin
           idle_class = c;
         end
       end
