@@ -1814,15 +1814,24 @@ def run_errors():
     link.burst()
     link.tlp(make[6].raw(0b000, 0b11111, 0, 1))
     link.burst_end()
-    cut_by_block(case)
+
+    # ports 0, 2 and 3: TLPs cut short by the next block
+    # Each cut is reported once, with one ERR_COR and one Nak, so the bench lists the messages
+    # in the order of the cuts while it checks the message order.
+    case.control(OP_WAIT, 2250)
+    case.control(OP_MSGORDER, 1)
+    case.listed_messages(cut_by_block(case, 2300) + cut_after_stp(case, 2800))
+    case.control(OP_WAIT, 3300)
+    case.control(OP_MSGORDER, 0)
     case.finish()
     return case
 
 
-def tlp_cut_by_sync(link, tlp, sync, cut_at):
+def tlp_cut_by_sync(link, tlp, sync, cut_at, egress="must", align=True):
     """A TLP whose words stop after cut_at DW and the rest of their block, followed by a block
     with the invalid sync header sync. The Receiver Error is the cut TLP's own."""
-    link.to_block()
+    if align:
+        link.to_block()
     seq = link.tx_seq
     link.tlp(tlp, cut="reset", cut_at=cut_at, lost=True)
     while link.word_in_block or link.pending:
@@ -1831,17 +1840,13 @@ def tlp_cut_by_sync(link, tlp, sync, cut_at):
         link._gap_check()
         link._word([IDL] * 4, sync, i == 0)
         link.valid_run += 1
-    link.rx.tlp(tlp, seq, "good", "framing", "must", link.burst_base, link.tags)
+    link.rx.tlp(tlp, seq, "good", "framing", egress, link.burst_base, link.tags)
 
 
-def cut_by_block(case):
+def cut_by_block(case, start):
     """Ports 0, 2 and 3 each send a posted TLP of 100 DW cut ten words in, by an ordered-set block,
-    a block with sync header 00 and one with 11, and then its replay. Each cut is reported once,
-    with one ERR_COR and one Nak, so the bench lists the three messages in the order of the cuts
-    while it checks the message order."""
-    start = 2300
-    case.control(OP_WAIT, start - 50)
-    case.control(OP_MSGORDER, 1)
+    a block with sync header 00 and one with 11, and then its replay. Returns the messages of the
+    cuts in order."""
     order = []
     for k, (p, sync) in enumerate(((0, 0b01), (2, 0b00), (3, 0b11))):
         link = case.links[p]
@@ -1860,9 +1865,36 @@ def cut_by_block(case):
         link.tlp(tlp)
         link.burst_end()
         order.append((p, SEV_COR))
-    case.listed_messages(order)
-    case.control(OP_WAIT, start + 400)
-    case.control(OP_MSGORDER, 0)
+    return order
+
+
+def cut_after_stp(case, start):
+    """Ports 0, 2 and 3 each send posted TLPs whose STP token lies in DW3 and then in DW2 of a data
+    block's last word, cut by the next block: an ordered-set block, a block with sync header 00
+    and one with 11. Each cut TLP is replayed under its own number before the next. In DW3 the
+    TLP has no beat before the cut and in DW2 only its first, so none of it leaves, and each cut
+    is still that TLP's Receiver Error and Nak. Returns the messages of the cuts in order."""
+    order = []
+    for k, (p, sync) in enumerate(((0, 0b01), (2, 0b00), (3, 0b11))):
+        link = case.links[p]
+        make = link.make
+        link.wait(start + 150 * k)
+        link.idle_blocks(2)
+        link.burst()
+        for position in (3, 2):
+            seq = link.tx_seq
+            tlp = make.make("MWr64", 8)
+            link.to_block()
+            link.idle(12 + position)
+            if sync == 0b01:
+                link.tlp(tlp, cut="framing", cut_at=4 - position, egress="never")
+            else:
+                tlp_cut_by_sync(link, tlp, sync, 4 - position, egress="never", align=False)
+            link.tx_seq = seq
+            link.tlp(tlp)
+            order.append((p, SEV_COR))
+        link.burst_end()
+    return order
 
 
 def run_rxreset():

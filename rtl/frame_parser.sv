@@ -77,7 +77,7 @@ module frame_parser (
   logic        wait_ordered_set;         // after a reset or a cut, until an ordered-set block
 
   logic tlp_running;
-  logic tlp_started;                     // a beat of the running TLP is marked, so a cut ends it
+  logic tlp_started;                     // a beat of the running TLP is marked, so a reset cut ends it
   logic busy;
   logic cut_frame;
   logic cut_tlp;
@@ -88,7 +88,7 @@ module frame_parser (
   assign tlp_started = tlp_running && !tlp_first;
   assign busy        = tlp_running || dllp_half;
   assign cut_frame   = word_ok && !rf_cut && busy && other_start;
-  assign cut_tlp     = cut_frame && tlp_started;
+  assign cut_tlp     = cut_frame && tlp_running;
   assign continuing  = word_ok && !rf_cut && !other_start && tlp_running;
   assign scan        = word_ok && !rf_cut && !wait_ordered_set && (data_start || (in_block && !block_start));
 

@@ -93,15 +93,24 @@ module seq_check (
   logic malformed;
   logic overflow;
   logic forward;
+  logic last;
+
+  // The equal flag is cleared at every last beat. A TLP cut right after its STP token
+  // arrives as a last beat with no first beat, which must then forward nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n || last) begin
+      equal_held <= 1'b0;
+    end else if (valid_s4 && sop_s4) begin
+      equal_held <= seq_equal;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      equal_held <= 1'b0;
       duplicate_held <= 1'b0;
       malformed_held <= 1'b0;
       overflow_held <= 1'b0;
     end else if (valid_s4 && sop_s4) begin
-      equal_held <= seq_equal;
       duplicate_held <= seq_duplicate;
       malformed_held <= td_malformed;
       overflow_held <= td_overflow;
@@ -125,7 +134,6 @@ module seq_check (
   assign forward = equal && !malformed && !overflow;
 
   // VERDICT
-  logic last;
   logic passed;
 
   assign last = valid_s4 && eop_s4;
