@@ -569,15 +569,19 @@ was dropped. A sixth finding showed no fault (R35).
        fail (run record *Bench resets and the shift-mode inputs*). Open as a
        weakness of the APB port at power-up.
    * - R38
-     - A block with sync header 01, 00 or 11 that starts right after an STP
-       token in DW3 of a block's last word cuts a TLP that has no beat marked
-       yet. The cut is reported as a Receiver Error outside a TLP, with no
+     - A block with sync header 01, 00 or 11 that started right after an STP
+       token in DW3 of a block's last word cut a TLP that had no beat marked
+       yet. The cut was reported as a Receiver Error outside a TLP, with no
        Nak, where the specification gives a TLP cut short a Nak. Found on a
        scratch bench of ``rx_port``.
      - low
-     - Not changed in the design. The transmitter's replay timer recovers
-       the TLP without the Nak.
-     - none. Open as a weakness of the framing path.
+     - ``frame_parser`` counts the cut as the TLP's once its STP token is
+       taken, and ``seq_check`` clears its held sequence match at every last
+       beat. The cut's last beat then reaches the Data Link actions and the
+       error record but is not forwarded, and NEXT_RCV_SEQ is not advanced.
+     - bench run errors, ports 0, 2 and 3 (the STP token in DW3 and in DW2
+       of a block's last word, cut by each kind of block, then replayed under
+       the same number).
    * - R39
      - The APB side sends a transfer again after a core reset when the reset
        was seen within three ``apb_clk`` edges of the send and the answer is

@@ -664,8 +664,8 @@ Framing Tokens for 128b/130b encoding).
        start.
 
 An ordered-set block or a block with an invalid sync header (00 or 11) inside a
-TLP cuts the TLP short, with one Receiver Error for that TLP, and parsing
-resumes at the next data block.
+TLP, from its STP token on, cuts the TLP short, with one Receiver Error for that
+TLP, and parsing resumes at the next data block.
 
 LCRC and nullified TLPs
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -453,8 +453,10 @@ order:
    scheduled unless NAK_SCHEDULED is set.
 
 A TLP cut short by a framing error or an ordered-set block is discarded like
-one with a bad LCRC, with a Nak unless NAK_SCHEDULED is set. A TLP cut short by
-an rx reset or link down is discarded silently.
+one with a bad LCRC, with a Nak unless NAK_SCHEDULED is set. The rule holds
+from the TLP's STP token on, and a TLP cut before its first beat (STP token in
+DW3 of a block's last word) forwards no beat. A TLP cut short by an rx reset or
+link down is discarded silently.
 
 Stage 5 holds one beat, so the verdict of an older TLP is never formed in the
 same cycle as a younger TLP's first beat. The verdict advances NEXT_RCV_SEQ at
@@ -1595,7 +1597,10 @@ port.
        framing faults between and inside TLPs, and port 3 several errors in one
        TLP. Ports 4 to 7 exercise masks, severity, the first error pointer and
        header log, and a closed virtual bridge, and all eight meet on the
-       message output.
+       message output. Ports 0, 2 and 3 then have TLPs cut short by an
+       ordered-set block and by blocks with sync header 00 and 11, ten words
+       in and with the STP token in DW3 and in DW2 of a block's last word,
+       each replayed, while the bench checks the message order.
    * - ``+test=rxreset``
      - Port 3 has its rx reset inside a long TLP at eight word offsets while
        the other ports carry traffic.

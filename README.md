@@ -144,11 +144,10 @@ Open:
 - Weaknesses listed in the design review: a link-down pulse shorter than 32
   core_clk cycles breaks the credit and sequence state (R36), and an APB transfer
   begun in the first 4 apb_clk cycles of the power-up reset meets the bridge's
-  undefined start-up state (R37); the interface specification rules both out. A
-  block that cuts a TLP right after its STP token in DW3 gives no Nak (R38), the
-  APB retry at a core reset can perform an access twice (R39), the FIFO's read
-  hold after a core reset is tested only without late synchronizer flops (R40),
-  and two bench cases rest on fixed clock and pipeline timing (R41).
+  undefined start-up state (R37); the interface specification rules both out.
+  The APB retry at a core reset can perform an access twice (R39), the FIFO's
+  read hold after a core reset is tested only without late synchronizer flops
+  (R40), and two bench cases rest on fixed clock and pipeline timing (R41).
 - With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
   so the read rings of two plus two beats per class do not cover every mix of
   lengths at that size (planned size 8).
