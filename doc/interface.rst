@@ -1044,12 +1044,23 @@ Where requests meet
        first access cycle, the edge at which the bridge takes it.
    * - APB transfer waiting for the core when ``core_rst_n`` is asserted
      - A transfer waits for the core from the edge at which the bridge takes
-       it. When ``core_rst_n`` falls one ``apb_clk`` cycle or more after that
-       edge and before the transfer has completed, the transfer ends after
-       the reset with PSLVERR, and a read returns 0. A write that reached its
-       register before the reset is cleared by the reset. When ``core_rst_n``
-       falls from 3 ns before that edge to one cycle after it, the transfer
-       either completes normally after the reset or ends with PSLVERR.
+       it until the core answers, at most 23 ns (2.3 ``apb_clk`` cycles)
+       after that edge. The request toggle passes its two-flop synchronizer
+       by the second ``core_clk`` edge after the take edge (the third when the
+       first flop resolves late), and the answer is registered 4 cycles later
+       for the strip's own registers and 2p + 6 cycles later for those of
+       port p, down the register chain and back, which is 23 cycles for
+       port 7. A transfer that the core has answered when ``core_rst_n``
+       falls ends normally with that answer, after the release if the bridge
+       sees the reset first. A read returns the data from before the reset,
+       and a write is cleared by the reset. A transfer still waiting for the
+       answer when the reset reaches the bridge, two or three ``core_clk``
+       edges after ``core_rst_n`` falls, ends after the reset with PSLVERR,
+       and a read returns 0. A write that reached its register first is
+       cleared by the reset. When ``core_rst_n`` falls from 3 ns before the
+       take edge to one ``apb_clk`` cycle after it, a transfer still waiting
+       can instead be sent again after the release and then completes
+       normally.
    * - APB transfer in the first ``apb_clk`` cycle after ``core_rst_n`` rises
      - It waits with PREADY low while the bridge still sees the reset, then
        completes normally, with data read after the reset.
