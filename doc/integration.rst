@@ -30,9 +30,9 @@ Region              x (um)               y (um)                                 
 ==================  ===================  =====================================  ==========================================
 north cap           0 to 153             952.16 to 976.16                       clock muxes, APB bridge, reset
                                                                                 synchronizers, north pins
-partition, port p   0 to 78.138          837.12 - 119.02p to 952.14 - 119.02p   ``rx_port`` (78.138 x 115.02 um) with a
+partition, port p   0 to 75.600          837.12 - 119.02p to 952.14 - 119.02p   ``rx_port`` (75.600 x 115.02 um) with a
                                                                                 4 um channel below it
-top channel         79.138 to 117.984    0 to 952.16                            buffer control and egress stage of each
+top channel         76.600 to 117.984    0 to 952.16                            buffer control and egress stage of each
                                                                                 port, ``core_clk`` trunk
 SRAM, port p        117.984 to 151.234   852.62 - 119.02p to 936.62 - 119.02p   ``fakeram7_256x256`` (33.25 x 84 um) in
                                                                                 R0, pins facing west

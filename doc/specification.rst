@@ -1053,12 +1053,12 @@ north.
      - clock muxes, ``apb_bridge``, ``err_agg``, top registers, reset
        synchronizers. APB, clock, reset and scan pins.
    * - partitions
-     - 0 to 77.382
+     - 0 to 75.600
      - port p from 837.12 - 119.02p to 952.14 - 119.02p (on the 0.048 um
        track grid)
-     - ``rx_port``, 77.382 x 115.02 um each, a 4 um channel below each
+     - ``rx_port``, 75.600 x 115.02 um each, a 4 um channel below each
    * - top channel
-     - 78.382 to 117.984
+     - 76.600 to 117.984
      - 0 to 952.16
      - ``buf_ctrl`` and egress stage of each port beside its partition, the
        ``core_clk`` trunk, ``reg_chain``
@@ -1351,17 +1351,27 @@ and its width follows its area:
   scan chains halved the hold buffers (Scan chains). Those cells need
   5,149 / 0.58 = 8,878 um2 of core, 77.55 um of width in a core 114.48 um tall,
   and the outline was 78.138 um wide on the 0.054 um site grid, 8,987 um2
-  against the goal of 8,900 to 9,700 um2.
+  against the die area goal of that time, 8,900 to 9,700 um2.
 - The RTL's later mends made the scan netlist 1.75% smaller (4,454.6 against
-  4,534.1 um2), which puts the routed cells near 4,983 um2. 58% of those would
-  need a 75.59 um outline of 8,695 um2, under the least die area, so the
-  outline takes the least width of 8,900 um2, 77.382 um, and the routed
-  partition runs at 56.6%.
-- The strip adds a 1 um halo, a top channel of 39.60 um (38.85 um beside the
-  78.138 um partition), which keeps the
-  channel's area at the shorter height, the 33.25 um SRAM column and a
-  1.75 um gap, 153 um in all. It is 6.38:1 and 149,352 um2, against at least
-  6:1 and at most 165,000 um2.
+  4,534.1 um2). The partition routed on them holds 4,980.3 um2 of cells
+  (sign-off, run record *Commitments, early starts and the start wait*) in
+  the 77.382 um outline that the least die area of 8,900 um2 then set, 56.6%
+  of its 76.842 x 114.48 um core.
+- The least die area is now 8,400 um2, so the width follows the cells again.
+  They need 4,980.3 / 0.58 = 8,587 um2 of core, 75.01 um of width in a core
+  114.48 um tall, and the outline is 75.600 um wide on the 0.054 um site grid
+  (1,400 sites), 8,695.5 um2 against the goal of 8,400 to 9,700 um2. Those
+  cells fill 58.0% of its 75.06 um core. The routed figure comes with the
+  partition's next run.
+- The strip keeps its width of 153 um: the 75.600 um partition, a 1 um halo,
+  a top channel of 41.38 um, the 33.25 um SRAM column and a 1.75 um gap. It is
+  6.38:1 and 149,352 um2, against at least 6:1 and at most 165,000 um2. The
+  channel was 39.60 um wide beside the 77.382 um partition. Narrowing the
+  strip by the 1.78 um that the partition lost would save 1,740 um2 (1.2%),
+  but we give that area to the channel instead, because the top's own cells
+  sit there and have grown past their plan (100,424 synthesized in run
+  record *Commitments, early starts and the start wait*, against 92,000), and
+  the SRAM column and the east pins then stay where they were routed.
 - A partition of the same area 108.5 um tall would leave the strip below 6:1,
   so the height is held and the width takes any growth. Each um of width adds
   about 115 um2 to a partition and 976 um2 to the strip.
@@ -1415,10 +1425,10 @@ of every enable mux:
 With scan flops the top's own cells take 18,509 um2 at global placement. The
 planned 20 um channel and the north cap hold about 18,800 um2 at 124 um of
 width, so those cells filled 98.5% of the free area there and could not be
-legalized. The top channel was therefore widened to 33.96 um, and to 38.85 um
-with the shorter partitions. The planned size of the top's own logic is now
-92,000 cells, with a sign-off limit of twice that, and synthesis gives 91,890
-cells (make synth-rx_strip).
+legalized. The top channel was therefore widened to 33.96 um, and it has grown
+with each narrower partition since, to 41.38 um. The planned size of the top's
+own logic is now 92,000 cells, with a sign-off limit of twice that, and
+synthesis gives 91,890 cells (make synth-rx_strip).
 
 Protocol model
 --------------

@@ -18,14 +18,11 @@ set sdc_shift constraints/rx_port_shift.sdc
 
 # FLOORPLAN
 # The height is set for the strip's ratio: eight partitions of 115.02 um with 4 um channels
-# under a 24 um north cap make the strip 976.2 um tall, 6.38 times its 153 um width. The
-# width follows the routed area, down to the specification's least die area of 8,900 um2:
-# the 5,072 um2 of the last route scaled by the scan netlist's area (4,454.6 against
-# 4,534.1 um2) give 4,983 um2, which at 58% of a core 114.48 um tall would need 75.05 um
-# of core, so the outline takes the least width of that area, 77.38 um rounded up to the
-# site, and the utilization comes out near 56.7%.
+# under a 24 um north cap make the strip 976.16 um tall, 6.38 times its 153 um width. The
+# width follows the routed cells at 58%: the 4,980.3 um2 of the last route need 75.01 um of
+# a core 114.48 um tall, which with the margins rounds up to 1,400 sites of 0.054 um.
 set partition_height 115.02
-set partition_width_min 77.382
+set partition_width_min 75.600                 ;# the scan netlist alone would give a narrower outline
 set core_margin 0.27                           ;# keeps the rails' ends and their vias inside the outline
 set utilization 0.58
 set tap_distance 25

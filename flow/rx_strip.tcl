@@ -18,7 +18,7 @@ set sdc_shift constraints/rx_strip_shift.sdc
 
 # FLOORPLAN
 set ports 8
-set die_width 153.0                            ;# partition 77.38, halo 1, top channel 39.60, SRAM 33.25, gap 1.75
+set die_width 153.0                            ;# partition 75.60, halo 1, top channel 41.38, SRAM 33.25, gap 1.75
 set core_margin 0.27                           ;# keeps the rails' ends and their vias inside the outline
 set north_cap_height 24.0
 set partition_channel 4.0                      ;# between partitions, under the 10 um limit

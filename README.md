@@ -34,8 +34,10 @@ Both levels are laid out again on this RTL in one run (record *Commitments,
 early starts and the start wait*). The partition reads
 **SIGNOFF PASS** (26 passed), setup +19.0 ps at SS and hold +0.8 ps at FF, its
 two chains shift, and its hand-off views were written and read back from it.
-Its utilization stays under 58% since the specification's least die area sets
-its outline (signoff/pending).
+It routed at 56.6% of its core on the outline that the least die area of
+8,900 um2 then set. With the least area now at 8,400 um2, the outline is set
+from its routed cells at 58% again (75.600 x 115.02 um) for the next run, which
+gives the routed figure (signoff/pending).
 
 The top's global route on this RTL has no overflow, with setup +23.4 ps at SS
 and hold +10.0 ps at FF in the flow's own reports. Its detailed route, final stage, sign-off (with the tool rows), scan
@@ -75,9 +77,9 @@ partition under the top from the netlists and SPEF of both levels.
 | core_clk stages | root 45 ps, trunk 330 ps, tap 30 ps, branch 180 ps | root 51.0 ps and trunk 333.2 to 339.5 ps, **over their shares**; partitions' taps 24.7 to 28.0 ps and branches 175.7 to 176.3 ps (mean 158.6 to 159.1 ps); the top's leaves 66.6 to 137.3 ps behind taps of 33.2 to 87.1 ps with their balancing delay | scripts/check_clock_insertion.tcl |
 | SLVT share | at most 28% of cells | 3.5% of the partition, 4.5% of the top, 3.8% in all | scripts/check_cells.tcl |
 | static IR drop | 0.75% in a partition, 2.25% at the top | 0.34% in the partition; top (08fc8a6) 1.62% VDD and 1.07% VSS | signoff rx_port, rx_strip (ir) |
-| partition utilization | 58% | 57.1% placed in sign-off's figure; the own check's routed count is pending (signoff/pending) | signoff rx_port |
-| partition die area | 8,900 to 9,700 um2 | 8,900.5 um2 (77.382 x 115.02 um) | signoff rx_port |
-| strip outline | at most 165,000 um2, at least 6:1 | 149,352 um2, 6.38:1 (153 x 976.16 um) | make check-floorplan-rx_strip |
+| partition utilization | 58% | 57.1% placed in sign-off's figure on the 77.382 um outline; the outline is set for 58% and the routed figure comes with the next run (signoff/pending) | signoff rx_port |
+| partition die area | 8,400 to 9,700 um2 | set for the next run: 8,695.5 um2 (75.600 x 115.02 um); 8,900.5 um2 (77.382 x 115.02 um) in the last run | make check-floorplan-rx_port |
+| strip outline | at most 165,000 um2, at least 6:1 | set for the next run: 149,352 um2, 6.38:1 (153 x 976.16 um), with a top channel of 41.38 um beside the 75.600 um partitions | make check-floorplan-rx_port |
 | partition cells | about 24,000 | 24,941 synthesized, 29,583 placed | signoff rx_port |
 | top's own cells | about 92,000; limit 184,000 synthesized | 100,424 synthesized on this RTL, 123,156 instances at global route; 111,412 routed at 08fc8a6 | synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
 | top's shift-path hold buffers | below 2% of the top's instances | **5,121**, 4.16% of 123,156 at global route on this RTL; functional 2,053 and SRAM inputs 32 | make hold-buffers (scripts/count_hold_buffers.tcl) |
@@ -129,7 +131,8 @@ Open:
 - core_clk shares: the trunk (333.2 to 339.5 ps against 330 ps) and the root stage
   (51.0 ps against 45 ps) miss their shares on three routes, though the insertion
   (593.7 ps) meets 595 ps (signoff/pending).
-- The partition's utilization under the least die area (signoff/pending).
+- The partition's routed utilization on the outline set for 58%, which the
+  next run measures (signoff/pending).
 - The ECO stage is not a step of `make signoff`: it runs on the partition
   (`make eco-rx_port`), and the clean rebuild left no violation for it at either
   level.
