@@ -273,7 +273,8 @@ module egress_monitor #(
   assign pending = must_done < must_total || in_tlp;
 
   // GRANTS, REQUESTS AND ORDER
-  localparam int START_EDGES = 3;        // last high grant edge to the first beat it started
+  localparam int START_EDGES = 2;        // last high grant edge to the first beat it started
+  localparam int STALL_EDGES = 4;        // idle edges allowed with a granted stored TLP waiting
   localparam int REQUEST_SETTLE = 40;    // STP capture to the request it moves, align_buf full
   localparam int STORED_CYCLES = 40;     // capture of the last word to its beat in the buffer
   localparam int FAULT_LINES = 6;
@@ -453,8 +454,8 @@ module egress_monitor #(
   endfunction
 
   // STALLS
-  // A class granted for more than START_EDGES + 1 edges with a stored eligible TLP waiting must
-  // start a TLP, so the port stays idle for at most START_EDGES + 1 edges. A grant that falls may
+  // A class granted for more than STALL_EDGES edges with a stored eligible TLP waiting must start
+  // a TLP, so the port stays idle for at most STALL_EDGES edges. A grant that falls may
   // take a TLP sent on it before it starts, so the count also begins again at every fall.
   task automatic stall_step();
     int idle_class;
@@ -465,14 +466,14 @@ module egress_monitor #(
         int j;
 
         j = next_waiting(c);
-        if (xb_gnt[c] && cycle - gnt_rise[c] > START_EDGES + 1 && cycle - gnt_fall > START_EDGES + 1 &&
+        if (xb_gnt[c] && cycle - gnt_rise[c] > STALL_EDGES && cycle - gnt_fall > STALL_EDGES &&
             stored_waiting(c, j) && eligible_now(c, j)) begin
           idle_class = c;
         end
       end
     end
     stall_edges = idle_class >= 0 ? stall_edges + 1 : 0;
-    if (stall_edges > START_EDGES + 1 && stall_told != next_waiting(idle_class) + MAX_TLPS * idle_class) begin
+    if (stall_edges > STALL_EDGES && stall_told != next_waiting(idle_class) + MAX_TLPS * idle_class) begin
       fail($sformatf("port idle for %0d edges while class %0d is granted and its TLP %0d (arrival %0d) waits stored and eligible",
                      stall_edges, idle_class, next_waiting(idle_class), x_arrival[idle_class][next_waiting(idle_class)]));
       stall_told = next_waiting(idle_class) + MAX_TLPS * idle_class;
