@@ -620,33 +620,67 @@ was dropped. A sixth finding showed no fault (R35).
      - Not changed. The cases must be worked out again after such a change.
      - none. Open as a weakness of the bench.
    * - R42
-     - A start slot comes back only when the crossbar takes the last beat of
-       the TLP in flight, and a start sent early on that take reaches the pins
+     - A start slot came back only when the crossbar took the last beat of
+       the TLP in flight, and a start sent early on that take reached the pins
        two cycles after it. A TLP of one beat between two others therefore
-       leaves one idle cycle behind it. No start can close that gap without
-       leaving two TLPs committed behind one that the crossbar has not taken
-       when the grant falls (Interface specification, Requests and grants).
+       left one idle cycle behind it.
      - medium
-     - Not changed in the design. The workload figure counts these cycles
-       with those of R43 (signoff/pending).
-     - bench run workload (figure). Open as a conflict between the commitment
-       after a grant falls and the goal of 1000 beats per 1,000 cycles.
+     - A TLP starts when its first beat enters the egress beat register, on
+       its grant and with at most two TLPs in flight counting the take at the
+       same edge, which comes straight from ``xb_ready``. One-beat TLPs leave
+       back to back and the commitment after a grant falls holds. A TLP sent
+       on a grant that falls before its start is dropped in the same cycle on
+       both sides of the partition boundary.
+     - bench run egress (one-beat TLPs of all classes, alone and between TLPs
+       of 2 to 6 beats, with the back-to-back check), run egress's commitment
+       cases.
    * - R43
      - With one beat a cycle arriving and leaving, the SRAM alternates writes
-       and reads, and the class on egress gets one read in two cycles. A TLP
-       waits for four beats of its class before it leaves, which moves the
-       read shortfall from inside TLPs to between them: over 80 seeds of the
-       workload generator (a scratch set, seed 2 being the committed run) 6
-       idle cycles inside stored TLPs remained on 6 seeds, against 31 with a
-       wait for three beats and 133 with none, and the figure read 987 to 994.
-       The committed run has none and reads 989.
+       and reads, and the class on egress gets one read in two cycles, so it
+       cannot make up a read given to another class. A TLP that waits for its
+       beats at its start then leaves idle cycles between TLPs, and one whose
+       next beat the SRAM still has to deliver leaves a gap inside it.
      - medium
-     - Not changed further. Read rings of four beats a half (about 6,100
-       more flops in the top) let the class on egress ride out a lost read:
-       a scratch variant of the RTL read 992 to 998 over the same 80 seeds
-       with 2 idle cycles inside stored TLPs, and 997 to 999 with 12 when the
-       start waits for three beats. A parked word that keeps its lower half
-       (about 1,000 flops) would remove the forced write that the class's next
-       beat causes. Neither is in the design or its layout.
-     - bench run workload (seed 2 only). Open as a weakness of the buffer at
-       full rate both ways.
+     - Read rings of five beats a half, a start wait of four beats or all of
+       the TLP's own or every beat the SRAM holds of its class, and a read
+       order that keeps the class on egress at six beats and every other
+       class at the four its next TLP needs. The committed workload run reads
+       999. Over 40 seeds of the workload generator (a scratch set, seeds 2
+       to 41), rings of three with these rules read 993 to 997 with a gap
+       inside a stored TLP on one seed, rings of four 996 to 999 with one
+       such gap, rings of five 996 to 1000 with none and 100 idle cycles in
+       320 port windows of 3,100 cycles, and rings of eight 999 to 1000 with
+       20. The idle cycles left fall between TLPs, mostly where the next
+       class holds fewer than four beats after a stretch at full rate both
+       ways, or where the next beat of a short TLP moves from its half-word
+       register into the SRAM at its start.
+     - bench run workload (figure). Open: the goal of 1000 is not met
+       (signoff/pending).
+   * - R44
+     - A TLP is chosen one cycle before it can start, so a grant that is high
+       for one cycle starts no TLP, and a TLP chosen on a grant that falls is
+       dropped and costs two cycles. Under grants that toggle every cycle the
+       port can stay idle while another class holds its grant. The bench's
+       stall check therefore counts its idle edges again from every grant
+       fall, which leaves such a stall unchecked.
+     - low
+     - Not changed. The interface specification states both.
+     - none. Open as a weakness of the start and of the bench.
+   * - R45
+     - ``xb_ready`` enters the start decision in ``buf_ctrl`` without a
+       register, since the take at an edge frees a slot at the same edge.
+       The path from the 450 ps input delay runs through the start decision
+       into the egress beat register's clock gate and the read pointers.
+     - medium
+     - Not changed. The layout of the top times it at every corner.
+     - none yet. Open until the top is signed off on this RTL.
+   * - R46
+     - No directed bench case reproduces a gap inside a stored 33-beat
+       posted TLP behind a long run of one-beat TLPs, as reported for the RTL
+       before the change of R43. A case of 2,000 one-beat TLP beats followed
+       by 24 such TLPs, paced by the workload's credit model, showed no gap on
+       that RTL either, so it was not kept.
+     - low
+     - Not changed. The stored-TLP check of every run fails such a gap
+       wherever a run produces one.
+     - none. Open as a weakness of the bench.

@@ -446,28 +446,27 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - out
      - core_clk
      - with ``bc_eop``: the TLP failed after its first beat
+   * - ``bc_discard``
+     - 1
+     - out
+     - core_clk
+     - with ``bc_bad``: the failed TLP was never sent, discard it
    * - ``bc_start_valid``
      - 1
      - out
      - core_clk
-     - start egress of the oldest not yet started TLP of ``bc_start_class``,
-       given only while that class's ``bc_gnt`` is high
-   * - ``bc_start_early``
-     - 1
-     - out
-     - core_clk
-     - with ``bc_start_valid``: an early start, which holds only with
-       ``bc_release`` in the next cycle
+     - send the oldest unsent TLP of ``bc_start_class`` for its start, given
+       only while that class's ``bc_gnt`` is high
    * - ``bc_start_class``
      - 2
      - out
      - core_clk
-     - class of the start
+     - class of the send
    * - ``bc_start_beats``
      - 6
      - out
      - core_clk
-     - beats of the started TLP (1 to 34), as announced at its first beat
+     - beats of the sent TLP (1 to 34), as announced at its first beat
    * - ``bc_start_end_dw``
      - 2
      - out
@@ -488,7 +487,8 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - in
      - core_clk
      - one pulse per started TLP, when its last beat has left the buffer into
-       the beat select register (``eg_data``), which returns its credits
+       the egress beat register (``eg_data``), which returns its credits and
+       its send slot
    * - ``bc_free_class``
      - 2
      - in
@@ -499,18 +499,12 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - in
      - core_clk
      - the freed TLP left nullified, return no credit
-   * - ``bc_release``
+   * - ``bc_started``
      - 1
      - in
      - core_clk
-     - one pulse per started TLP, in the cycle after the crossbar takes its
-       last beat, which gives back its start slot
-   * - ``bc_last_shown``
-     - 1
-     - in
-     - core_clk
-     - the beat on the ``xb_`` pins is a TLP's last beat (``xb_valid`` and
-       ``xb_eop``, from a copy register)
+     - one pulse per started TLP, in the cycle after its first beat entered
+       ``eg_data``
    * - ``tx_ack``, ``tx_nak``, ``tx_ack_seq``
      - 1, 1, 12
      - out
@@ -569,23 +563,28 @@ crosses the boundary in one cycle.
 
 - The ``bc_`` stream carries every beat of every TLP that passed the stage-5
   gate, at most one beat per cycle, in order within each class.
-- A start names either a TLP already stored, in part or whole, or the TLP whose
+- A send names either a TLP already stored, in part or whole, or the TLP whose
   first beat is on ``bc_`` in the same cycle (cut-through). ``buf_ctrl``
-  executes starts in the order given.
-- At most two TLPs are started and not yet released, the one in flight and
-  the next, which is taken while the first is in flight. ``ct_ctrl`` counts a
-  ``bc_release`` of the current cycle, so a start can follow in every cycle.
-- With both slots held and ``bc_last_shown`` high, ``ct_ctrl`` may send an
-  early start of a stored TLP. It holds only when ``bc_release`` is high in
-  the next cycle, that is when the crossbar took the last beat at the start's
-  edge. ``buf_ctrl`` then executes it and ``ct_ctrl`` counts it, and otherwise
-  both drop it. No start is sent in that next cycle.
+  starts sent TLPs in the order given. A TLP starts when its first beat is
+  loaded into ``eg_data``, in a cycle in which its class's ``bc_gnt`` is high
+  and fewer than two TLPs are started and not yet taken by the crossbar, a
+  TLP whose last beat is taken at that edge not counting (``xb_ready`` enters
+  this decision directly).
+- At most two TLPs are sent and not yet freed. ``ct_ctrl`` counts a
+  ``bc_free_valid`` of the current cycle, so a send can follow in every
+  cycle.
+- When the oldest sent TLP has not started, no TLP is in progress ahead of it
+  and its class's ``bc_gnt`` is low, ``buf_ctrl`` drops it and every send
+  behind it, and in the same cycle ``ct_ctrl``, which reads the same state
+  from its own counts, ``bc_started`` and ``bc_free_valid``, puts them back at
+  the heads of their queues and sends nothing.
 - ``bc_bad`` with ``bc_eop`` marks a TLP that failed after its first beat (LCRC
-  failure, nullified by the transmitter, or cut short). If it has not been
-  started by that cycle, ``buf_ctrl`` discards it and ``ct_ctrl`` drops its
-  descriptor. ``ct_ctrl`` never starts a TLP in the cycle its bad last beat is
-  on ``bc_``, and never starts a one-beat bad TLP.
-- A started TLP whose last beat carries ``bc_bad`` ends on egress at that beat
+  failure, nullified by the transmitter, or cut short). A TLP that was never
+  sent by that cycle is discarded (``bc_discard``): ``buf_ctrl`` drops its
+  beats and ``ct_ctrl`` its descriptor. A TLP sent once and dropped again is
+  kept and later leaves nullified. ``ct_ctrl`` never sends a TLP in the cycle
+  its bad last beat is on ``bc_``, and never sends a one-beat bad TLP.
+- A sent TLP whose last beat carries ``bc_bad`` ends on egress at that beat
   with ``xb_nullify``, even when fewer beats arrived than
   ``bc_start_beats`` announced. It is freed with ``bc_free_nullified`` high.
 - ``bc_req`` is registered from the descriptor state.
@@ -757,20 +756,29 @@ a TLP and may keep it high without a request, which is how a cut-through TLP
 leaves in 8 cycles.
 
 A TLP of class c is started only while ``xb_gnt_p[c]``, registered once at the
-top, is high, so the last start on the grant is made at the edge after the last
-edge at which ``xb_gnt_p[c]`` was sampled high. A TLP is in flight from its
-start until its last beat is taken, and one whose last beat is taken at that
-edge no longer counts. The next TLP is started while the current one is in
-flight, so after ``xb_gnt_p[c]`` falls the port can still send one more TLP of
-class c, and the crossbar must take it. Its first beat appears either within 3
-cycles after the last edge at which ``xb_gnt_p[c]`` was sampled high, or right
-behind the TLP that was in flight then, which can be up to one maximum TLP (34
-beats) later plus the cycles in which ``xb_ready_p`` is low.
+top, is high: its first beat is loaded into the port's egress beat register in
+a cycle in which that copy is high, so the last start on the grant is made at
+the edge after the last edge at which ``xb_gnt_p[c]`` was sampled high. A TLP is
+in flight from its start until its last beat is taken. A TLP starts only with
+fewer than two TLPs in flight, one whose last beat is taken at the start's edge
+not counting, so after ``xb_gnt_p[c]`` falls the port can still send one more
+TLP of class c behind the one in flight, and the crossbar must take it. Its
+first beat appears either within 2 cycles after the last edge at which
+``xb_gnt_p[c]`` was sampled high, or right behind the TLP that was in flight
+then, which can be up to one maximum TLP (34 beats) later plus the cycles in
+which ``xb_ready_p`` is low. Since a take frees its slot at the same edge, TLPs
+of every length, one beat included, leave back to back.
 
-A TLP's first beat reaches the pins within 3 cycles of its start unless it
-follows the TLP started before it. While its class is granted, a stored TLP's
-first beat may also wait for four beats of its class to be read from the SRAM,
-so that the TLP leaves without a gap.
+The port chooses a TLP one cycle before it can start it. A TLP chosen on a
+grant that falls before the start, or while the TLP waits behind the one in
+flight or for its beats, is not started and waits for its grant again. A grant
+high for one cycle therefore starts no TLP. After any grant falls, the next
+start can take two cycles more.
+
+A TLP's first beat reaches the pins at the edge after its start unless
+``xb_ready_p`` holds the TLP before it. A stored TLP starts once four beats of
+its class have been read from the SRAM, or all of its own beats, or every beat
+of its class that the SRAM holds, so that the TLP leaves without a gap.
 
 A port starts TLPs in this order:
 
@@ -781,13 +789,6 @@ A port starts TLPs in this order:
   such a posted TLP waits.
 - When several granted classes have an eligible TLP, the oldest by arrival
   starts first.
-
-A slot comes back when the crossbar takes the last beat of the TLP in flight.
-While that beat is on the pins, the port sends the start of the TLP after the
-next at once, and the start holds only if the crossbar takes the beat at the
-same edge. Its first beat then shows two cycles after that edge, so TLPs of two
-beats or more can leave back to back, and a TLP of one beat between two others
-leaves one idle cycle behind it.
 
 Transmitter requests
 --------------------

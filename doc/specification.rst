@@ -106,7 +106,7 @@ Top
   beat arrives, from the beat and the class's half-word register, unless a
   class running short of beats needs the read, in which case the word is
   parked. Each access is decided a cycle ahead and driven onto the macro from
-  registers. Each class reads ahead into two rings of three beats, one for
+  registers. Each class reads ahead into two rings of five beats, one for
   lower and one for upper halves. A TLP whose egress has caught up with its arrival
   takes its beat from the half-word register or through the bypass from
   ``bc_`` to the beat select register. Every beat register is behind a clock
@@ -194,11 +194,10 @@ Two rules keep the request and grant out of this path:
 - Grant ahead. The crossbar raises a class's grant ahead of its TLPs and holds
   it as a level, so a cut-through TLP starts without a request and grant round
   trip.
-- The next TLP is started while the current one is in flight (at most two are
-  started and not yet released), so TLPs can leave back to back. A slot comes back
-  only when the crossbar takes a last beat, and a start sent early while that
-  beat is on the pins holds only if the beat is taken at the start's edge. A
-  TLP of one beat between two others therefore leaves one idle cycle behind it.
+- The next TLP is started while the current one is in flight. A TLP starts when
+  its first beat enters the egress beat register, with at most two in flight
+  counting the take of a last beat at the same edge, so TLPs leave back to
+  back at one beat a cycle.
 
 The LCRC verdict is formed in the cycle of the last beat at stage 5, so the last
 beat is never held back for it. A TLP that fails after its egress has begun
@@ -310,27 +309,33 @@ it is decided, and the decision counts reads in flight. Each class keeps its
 fetched beats in two rings of three registers, one for lower halves and one for
 upper halves, so that every register loads from one fixed half of the read data
 and needs no input mux. Both beats of a word read are kept, the one not yet
-needed in its class's ring. A class holding fewer than three beats, counting
-reads in flight, reads first: the class on egress, then the class of the next
-started TLP. The class on egress holding fewer than four comes next, in a cycle
-with no word to write, and only then the other classes short of three, the one
-holding the fewest first. With every class at three beats or more, the same
-order fills the rings. A TLP that is still arriving and not yet started is
+needed in its class's ring. Reads are given in this order, counting beats held
+and in flight:
+
+- the class on egress holding fewer than three beats, or whose TLP waits to
+  start for its beats, then the class of the next sent TLP holding fewer than
+  three,
+- the class on egress and then the class of the next sent TLP up to four beats,
+- the class on egress up to six beats,
+- the class holding the fewest beats, which fills the rings.
+
+A TLP that is still arriving and not yet sent is
 fetched no further than the word that holds its third beat, because a discard
 takes its beats back, and a parked word is never fetched before it is written.
 
 With one beat a cycle arriving and leaving, writes and reads alternate, and the
 class on egress gets one read in two cycles, enough to keep pace but not to
-make up a read lost near a TLP's start. While its class is granted, a TLP's
-first beat therefore leaves only once four beats of its class are held or in
-flight, or once at most four are stored, which the registers near the arrival
-may hold. A TLP committed after its grant fell leaves at once.
+make up a read given to another class. The margin of six beats lets it lose one
+read and still hold the four beats with which its next TLP starts. A TLP starts
+only once four beats of its class are held or in flight, or all of its own
+beats, or every beat of its class that the SRAM holds, the rest waiting in a
+half-word or parked register.
 
 The egress beat is a one-hot AND-OR select over the rings, the two halves of
 the word landing from the SRAM, the half-word registers (an even beat that
 egress has caught up with) and ``bc_data`` (the bypass).
 
-Each port holds the following 128-bit beat registers at the top, 3,584 data
+Each port holds the following 128-bit beat registers at the top, 5,120 data
 flops in all.
 
 .. list-table::
@@ -350,8 +355,8 @@ flops in all.
      - 1
      - the upper beat of a parked word, with its class and address
    * - read rings
-     - 18
-     - three lower and three upper beats per class
+     - 30
+     - five lower and five upper beats per class
    * - SRAM write data
      - 2
      - the word of the SRAM command register
@@ -363,7 +368,7 @@ flops in all.
      - the ``xb_data`` output register and its skid register
 
 Every register of this table, or group that always loads together, has its own
-``clk_gate`` with ``scan_mode`` as its test enable, 18 in ``buf_ctrl`` and 2 in
+``clk_gate`` with ``scan_mode`` as its test enable, 37 in ``buf_ctrl`` and 2 in
 the egress stage per port. The gate replaces the enable mux in front of each
 data flop. Why this keeps up with one beat a cycle is shown under Sizes and
 margins, SRAM access rate.
@@ -1211,7 +1216,7 @@ leaves. Over any window of n cycles in which a beats arrive and e beats leave:
 With a and e at most n, writes and reads together need at most n + 1.5
 accesses, so the read side falls at most about 3 beats behind. The framing
 overhead (STP token, LCRC, DLLPs and the gearbox gap) leaves cycles without an
-arriving beat, which give the slack to recover. Up to six beats held per class
+arriving beat, which give the slack to recover. Up to ten beats held per class
 and the parked word ride out the deficit in the meantime, and cover the two
 cycles between a read's decision and its data.
 
@@ -1247,6 +1252,13 @@ the workload figure, measured by bench run workload on each variant:
    * - 3 + 3, registered SRAM command (built, commit 7f5d553)
      - yes
      - 1000
+   * - 3 + 3, the workload of four in five TLPs 4k+1 DW long, start wait of
+       four beats (built, commit 0c32244)
+     - yes
+     - 989
+   * - 5 + 5, that workload, start wait by length, read order above
+     - yes
+     - 999
 
 Clock budget
 ~~~~~~~~~~~~
@@ -1387,8 +1399,8 @@ core and the routed cell area moves by about 1% from one pass to the next.
 The top's own cells sit in the top channel and the north cap. The estimate of
 13,000 cells, about 2,000 um2, left room for only a few 128-bit registers per
 port, each of which counts eight times. Full rate needs more of them (Design
-review, R3 and R9). The beat registers listed under SRAM access are 3,584 data
-flops a port and 28,672 in the strip, and the top's own logic is several times
+review, R3 and R9). The beat registers listed under SRAM access are 5,120 data
+flops a port and 40,960 in the strip, and the top's own logic is several times
 its estimate even with write priority, the read rings and a clock gate in place
 of every enable mux:
 
@@ -1423,14 +1435,20 @@ of every enable mux:
      - 33,486
      - 216
      - 15,504 um2
+   * - read rings of five and five beats, the start at the egress register
+     - 123,795
+     - 46,305
+     - 312
+     - 21,500 um2
 
 With scan flops the top's own cells take 18,509 um2 at global placement. The
 planned 20 um channel and the north cap hold about 18,800 um2 at 124 um of
 width, so those cells filled 98.5% of the free area there and could not be
 legalized. The top channel was therefore widened to 33.96 um, and it has grown
 with each narrower partition since, to 41.38 um. The planned size of the top's
-own logic is now 92,000 cells, with a sign-off limit of twice that, and
-synthesis gives 91,890 cells (make synth-rx_strip).
+own logic is now 92,000 cells, with a sign-off limit of twice that. The read
+rings of five beats a half, which the workload figure needs, bring synthesis to
+123,795 cells (make synth-rx_strip).
 
 Protocol model
 --------------
@@ -1561,9 +1579,9 @@ grants, ``xb_ready`` and the APB accesses, and predicts the ``xb_`` beats, the
 writes them to ``tests/cases``, where the bench reads them.
 
 The self-checking top-level testbench (``tb/rx_strip_tb.sv``) is written from
-this specification by an author other than the RTL's and compares the strip
-against the model. It has seven runs, well under the 40 s allowed for all of
-them. Each run drives all eight ports at once, with its own scenario on each
+this specification, apart from the RTL, and compares the strip against the
+model. It has eight runs, which take about 34 s together against the 40 s
+allowed. Each run drives all eight ports at once, with its own scenario on each
 port.
 
 .. list-table::
@@ -1635,8 +1653,10 @@ port.
      - Order and commitments at the crossbar: a write waiting ungranted with
        63 to 128 discarded or departed TLPs between it and a read or a
        completion, a read arriving against a waiting completion, completions
-       and one-beat reads stored with ``xb_ready`` low when a grant falls, and
-       one-cycle grants over partly stored TLPs and one-beat reads.
+       and one-beat reads stored with ``xb_ready`` low when a grant falls,
+       one-cycle grants over partly stored TLPs and one-beat reads, and stored
+       one-beat TLPs of all classes, alone and between TLPs of 2 to 6 beats,
+       which must leave back to back once every class is granted.
 
 The tests B1 to B10 from the protocol model belong to the run ``dll`` and B11
 to the run ``errors``.
@@ -1647,9 +1667,11 @@ which every port has a backlog and is granted and ready, with a mix of TLPs
 from one to 34 beats in all three classes, four in five of them 4k+1 DW long.
 The goal is 1000. The monitor of every run fails an idle cycle inside a TLP
 whose last word was captured 40 cycles or more before, a second TLP of a class
-behind the TLP in flight after the class's grant falls, and a committed TLP's
-first beat later than 3 cycles after the grant's last edge unless it follows the
-TLP in flight.
+behind the TLP in flight after the class's grant falls, a first beat later than
+2 cycles after the grant's last edge unless it follows the TLP in flight, and a
+port idle for more than 4 cycles while a class granted for longer, with no
+grant fall in that time, has a stored eligible TLP waiting. Where a case asks
+for it, an idle cycle while a fully received TLP waits also fails.
 
 Besides the sign-off command, the project's own scripts check the capture-flop
 skew and the cut-through latency on all eight placed instances, the ``rx_clk``
@@ -1661,13 +1683,14 @@ the floorplan in CI.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL under rtl/ is frozen as of commit a3853c1, the last change to it. At
-that point the bench passes from a zero start, from random starts and from all
-ones, the partition's synthesized and final netlists pass it from the same
-starts, and the final netlist matches the RTL register by register (signoff
-rx_port, runs/11_partition_second_pass.rst). Coverage is 100% of lines and
-branches at both levels. From here on, a change to the RTL needs a reason from
-a report, a review row or a failing test, named in its commit.
+The RTL under rtl/ was frozen at commit a3853c1. At that point the bench passed
+from a zero start, from random starts and from all ones, the partition's
+synthesized and final netlists passed it from the same starts, and the final
+netlist matched the RTL register by register (signoff rx_port, run record
+*Partition second pass*). Coverage is 100% of lines and branches at both levels.
+Since then, every change to the RTL has a reason from a report, a review row or
+a failing test, named in its commit, and each is followed by a run of both
+levels.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -21,34 +21,28 @@ copies and the trunk's layers*).
 
 ## State
 
-The RTL at this commit holds the mends of the eight defects found after the last
-layout (run records *RTL defects and the partition rebuilt on them* and
-*Commitments, early starts and the start wait*), and every bench run passes at
-both levels. A start slot comes back only when the crossbar takes the last beat
-of the TLP in flight, the next start is sent early on that take, and a TLP waits
-for four beats of its class before it leaves, so that no gap opens inside a
-stored TLP. The workload therefore reads 989 beats per 1,000 cycles against the
-goal of 1000 (signoff/pending; design review, R42 and R43).
+The RTL at this commit holds the mends of the defects found after the last
+layouts (run records *RTL defects and the partition rebuilt on them* and
+*Commitments, early starts and the start wait*, and the changes since), and
+every bench run passes at both levels. A TLP starts when its first beat enters
+the egress beat register, on its grant and with at most two TLPs in flight,
+counting the take of a last beat at the same edge, so one-beat TLPs leave back
+to back and the commitment after a grant falls holds. The read rings hold five
+beats a half, and the workload reads 999 beats per 1,000 cycles against the
+goal of 1000 (signoff/pending; design review, R43). A TLP cut right after its
+STP token is now Nak'd.
 
-Both levels are laid out again on this RTL in one run (record *Commitments,
-early starts and the start wait*). The partition reads
-**SIGNOFF PASS** (26 passed), setup +19.0 ps at SS and hold +0.8 ps at FF, its
-two chains shift, and its hand-off views were written and read back from it.
-It routed at 56.6% of its core on the outline that the least die area of
-8,900 um2 then set. With the least area now at 8,400 um2, the outline is set
-from its routed cells at 58% again (75.600 x 115.02 um) for the next run, which
-gives the routed figure (signoff/pending).
+Neither level is laid out on this RTL yet. The last layouts are those of
+record *Commitments, early starts and the start wait* on commit 0c32244, where
+the partition read **SIGNOFF PASS** (26 passed) and the top reached global
+route with no overflow, and of the clean rebuild of commit 08fc8a6 (record
+*Clean rebuild of both levels*), where `rx_strip` read **SIGNOFF OPEN** on the
+tool rows alone. The top's detailed route on commit 0c32244 was stopped, since
+the RTL changed under it. The partition's outline is set from its routed cells
+at 58% again (75.600 x 115.02 um) for the next run.
 
-The top's global route on this RTL has no overflow, with setup +23.4 ps at SS
-and hold +10.0 ps at FF in the flow's own reports. Its detailed route, final stage, sign-off (with the tool rows), scan
-shift, own checks and hand-off views had not ended when this commit landed, so
-the top's figures below (other than its synthesized cells and hold buffers) and
-the layout picture are still those of the clean rebuild of commit 08fc8a6 on the
-RTL before the mends (record *Clean rebuild of both levels*), where `rx_strip`
-read **SIGNOFF OPEN** on the tool rows alone.
-
-**Release 1.0 is not yet cut.** It waits for the top's sign-off and hand-off
-views on this RTL and for the open items below.
+**Release 1.0 is not yet cut.** It waits for a run of both levels on this RTL,
+with sign-off and hand-off views at both, and for the open items below.
 
 The scripted ECO stage (`make eco-rx_port`, `make eco-rx_strip`) is not a step of
 the build or of CI. It last ran on the signed-off partition of commit d050c1c
@@ -56,16 +50,17 @@ the build or of CI. It last ran on the signed-off partition of commit d050c1c
 
 ## Targets
 
-The partition's figures and the throughput are from the run of record *Commitments,
-early starts and the start wait* on this RTL. The top's figures are still those of
-the clean rebuild of commit 08fc8a6, on the RTL before the mends, unless the row
-names another. Timing is at SS with 5%
+The throughput and the top's synthesized cells are from this commit (make bench,
+make synth-rx_strip). The partition's other figures are from the run of record
+*Commitments, early starts and the start wait* on commit 0c32244, and the
+top's from the clean rebuild of commit 08fc8a6, both on earlier RTL, unless the
+row names another. Timing is at SS with 5%
 OCV and 30 ps uncertainty, on extracted parasitics. The flat checks read every
 partition under the top from the netlists and SPEF of both levels.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| egress throughput per port | 1000 beats per 1000 cycles | **989**, below the goal (signoff/pending) | signoff rx_port, bench run workload |
+| egress throughput per port | 1000 beats per 1000 cycles | **999**, below the goal (signoff/pending) | make bench, run workload |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port, every stage meets setup at SS | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +19.0 ps at SS, hold +0.8 ps at FF | signoff rx_port |
 | top setup and hold | 0 ps | func: setup +7.8 ps at SS, +174.3 ps at TT, +246.3 ps at FF; hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: setup +949.4 ps at SS, hold +1.0 ps at FF | signoff rx_strip (slack) |
@@ -80,9 +75,9 @@ partition under the top from the netlists and SPEF of both levels.
 | partition utilization | 58% | 57.1% placed in sign-off's figure on the 77.382 um outline; the outline is set for 58% and the routed figure comes with the next run (signoff/pending) | signoff rx_port |
 | partition die area | 8,400 to 9,700 um2 | set for the next run: 8,695.5 um2 (75.600 x 115.02 um); 8,900.5 um2 (77.382 x 115.02 um) in the last run | make check-floorplan-rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | set for the next run: 149,352 um2, 6.38:1 (153 x 976.16 um), with a top channel of 41.38 um beside the 75.600 um partitions | make check-floorplan-rx_port |
-| partition cells | about 24,000 | 24,941 synthesized, 29,583 placed | signoff rx_port |
-| top's own cells | about 92,000; limit 184,000 synthesized | 100,424 synthesized on this RTL, 123,156 instances at global route; 111,412 routed at 08fc8a6 | synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
-| top's shift-path hold buffers | below 2% of the top's instances | **5,121**, 4.16% of 123,156 at global route on this RTL; functional 2,053 and SRAM inputs 32 | make hold-buffers (scripts/count_hold_buffers.tcl) |
+| partition cells | about 24,000 | 25,204 synthesized on this RTL; 24,941 synthesized and 29,583 placed on commit 0c32244 | make synth-rx_port, signoff rx_port |
+| top's own cells | about 92,000; limit 184,000 synthesized | **123,795** synthesized on this RTL, over the plan for the read rings of five beats a half (Specification, Outline); 123,156 instances at global route on commit 0c32244; 111,412 routed at 08fc8a6 | make synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
+| top's shift-path hold buffers | below 2% of the top's instances | **5,121**, 4.16% of 123,156 at global route on commit 0c32244; functional 2,053 and SRAM inputs 32 | make hold-buffers (scripts/count_hold_buffers.tcl) |
 | scan shift through every chain | every chain | 2 of 2 partition chains; 8 of 8 strip chains (08fc8a6) (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 4 of 4 in the strip's (lines 70, 73, 74 and 85): every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
 | power | none | 10.46 mW a partition; 207.9 mW for the strip (08fc8a6) | signoff rx_port, rx_strip |
@@ -96,9 +91,11 @@ and the top's setup and hold.
 
 ## Closed and open
 
-Closed on this RTL: every bench run, coverage and mutants at both levels; the
-partition's layout, sign-off (gate-level runs, power and IR drop among them), scan
-shift and hand-off views.
+Closed on this RTL: every bench run; coverage and mutants at both levels in CI.
+
+Closed on commit 0c32244 (record *Commitments, early starts and the start
+wait*): the partition's layout, sign-off (gate-level runs, power and IR drop
+among them), scan shift and hand-off views.
 
 Closed on the RTL before the mends (clean rebuild of commit 08fc8a6): the
 partition's sign-off; the top's stitch, clock tree and global route
@@ -112,14 +109,15 @@ rebuild of both levels from a clean checkout; the hand-off views (`make handoff`
 
 Open:
 
-- The top's detailed route, sign-off, scan shift, own checks and hand-off views
-  on this RTL, which the run of record *Commitments, early starts and the start
-  wait* had not reached or ended when this commit landed.
-- The throughput goal: 989 beats per 1,000 cycles against 1000, from the idle
-  cycle behind a one-beat TLP under the commitment after a grant falls (R42) and
-  from the SRAM's alternating writes and reads at full rate both ways (R43), where
-  idle cycles inside stored TLPs remain on other seeds of the workload generator
-  (signoff/pending).
+- A run of both levels on this RTL, with sign-off, scan shift, own checks and
+  hand-off views at both.
+- The throughput goal: 999 beats per 1,000 cycles against 1000, from the SRAM's
+  alternating writes and reads at full rate both ways (R43), and 996 to 1000
+  over other seeds of the workload generator (signoff/pending).
+- A grant high for one cycle starts no TLP, and grants that toggle every cycle
+  can stall another granted class, which the bench's stall check leaves
+  unchecked (R44). `xb_ready` enters the start decision without a register
+  (R45), which the top's next layout times.
 - Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
@@ -150,10 +148,12 @@ Open:
   undefined start-up state (R37); the interface specification rules both out.
   The APB retry at a core reset can perform an access twice (R39), the FIFO's
   read hold after a core reset is tested only without late synchronizer flops
-  (R40), and two bench cases rest on fixed clock and pipeline timing (R41).
-- With `DESC_ENTRIES` = 6 the workload shows single idle cycles inside stored TLPs,
-  so the read rings of two plus two beats per class do not cover every mix of
-  lengths at that size (planned size 8).
+  (R40), two bench cases rest on fixed clock and pipeline timing (R41), and no
+  directed case reproduces the gap once reported inside a stored 33-beat TLP
+  behind a long run of one-beat TLPs (R46).
+- With `DESC_ENTRIES` = 6 the workload showed single idle cycles inside stored
+  TLPs on an earlier RTL with read rings of two plus two beats per class; that
+  size (planned size 8) was not run on this RTL.
 - Four surviving mutants that no legal stimulus reaches, listed in the design review.
 
 ## Tools
