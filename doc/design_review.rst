@@ -296,10 +296,11 @@ arrival, so it did not hold. What it does leave is R24.
 Surviving mutants
 -----------------
 
-Seven mutants survived the bench in the sign-off's mutants item, the last in
-the draw on the RTL with the mended buffer control. Each got a directed test
-where a legal stimulus can reach it. The other four stay as listed misses with
-the reason below, and the design was not changed for any of them.
+Ten mutants survived the bench in the sign-off's mutants item, the last three
+in the draw on the RTL with the start at the egress register. Each got a
+directed test where a legal stimulus can reach it. The other five stay as
+listed misses with the reason below, and the design was not changed for any of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +324,28 @@ the reason below, and the design was not changed for any of them.
      - bench run errors, port 0: non-posted TLPs leave until the count is 4,
        then 8 are held with the grant low and one more must overflow its
        header credits at a count of 12 and be dropped and reported. Killed.
+   * - strip
+     - ``arriving_started`` of port 4 inverted in the discard of a failed TLP
+       never sent
+     - bench run egress, every port: a TLP of 2 to 4 beats with a bad LCRC and
+       its good replay stored on an ungranted class, which is then granted.
+       The failed copy must never leave. Killed.
+   * - strip
+     - the empty completion queue of port 7 read as not empty in the record of
+       a send, unless a completion arrives in that cycle
+     - bench run egress, every port: a read arrives into empty non-posted and
+       completion queues behind a stored write, is sent behind it, and is
+       dropped when its grant falls after a completion arrived. With both
+       classes granted at once, the read must start first. Killed.
+   * - strip
+     - bit 5 of port 6's read distance after a discard inverted in its
+       compare with the small counts
+     - None as a failure. The counts are formed again from the distance in
+       the next cycle, so the mutant can only keep a beat that sits in a
+       register copy near the arrival from leaving for one cycle after a
+       discard of its class. Such a beat has just arrived, and the interface
+       lets ``xb_valid_p`` fall inside a TLP whose next beat has not arrived
+       yet, so no check can tell the delay from a cut-through gap.
    * - strip
      - bit 5 of the header limit of port 6 restarted at link down
      - None within the interface. The bit is the advertised header credits

@@ -2690,6 +2690,66 @@ def egress_back_to_back(case, start, between):
     return grant + total + 50
 
 
+def egress_discard_unsent(case, start):
+    """A TLP of 2 to 4 beats with a bad LCRC, then its good replay, on a class that stays ungranted
+    until both are stored: the failed copy was never sent, so it is discarded and never leaves."""
+    end = start
+    for p, link in enumerate(case.links):
+        cls = (P, NP, CPL)[p % 3]
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        replay_after_failure(link, [link.make.sized(cls, 2 + p % 3)], extra=0, egress="never")
+        link.burst_end()
+        link.rx.assume_drained()
+        end = max(end, captured_by(link, mark, start))
+    case.control(OP_WAIT, end + 40)
+    case.control(OP_GNT, 8, 3, 1)
+    case.control(OP_WAIT, end + 80)
+    case.control(OP_GNT, 8, 3, 0)
+    return end + 90
+
+
+def egress_drop_keeps_order(case, start):
+    """A read arrives into empty non-posted and completion queues behind a stored 34-beat write.
+    The posted and non-posted classes are granted, so the read is sent behind the write, and a
+    completion arrives while the write leaves. The non-posted grant falls before the read starts,
+    which drops it, and then both the non-posted and completion classes are granted at once: the
+    read, the older, must start first."""
+    end = start
+    for p, link in enumerate(case.links):
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.make("MWr64", 128, td=True))
+        link.tlp(link.make.make("MRd32", 1))
+        link.burst_end()
+        end = max(end, captured_by(link, mark, start))
+    grant = end + 40
+    for link in case.links:
+        link.wait(grant + 4)
+        link.burst()
+        link.tlp(link.make.make("Cpl", 0))
+        link.burst_end()
+        link.rx.assume_drained()
+    case.control(OP_WAIT, grant)
+    case.control(OP_GNT, 8, P, 1)
+    case.control(OP_GNT, 8, NP, 1)
+    case.control(OP_WAIT, grant + 20)
+    case.control(OP_GNT, 8, NP, 0)
+    both = grant + 70
+    case.control(OP_WAIT, both)
+    for p in range(PORTS):
+        case.control(OP_ORDER, p, 1)
+    case.control(OP_GNT, 8, NP, 1)
+    case.control(OP_GNT, 8, CPL, 1)
+    case.control(OP_WAIT, both + 30)
+    for p in range(PORTS):
+        case.control(OP_ORDER, p, 0)
+    case.control(OP_GNT, 8, 3, 0)
+    return both + 40
+
+
 def run_egress():
     case = Case("egress", 11)
     case.power_up()
@@ -2717,6 +2777,10 @@ def run_egress():
     ends = [egress_head_after_departed(case, p, now, between, NP if p < 4 else CPL)
             for p, between in enumerate((64, 65, 100, 128) * 2)]
     now = max(ends)
+
+    # A failed TLP never sent is discarded, and a drop on a fallen grant keeps the arrival order.
+    now = egress_discard_unsent(case, now + 20)
+    now = egress_drop_keeps_order(case, now + 20)
 
     # Stored TLPs of one beat, alone and between longer ones, leave back to back.
     now = egress_back_to_back(case, now + 20, between=False)
