@@ -364,9 +364,11 @@ module buf_ctrl (
       // A TLP starts only with four beats of its class held, or all of its beats, or with every
       // stored beat of its class fetched but those that only a half-word or parked register holds.
       // At one beat a cycle each way a class on egress gets one read in two cycles, so a read lost
-      // near the start would leave a gap inside the TLP.
+      // near the start would leave a gap inside the TLP. A TLP right behind one of its own class
+      // keeps that stream's pace and needs three.
       primed[c] = (held[c] >= held_t'(4)) | (6'(held[c]) >= egress_beats)
-                | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd});
+                | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd})
+                | (held[c] >= held_t'(3)) & eg_valid & eg_eop & (eg_class == 2'(c));
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
     end
   end
@@ -631,9 +633,10 @@ module buf_ctrl (
   // A class holding fewer than three beats, reads in flight included, reads first, the class on
   // egress ahead of the next started TLP and that ahead of the rest, so that a TLP started in the
   // cycle of its first beat finds two beats ready. A class on egress whose TLP waits to start for
-  // its beats counts as short. Then the class on egress and the next started TLP read up to four
-  // beats each and the class on egress up to six, and past those the class holding the fewest
-  // beats reads, so that every class keeps the beats with which its next TLP starts.
+  // its beats counts as short. Then the class on egress, the next started TLP and every other
+  // class read up to four beats each, the class on egress then up to six, and past those the
+  // class holding the fewest beats reads, so that every class keeps the beats with which its
+  // next TLP starts.
   //
   // With one beat a cycle arriving and leaving, reads and writes alternate, so the class on
   // egress gets one read in two cycles and cannot make up a read given to another class. The
@@ -651,7 +654,7 @@ module buf_ctrl (
   logic [7:0] read_address;
 
   always_comb begin
-    logic [2:0] level [6];
+    logic [2:0] level [7];
 
     for (int c = 0; c < 3; c++)
       short[c] = can_read[c] & held_short[c];
@@ -670,11 +673,12 @@ module buf_ctrl (
     level[1] = deck_short;
     level[2] = egress_low;
     level[3] = deck_low;
-    level[4] = egress_margin;
-    level[5] = fewest;
+    level[4] = can_read & held_low & fewest;
+    level[5] = egress_margin;
+    level[6] = fewest;
 
     candidates = '0;
-    for (int k = 5; k >= 0; k--) begin
+    for (int k = 6; k >= 0; k--) begin
       if (level[k] != '0)
         candidates = level[k];
     end
