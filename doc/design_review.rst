@@ -664,21 +664,26 @@ was dropped. A sixth finding showed no fault (R35).
        beats at its start then leaves idle cycles between TLPs, and one whose
        next beat the SRAM still has to deliver leaves a gap inside it.
      - medium
-     - Read rings of five beats a half, a start wait of four beats or all of
-       the TLP's own or every beat the SRAM holds of its class, and a read
-       order that keeps the class on egress at six beats and every other
-       class at the four its next TLP needs. The committed workload run reads
-       999. Over 40 seeds of the workload generator (a scratch set, seeds 2
-       to 41), rings of three with these rules read 993 to 997 with a gap
-       inside a stored TLP on one seed, rings of four 996 to 999 with one
-       such gap, rings of five 996 to 1000 with none and 100 idle cycles in
-       320 port windows of 3,100 cycles, and rings of eight 999 to 1000 with
-       20. The idle cycles left fall between TLPs, mostly where the next
-       class holds fewer than four beats after a stretch at full rate both
-       ways, or where the next beat of a short TLP moves from its half-word
-       register into the SRAM at its start.
-     - bench run workload (figure). Open: the goal of 1000 is not met
-       (signoff/pending).
+     - Read rings of five beats a half; a start wait of four beats of the
+       class, three right behind a TLP of the same class, or all of the TLP's
+       own or every beat of its class that the SRAM holds; a read order that
+       brings the class on egress, the next sent TLP's class and then every
+       other class to four beats before the class on egress reads on to six.
+       The committed workload run reads 999. Over 80 seeds of the workload
+       generator (a scratch set, seeds 2 to 81) the figure reads 998 to 1000
+       with 109 idle cycles in 640 port windows of 3,100 cycles, against 996
+       to 1000 and 217 without the three-beat start and the order to four. One
+       idle cycle inside a stored TLP remains, on seed 57 in every variant
+       tried: the TLP's last beat waited in its half-word register until its
+       class's next beat arrived, went into a parked word and a forced write,
+       and had left every register copy before its read could land. On 40 of
+       those seeds, with the order and start rules before the three-beat
+       start, rings of three read 993 to 997, of four 996 to 999 and of eight
+       999 to 1000 with 20 idle cycles. A start wait of three beats for every
+       TLP gave 40 idle cycles over the 80 seeds but a second gap (seed 60).
+     - bench run workload (figure), the stored-TLP check of every run. Open:
+       the goal of 1000 is not met, and the gap of seed 57 shows that a
+       stored TLP can still leave a gap inside it (signoff/pending).
    * - R44
      - A TLP is chosen one cycle before it can start, so a grant that is high
        for one cycle starts no TLP, and a TLP chosen on a grant that falls is

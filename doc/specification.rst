@@ -316,6 +316,7 @@ and in flight:
   start for its beats, then the class of the next sent TLP holding fewer than
   three,
 - the class on egress and then the class of the next sent TLP up to four beats,
+- every other class up to four beats, the one holding the fewest first,
 - the class on egress up to six beats,
 - the class holding the fewest beats, which fills the rings.
 
@@ -329,7 +330,9 @@ make up a read given to another class. The margin of six beats lets it lose one
 read and still hold the four beats with which its next TLP starts. A TLP starts
 only once four beats of its class are held or in flight, or all of its own
 beats, or every beat of its class that the SRAM holds, the rest waiting in a
-half-word or parked register.
+half-word or parked register. A TLP right behind one of its own class, whose
+last beat is in the egress beat register, continues that stream and starts with
+three.
 
 The egress beat is a one-hot AND-OR select over the rings, the two halves of
 the word landing from the SRAM, the half-word registers (an even beat that

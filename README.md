@@ -112,8 +112,9 @@ Open:
 - A run of both levels on this RTL, with sign-off, scan shift, own checks and
   hand-off views at both.
 - The throughput goal: 999 beats per 1,000 cycles against 1000, from the SRAM's
-  alternating writes and reads at full rate both ways (R43), and 996 to 1000
-  over other seeds of the workload generator (signoff/pending).
+  alternating writes and reads at full rate both ways (R43), and 998 to 1000
+  over 80 seeds of the workload generator, on one of which a stored TLP still
+  leaves an idle cycle inside it (signoff/pending).
 - A grant high for one cycle starts no TLP, and grants that toggle every cycle
   can stall another granted class, which the bench's stall check leaves
   unchecked (R44). `xb_ready` enters the start decision without a register
