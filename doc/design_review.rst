@@ -296,8 +296,8 @@ arrival, so it did not hold. What it does leave is R24.
 Surviving mutants
 -----------------
 
-Ten mutants survived the bench in the sign-off's mutants item, the last three
-in the draw on the RTL with the start at the egress register. Each got a
+Eleven mutants survived the bench in the sign-off's mutants item, the last four
+in the draws on the RTL with the start at the egress register. Each got a
 directed test where a legal stimulus can reach it. The other five stay as
 listed misses with the reason below, and the design was not changed for any of
 them.
@@ -355,6 +355,13 @@ them.
        always 0. A ``phy_link_up_p`` pulse shorter than the port's 24-cycle
        link hold breaks this (R36), but the interface rules such a pulse out,
        so no test of it can pass on the unchanged design.
+   * - partition
+     - ``tail_good`` held at 0 where a TLP's last beat marks its descriptor
+       complete
+     - bench run dll, port 5: a stored cut-through write with a bad LCRC,
+       started with ``xb_ready`` low, and its good replay stored unsent after
+       the posted grant falls. Once the grant returns and ``xb_ready`` rises,
+       the replay must follow the nullified copy back to back. Killed.
    * - partition
      - bit 1 of ``tx_ack_seq`` forced to 0 between requests
      - None. The interface defines ``tx_ack_seq`` only with ``tx_ack`` or

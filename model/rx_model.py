@@ -1570,7 +1570,9 @@ def run_dll():
     # STORED CUT-THROUGH TLPS WITH A BAD LCRC
     # Port 5 starts a posted write with xb_ready low, so its beats are stored behind the started
     # first beat, and its LCRC fails. It must leave nullified with the true end DW, once for each
-    # nonzero end DW, followed by its good replay.
+    # nonzero end DW, followed by its good replay. The posted grant falls before the replay's
+    # last beat, so the replay is stored unsent and must follow the failed copy back to back
+    # once the grant returns.
     link = links[5]
     for k, length in enumerate((15, 16, 17)):
         stall = 2700 + 150 * k
@@ -1581,8 +1583,14 @@ def run_dll():
         link.burst_end()
         case.control(OP_WAIT, stall)
         case.control(OP_READY, 5, 0, 0)
+        case.control(OP_WAIT, stall + 24)
+        case.control(OP_GNT, 5, P, 0)
         case.control(OP_WAIT, stall + 100)
+        case.control(OP_BACK_TO_BACK, 5, 1)
+        case.control(OP_GNT, 5, P, 1)
         case.control(OP_READY, 5, 0, 1)
+        case.control(OP_WAIT, stall + 140)
+        case.control(OP_BACK_TO_BACK, 5, 0)
 
     # MESSAGES OF ONE PORT IN ORDER
     # Port 7 alone may send messages. Its Bad TLP and Malformed TLP are decided in adjacent

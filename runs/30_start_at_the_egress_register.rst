@@ -159,7 +159,18 @@ discard (port 4) and the empty completion queue misread in the record of a
 send (port 7). The fourth, bit 5 of port 6's read distance after a discard,
 can only delay a beat near the arrival by one cycle, which no check can tell
 from a cut-through gap (design review, Surviving mutants). The scratch mutants
-were made in the module, so every port held them. The bench takes about 30 s
+were made in the module, so every port held them.
+
+CI on commit a1674f5 (``.ci/run`` with CI=true and an empty HOME, beside the
+run below): 7 passed, 0 failed. The partition's draw there had one new
+survivor, ``tail_good`` held at 0 in the descriptor's completion, which only
+delays a complete TLP stored behind a nullified one of its class. Run dll's
+port 5 case of a stored cut-through write that fails its LCRC now drops the
+posted grant before the good replay's last beat and checks that the replay
+follows the nullified copy back to back once the grant returns. A scratch
+copy of the RTL with the mutant fails it ("idle cycle while a fully received
+TLP waits and every beat must follow the last (between TLPs)"), and the RTL
+passes. The bench takes about 30 s
 of CPU over its eight runs.
 
 The run
