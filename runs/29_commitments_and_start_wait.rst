@@ -183,16 +183,39 @@ log's creation and last write:
 123,156 instances (5.85%), 5,121 on shift paths (4.16%), 2,053 functional and 32
 at the SRAM inputs, every one classified.
 
-The top's detailed route began at 03:19 UTC, alone on 14 threads. Its first
-iteration ended with 60,733 violations after 37 min, and the second was at 60%
-after 12 min more (04:07 UTC), slower than the 35 min that the six iterations
-took on the earlier RTL. The final stage, the top's sign-off, its scan shift,
-the own checks and the top's hand-off views follow it in the same run, and
-their figures belong to the next part of this record.
+The top's detailed route began at 03:19 UTC, alone on 14 threads, and was
+stopped with its session in the fourth iteration. It began again from the
+saved global route at 07:03 UTC, on 14 threads at the lowest priority, with
+the work of the next record beside it, and ended at 08:39 UTC:
+
+.. code-block:: text
+
+   detailed route    5,747 s, 22.6 GB peak (jemalloc)   violations after each iteration 60,733, 11,050, 9,629, 291, 5, 1, 1, 0
+   final and GDS     1,530 s, 4.4 GB peak               499,655 fillers; 128,503 nets extracted
+
+   timing of final at SS   wns max -12.9   worst slack max -12.9   worst slack min 19.3
+   timing of final at TT   wns max 0.0     worst slack max 188.6   worst slack min 9.5
+   timing of final at FF   wns max 0.0     worst slack max 259.5   worst slack min 0.5
+
+One setup path fails at SS by 12.9 ps: port 2's ``bc_class[0]`` (308.8 ps
+from the partition's clock pin in its timing model) through the class select
+of ``buf_ctrl``'s first-beat save, where a hold buffer (HB4xp67, 83.3 ps) sits
+on the path. The scripted ECO stage was not run on it, since the RTL changed
+under this layout (record *Start at the egress register and read rings of
+five*), and the run was not taken on to the top's hand-off views.
+
+The top's sign-off on this layout (``signoff run signoff/rx_strip.toml -j 14
+--record``, at the lowest priority beside the next record's work) began at
+09:04 UTC. By 09:52 UTC it had passed size, design, bench, structure,
+placement, coverage, crossings, equiv, rtl, mutants (the one known survivor,
+the header limit at link down) and gatesim (16 of 16), with lock, frozen,
+rebuilt and antenna not applicable. Its remaining items, the scan shift and
+the own checks follow it in the same clone.
 
 Open after this part
 --------------------
 
-- The top's detailed route and everything after it, above.
-- The throughput goal (signoff/pending; design review, R42 and R43).
+- The rest of the top's sign-off on this layout, above. The RTL has changed
+  since, and the next record lays both levels out again.
+- The throughput goal (signoff/pending; design review, R43).
 - The rest of the open items that the README lists.

@@ -651,3 +651,13 @@ clock tree have no hold, overflow or DRC figures.
      - router 0 violations; drc, lvs, routing clean; SIGNOFF PASS (26 passed); 57.1% placed in 8,900.5 um2
      - 3,523 s, 18.1 GB with bench work beside it; sign-off 2,271 s, 7.8 GB; hand-off 402 s
      - 29_commitments_and_start_wait.rst
+   * - top with the early start (make signoff PERIOD=1 and the steps of PERIOD=2 by hand, THREADS=14, commit d9ac1b4)
+     - rx_strip
+     - synthesis to final and GDS; sign-off begun
+     - -12.9
+     - -12.9
+     - +19.3 SS, +0.5 FF
+     - 0
+     - router 0 violations after 8 iterations
+     - global route 9,520 s, 6.3 GB; detailed route 5,747 s, 22.6 GB at the lowest priority; final and GDS 1,530 s
+     - 29_commitments_and_start_wait.rst
