@@ -32,14 +32,15 @@ beats a half, and the workload reads 999 beats per 1,000 cycles against the
 goal of 1000 (signoff/pending; design review, R43). A TLP cut right after its
 STP token is now Nak'd.
 
-Neither level is laid out on this RTL yet. The last layouts are those of
-record *Commitments, early starts and the start wait* on commit 0c32244, where
-the partition read **SIGNOFF PASS** (26 passed) and the top reached global
-route with no overflow, and of the clean rebuild of commit 08fc8a6 (record
-*Clean rebuild of both levels*), where `rx_strip` read **SIGNOFF OPEN** on the
-tool rows alone. The top's detailed route on commit 0c32244 was stopped, since
-the RTL changed under it. The partition's outline is set from its routed cells
-at 58% again (75.600 x 115.02 um) for the next run.
+Neither level is laid out on this RTL yet; a run of both levels on it has
+begun (record *Start at the egress register and read rings of five*). The last
+layouts are those of record *Commitments, early starts and the start wait* on
+commit 0c32244, where the partition read **SIGNOFF PASS** (26 passed) and the
+top routed with 0 violations but missed setup at SS by 12.9 ps on one path
+before any ECO, and of the clean rebuild of commit 08fc8a6 (record *Clean
+rebuild of both levels*), where `rx_strip` read **SIGNOFF OPEN** on the tool
+rows alone. The partition's outline is set from its routed cells at 58% again
+(75.600 x 115.02 um) for the next run.
 
 **Release 1.0 is not yet cut.** It waits for a run of both levels on this RTL,
 with sign-off and hand-off views at both, and for the open items below.
