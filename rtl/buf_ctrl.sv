@@ -379,7 +379,8 @@ module buf_ctrl (
   // take comes straight from xb_ready, so that TLPs of one beat leave back to back.
   logic       arrive_valid;
   logic [1:0] in_flight;
-  logic       slot_open;
+  logic       need_take;                         // a first beat that starts only with a take at this edge
+  logic       fire_early;                        // a beat would leave, with that take
   logic       egress_valid;
   logic       egress_queued;
   logic [1:0] egress_class;
@@ -407,7 +408,7 @@ module buf_ctrl (
       egress_hot[c] = (egress_class == 2'(c));
   end
 
-  assign slot_open = (in_flight != 2'd2) | eg_return;
+  assign need_take = (sent == '0) & (in_flight == 2'd2);
   assign drop_now = (egress_queued | arrive_valid) & (sent == '0) & ~|(egress_hot & bc_gnt);
 
   always_comb begin
@@ -417,7 +418,8 @@ module buf_ctrl (
   end
 
   assign load = ~eg_valid | eg_ready;
-  assign fire = load & egress_valid & |(egress_hot & beat_ready & (primed & bc_gnt & {3{slot_open}} | {3{sent != '0}}));
+  assign fire_early = load & egress_valid & |(egress_hot & beat_ready & (primed & bc_gnt | {3{sent != '0}}));
+  assign fire = fire_early & (~need_take | eg_return);
   assign take = {3{fire}} & egress_hot;
   assign copy_drop = take & from_copy & fetched;
   assign bypass_cut = |(egress_hot & from_bypass) & bc_eop & bc_bad;
@@ -902,6 +904,11 @@ module buf_ctrl (
         logic      upper_landing_early;
         logic      lower_issue_early;
         logic      upper_issue_early;
+        total_t    lower_total_alt [2];
+        total_t    upper_total_alt [2];
+        held_t     held_alt        [2];
+        count_t    lower_count_alt [2];
+        count_t    upper_count_alt [2];
         total_t    lower_cancel;
         total_t    upper_cancel;
         beat_ptr_t back_base;
@@ -998,33 +1005,51 @@ module buf_ctrl (
         back_over_two[c] <= ~rewind & (fetch_two & over_two_by[2] | fetch_one & over_two_by[1] | fetch_none & over_two_by[0]);
         back_over_three[c] <= ~rewind & (fetch_two & over_three_by[2] | fetch_one & over_three_by[1] | fetch_none & over_three_by[0]);
 
-        lower_leaves = take[c] & from_lower[c];
-        upper_leaves = take[c] & from_upper[c];
-        lower_stays = land_lower[c] & ~(take[c] & from_land_lower[c]) & ~(discard_here & landing_early_lower);
-        upper_stays = land_upper[c] & ~(take[c] & from_land_upper[c]) & ~(discard_here & landing_early_upper);
-
-        // A discard drops the early beats in the rings, landing and on the SRAM pins, and those of
-        // this cycle's read.
-        lower_in = read_now & read_pick[c] & want_lower[c] & ~(copy_now[c] & ~rd_odd[c]) & ~(discard_here & early_lower[c]);
-        upper_in = read_now & read_pick[c] & want_upper[c] & ~(copy_now[c] & rd_odd[c]) & ~(discard_here & early_upper[c]);
-        lower_out = take[c] & (from_lower[c] | from_land_lower[c]) | copy_drop[c] & ~rd_odd[c];
-        upper_out = take[c] & (from_upper[c] | from_land_upper[c]) | copy_drop[c] & rd_odd[c];
+        // Both outcomes of the take are formed ahead of it, since the take of a first beat can
+        // wait on xb_ready at the pins, and the take then only selects.
         lower_landing_early = land_lower[c] & landing_early_lower;
         upper_landing_early = land_upper[c] & landing_early_upper;
         lower_issue_early = issue_hit[c] & issue_lower & issue_early_lower;
         upper_issue_early = issue_hit[c] & issue_upper & issue_early_upper;
         lower_cancel = {TOTAL_BITS{discard_here}} & (total_t'(ring_early_lower) + total_t'(lower_landing_early) + total_t'(lower_issue_early));
         upper_cancel = {TOTAL_BITS{discard_here}} & (total_t'(ring_early_upper) + total_t'(upper_landing_early) + total_t'(upper_issue_early));
-        lower_total[c] <= lower_total[c] + total_t'(lower_in) - total_t'(lower_out) - lower_cancel;
-        upper_total[c] <= upper_total[c] + total_t'(upper_in) - total_t'(upper_out) - upper_cancel;
-        held[c] <= held[c] + held_t'(lower_in) + held_t'(upper_in) - held_t'(lower_out) - held_t'(upper_out) - held_t'(lower_cancel) - held_t'(upper_cancel);
+
+        for (int t = 0; t < 2; t++) begin
+          logic tk;
+          logic copy_here;
+
+          tk = 1'(t);
+          copy_here = tk & from_copy[c];
+
+          // A discard drops the early beats in the rings, landing and on the SRAM pins, and those
+          // of this cycle's read.
+          lower_leaves = tk & from_lower[c];
+          upper_leaves = tk & from_upper[c];
+          lower_stays = land_lower[c] & ~(tk & from_land_lower[c]) & ~(discard_here & landing_early_lower);
+          upper_stays = land_upper[c] & ~(tk & from_land_upper[c]) & ~(discard_here & landing_early_upper);
+          lower_in = read_now & read_pick[c] & want_lower[c] & ~(copy_here & ~fetched[c] & ~rd_odd[c]) & ~(discard_here & early_lower[c]);
+          upper_in = read_now & read_pick[c] & want_upper[c] & ~(copy_here & ~fetched[c] & rd_odd[c]) & ~(discard_here & early_upper[c]);
+          lower_out = tk & (from_lower[c] | from_land_lower[c]) | copy_here & fetched[c] & ~rd_odd[c];
+          upper_out = tk & (from_upper[c] | from_land_upper[c]) | copy_here & fetched[c] & rd_odd[c];
+          lower_total_alt[t] = lower_total[c] + total_t'(lower_in) - total_t'(lower_out) - lower_cancel;
+          upper_total_alt[t] = upper_total[c] + total_t'(upper_in) - total_t'(upper_out) - upper_cancel;
+          held_alt[t] = held[c] + held_t'(lower_in) + held_t'(upper_in) - held_t'(lower_out) - held_t'(upper_out) - held_t'(lower_cancel) - held_t'(upper_cancel);
+          lower_count_alt[t] = lower_count[c] - count_t'(lower_leaves) + count_t'(lower_stays) - count_t'({2{discard_here}} & ring_early_lower);
+          upper_count_alt[t] = upper_count[c] - count_t'(upper_leaves) + count_t'(upper_stays) - count_t'({2{discard_here}} & ring_early_upper);
+        end
+
+        lower_leaves = take[c] & from_lower[c];
+        upper_leaves = take[c] & from_upper[c];
+        lower_total[c] <= take[c] ? lower_total_alt[1] : lower_total_alt[0];
+        upper_total[c] <= take[c] ? upper_total_alt[1] : upper_total_alt[0];
+        held[c] <= take[c] ? held_alt[1] : held_alt[0];
 
         if (lower_leaves)
           lower_head[c] <= slot_step(lower_head[c]);
-        lower_count[c] <= lower_count[c] - count_t'(lower_leaves) + count_t'(lower_stays) - count_t'({2{discard_here}} & ring_early_lower);
+        lower_count[c] <= take[c] ? lower_count_alt[1] : lower_count_alt[0];
         if (upper_leaves)
           upper_head[c] <= slot_step(upper_head[c]);
-        upper_count[c] <= upper_count[c] - count_t'(upper_leaves) + count_t'(upper_stays) - count_t'({2{discard_here}} & ring_early_upper);
+        upper_count[c] <= take[c] ? upper_count_alt[1] : upper_count_alt[0];
       end
     end
   end
