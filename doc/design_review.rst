@@ -703,12 +703,20 @@ was dropped. A sixth finding showed no fault (R35).
      - none. Open as a weakness of the start and of the bench.
    * - R45
      - ``xb_ready`` enters the start decision in ``buf_ctrl`` without a
-       register, since the take at an edge frees a slot at the same edge.
-       The path from the 450 ps input delay runs through the start decision
-       into the egress beat register's clock gate and the read pointers.
-     - medium
-     - Not changed. The layout of the top times it at every corner.
-     - none yet. Open until the top is signed off on this RTL.
+       register, since the take at an edge frees a slot at the same edge. At
+       the top's placement of the first RTL with that start, the path from
+       ``xb_ready`` (450 ps input delay) through the start, the take and the
+       adders of the read counts missed setup by 444 ps with ideal clocks.
+       The start is now formed without the take, which joins it in one gate,
+       and the read counts are formed for both outcomes of the take and only
+       selected by it. The read decision itself, from the start queue through
+       the read order to the park and write select of the SRAM write data,
+       still missed setup by 247.6 ps after the placement's repair on that
+       RTL.
+     - high
+     - The path from ``xb_ready`` restructured, with every bench run's output
+       unchanged line for line. The read decision's depth is not changed yet.
+     - none yet. Open until the top meets setup on this RTL.
    * - R46
      - No directed bench case reproduces a gap inside a stored 33-beat
        posted TLP behind a long run of one-beat TLPs, as reported for the RTL

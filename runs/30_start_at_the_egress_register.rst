@@ -185,10 +185,69 @@ the top's synthesis began:
 
 .. code-block:: text
 
-   build-rx_port           make THREADS=8 final-rx_port gds-rx_port abstract-rx_port   from 09:06 UTC
-   signoff-rx_port         signoff run signoff/rx_port.toml -j 6 --record               after it
-   global-route-rx_strip   make THREADS=8 global-route-rx_strip                          beside the sign-off
+   build-rx_port           make THREADS=8 final-rx_port gds-rx_port abstract-rx_port   09:06 to 10:21 UTC, 4,504 s, 12.1 GB
+   signoff-rx_port         signoff run signoff/rx_port.toml -j 6 --record               10:21 to 10:55 UTC, 2,040 s, 7.7 GB
+   global-route-rx_strip   make THREADS=8 global-route-rx_strip                          from 10:21 UTC, beside the sign-off
 
+The partition
+-------------
+
+.. code-block:: text
+
+   synthesis                 25,204 cells, 3,977.8 um2
+   placement                 wns max 0.0   worst slack max 13.0
+   detailed route            46 min 37 s   router violations 0   wire 185,562 um
+   final at SS               worst slack max 29.2   worst slack min 21.8
+   final at TT               worst slack max 188.4  worst slack min 14.6
+   final at FF               worst slack max 210.5  worst slack min 1.6
+
+Sign-off (``signoff run signoff/rx_port.toml -j 6 --record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rx_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   setup +29.2 ps SS, hold +1.6 ps FF; 30,021 cells placed, 5,017.3 um2 in 8,592.9 um2 of core (58.9% in its figure)
+   die 75.600 x 115.02 um (8,695.5 um2); wire 185,562 um; drc, lvs, routing clean
+   power 10.46 mW; IR drop 0.46% (3.25 mV); mutants 90.0%, control 95.0%; gatesim 16 of 16
+   bench_egress_beats_per_kcycle 999
+
+``scripts/check_cells.tcl`` on the routed partition alone (its database given
+for both levels, of which only the partition's lines count): partition
+utilization 58.4% routed against 58% within one point, PASS, where the core of
+75.06 um would hold the cells at 58% in 75.56 um. The own checks of the strip
+run on the routed top.
+
+Scan shift (``make THREADS=4 scan-shift-rx_port``, 141 s): chains 0 and 1
+(1,311 and 5,709 flops) pass. Hand-off views (``make THREADS=1
+handoff-rx_port``, 378 s): 23 read-backs pass and 2 are notes (shift-mode
+timing, not compared), none fails.
+
+The top
+-------
+
+The top's stages began on commit ad95a73 at 10:21 UTC with 8 threads. Its
+synthesis gave 123,842 cells (21,500.6 um2); the floorplan reads an effective
+utilization of 78.5%, and global placement's least feasible density 0.67.
+Placement's timing repair began at -445.5 ps (5,139 endpoints, ideal clocks)
+and ended at -237.8 ps, -247.6 ps in the stage's report, with 4,818 endpoints
+failing:
+
+.. code-block:: text
+
+   xb_ready_4 (450 ps input delay) -> start -> take -> adders of port 4's read counts    -444.2 ps before repair
+   port 4's start_valid[0] -> read order -> park and write select -> sram_wdata[121]     -247.1 ps after repair
+
+The first path is the start on a take at the same edge (design review, R45):
+the take reached the whole start decision and then the adders of the read
+counts. Commit ef2a8bd forms the start without the take, which joins it in one
+gate, and forms the read counts for both outcomes of the take, which then
+selects. Its bench output is the same line for line as before, and the 80
+seeds give the same figures. The second path is the read decision, from the
+start queue through the read order and the class's start wait to the park and
+write select of the SRAM write data, which is not changed yet.
+
+The top's stages were stopped in the clock tree at 11:14 UTC and began again
+on commit ef2a8bd with 14 threads (``make THREADS=14 global-route-rx_strip``).
 Its figures belong to the next part of this record.
 
 Open after this part
@@ -197,6 +256,6 @@ Open after this part
 - The run of both levels on this RTL, its sign-off at both levels, scan shift,
   own checks and hand-off views.
 - The throughput goal (signoff/pending; design review, R43).
+- The top's timing: the read decision's path into the SRAM write data (R45).
 - The start's weaknesses: a grant of one cycle starts no TLP, and the stall
-  check restarts at every grant fall (R44); ``xb_ready`` enters the start
-  decision without a register (R45).
+  check restarts at every grant fall (R44).

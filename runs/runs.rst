@@ -661,3 +661,23 @@ clock tree have no hold, overflow or DRC figures.
      - router 0 violations after 8 iterations
      - global route 9,520 s, 6.3 GB; detailed route 5,747 s, 22.6 GB at the lowest priority; final and GDS 1,530 s
      - 29_commitments_and_start_wait.rst
+   * - partition on the start at the egress register (make final-rx_port gds-rx_port abstract-rx_port THREADS=8 at commit a1674f5; sign-off -j 6)
+     - rx_port
+     - synthesis to GDS, abstract and views; sign-off; scan shift; hand-off views
+     - +29.2
+     - 0.0
+     - +1.6 FF
+     - 0
+     - router 0 violations; drc, lvs, routing clean; SIGNOFF PASS (26 passed); 58.9% placed, 58.4% routed in 8,695.5 um2
+     - 4,504 s, 12.1 GB with CI beside it; sign-off 2,040 s, 7.7 GB; hand-off 378 s
+     - 30_start_at_the_egress_register.rst
+   * - top on the start at the egress register (make global-route-rx_strip THREADS=8, commit ad95a73)
+     - rx_strip
+     - placement
+     - -247.6
+     -
+     -
+     -
+     -
+     - 123,842 cells synthesized; 4,818 endpoints failing after repair
+     - 30_start_at_the_egress_register.rst

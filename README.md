@@ -32,18 +32,21 @@ beats a half, and the workload reads 999 beats per 1,000 cycles against the
 goal of 1000 (signoff/pending; design review, R43). A TLP cut right after its
 STP token is now Nak'd.
 
-Neither level is laid out on this RTL yet; a run of both levels on it has
-begun (record *Start at the egress register and read rings of five*). The last
+The partition is laid out and signed off on this RTL: **SIGNOFF PASS** (26
+passed), setup +29.2 ps at SS and hold +1.6 ps at FF, 58.4% routed, its two
+chains shift and its hand-off views were written and read back (record *Start
+at the egress register and read rings of five*). The top is not laid out on
+this RTL yet: its placement on the RTL before the last change missed setup by
+247.6 ps (open items), and its run begins again on this commit. The last
 layouts are those of record *Commitments, early starts and the start wait* on
 commit 0c32244, where the partition read **SIGNOFF PASS** (26 passed) and the
 top routed with 0 violations but missed setup at SS by 12.9 ps on one path
 before any ECO, and of the clean rebuild of commit 08fc8a6 (record *Clean
 rebuild of both levels*), where `rx_strip` read **SIGNOFF OPEN** on the tool
-rows alone. The partition's outline is set from its routed cells at 58% again
-(75.600 x 115.02 um) for the next run.
+rows alone.
 
-**Release 1.0 is not yet cut.** It waits for a run of both levels on this RTL,
-with sign-off and hand-off views at both, and for the open items below.
+**Release 1.0 is not yet cut.** It waits for the top's layout, sign-off and
+hand-off views on this RTL, and for the open items below.
 
 The scripted ECO stage (`make eco-rx_port`, `make eco-rx_strip`) is not a step of
 the build or of CI. It last ran on the signed-off partition of commit d050c1c
@@ -52,10 +55,10 @@ the build or of CI. It last ran on the signed-off partition of commit d050c1c
 ## Targets
 
 The throughput and the top's synthesized cells are from this commit (make bench,
-make synth-rx_strip). The partition's other figures are from the run of record
-*Commitments, early starts and the start wait* on commit 0c32244, and the
-top's from the clean rebuild of commit 08fc8a6, both on earlier RTL, unless the
-row names another. Timing is at SS with 5%
+make synth-rx_strip), and the partition's figures from the run of record *Start
+at the egress register and read rings of five* on this RTL. The top's figures
+are from the clean rebuild of commit 08fc8a6 on earlier RTL, unless the row
+names another. Timing is at SS with 5%
 OCV and 30 ps uncertainty, on extracted parasitics. The flat checks read every
 partition under the top from the netlists and SPEF of both levels.
 
@@ -63,7 +66,7 @@ partition under the top from the netlists and SPEF of both levels.
 |---|---|---|---|
 | egress throughput per port | 1000 beats per 1000 cycles | **999**, below the goal (signoff/pending) | make bench, run workload |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port, every stage meets setup at SS | scripts/check_cut_through.tcl |
-| partition setup and hold | 0 ps | setup +19.0 ps at SS, hold +0.8 ps at FF | signoff rx_port |
+| partition setup and hold | 0 ps | setup +29.2 ps at SS, hold +1.6 ps at FF | signoff rx_port |
 | top setup and hold | 0 ps | func: setup +7.8 ps at SS, +174.3 ps at TT, +246.3 ps at FF; hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: setup +949.4 ps at SS, hold +1.0 ps at FF | signoff rx_strip (slack) |
 | flat timing of the strip | 0 ps | func SS setup +3.0 ps, hold +19.2 ps; func FF setup +232.2 ps, hold +1.0 ps; shift SS setup +949.4 ps, hold +31.4 ps; shift FF setup +973.0 ps, hold +6.5 ps; SRAM output hold +135.1 ps at FF | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF, every port | scripts/check_capture_skew.tcl |
@@ -72,11 +75,11 @@ partition under the top from the netlists and SPEF of both levels.
 | core_clk insertion and skew | 595 ps, 100 ps | 593.7 ps (partition 1), 94.7 ps with the SRAM clock pins (earliest 499.0 ps); the top's registers end at 573.7 ps | scripts/check_clock_insertion.tcl |
 | core_clk stages | root 45 ps, trunk 330 ps, tap 30 ps, branch 180 ps | root 51.0 ps and trunk 333.2 to 339.5 ps, **over their shares**; partitions' taps 24.7 to 28.0 ps and branches 175.7 to 176.3 ps (mean 158.6 to 159.1 ps); the top's leaves 66.6 to 137.3 ps behind taps of 33.2 to 87.1 ps with their balancing delay | scripts/check_clock_insertion.tcl |
 | SLVT share | at most 28% of cells | 3.5% of the partition, 4.5% of the top, 3.8% in all | scripts/check_cells.tcl |
-| static IR drop | 0.75% in a partition, 2.25% at the top | 0.34% in the partition; top (08fc8a6) 1.62% VDD and 1.07% VSS | signoff rx_port, rx_strip (ir) |
-| partition utilization | 58% | 57.1% placed in sign-off's figure on the 77.382 um outline; the outline is set for 58% and the routed figure comes with the next run (signoff/pending) | signoff rx_port |
-| partition die area | 8,400 to 9,700 um2 | set for the next run: 8,695.5 um2 (75.600 x 115.02 um); 8,900.5 um2 (77.382 x 115.02 um) in the last run | make check-floorplan-rx_port |
+| static IR drop | 0.75% in a partition, 2.25% at the top | 0.46% in the partition; top (08fc8a6) 1.62% VDD and 1.07% VSS | signoff rx_port, rx_strip (ir) |
+| partition utilization | 58% | 58.4% routed (scripts/check_cells.tcl on the routed partition); 58.9% in sign-off's figure | signoff rx_port, scripts/check_cells.tcl |
+| partition die area | 8,400 to 9,700 um2 | 8,695.5 um2 (75.600 x 115.02 um) | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | set for the next run: 149,352 um2, 6.38:1 (153 x 976.16 um), with a top channel of 41.38 um beside the 75.600 um partitions | make check-floorplan-rx_port |
-| partition cells | about 24,000 | 25,204 synthesized on this RTL; 24,941 synthesized and 29,583 placed on commit 0c32244 | make synth-rx_port, signoff rx_port |
+| partition cells | about 24,000 | 25,204 synthesized, 30,021 placed | signoff rx_port |
 | top's own cells | about 92,000; limit 184,000 synthesized | **123,795** synthesized on this RTL, over the plan for the read rings of five beats a half (Specification, Outline); 123,156 instances at global route on commit 0c32244; 111,412 routed at 08fc8a6 | make synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
 | top's shift-path hold buffers | below 2% of the top's instances | **5,121**, 4.16% of 123,156 at global route on commit 0c32244; functional 2,053 and SRAM inputs 32 | make hold-buffers (scripts/count_hold_buffers.tcl) |
 | scan shift through every chain | every chain | 2 of 2 partition chains; 8 of 8 strip chains (08fc8a6) (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
@@ -92,11 +95,9 @@ and the top's setup and hold.
 
 ## Closed and open
 
-Closed on this RTL: every bench run; coverage and mutants at both levels in CI.
-
-Closed on commit 0c32244 (record *Commitments, early starts and the start
-wait*): the partition's layout, sign-off (gate-level runs, power and IR drop
-among them), scan shift and hand-off views.
+Closed on this RTL: every bench run; coverage and mutants at both levels in CI;
+the partition's layout, sign-off (gate-level runs, power and IR drop among
+them), utilization, scan shift and hand-off views.
 
 Closed on the RTL before the mends (clean rebuild of commit 08fc8a6): the
 partition's sign-off; the top's stitch, clock tree and global route
@@ -110,16 +111,20 @@ rebuild of both levels from a clean checkout; the hand-off views (`make handoff`
 
 Open:
 
-- A run of both levels on this RTL, with sign-off, scan shift, own checks and
-  hand-off views at both.
+- The top's layout on this RTL, with its sign-off, scan shift, own checks and
+  hand-off views.
 - The throughput goal: 999 beats per 1,000 cycles against 1000, from the SRAM's
   alternating writes and reads at full rate both ways (R43), and 998 to 1000
   over 80 seeds of the workload generator, on one of which a stored TLP still
   leaves an idle cycle inside it (signoff/pending).
 - A grant high for one cycle starts no TLP, and grants that toggle every cycle
   can stall another granted class, which the bench's stall check leaves
-  unchecked (R44). `xb_ready` enters the start decision without a register
-  (R45), which the top's next layout times.
+  unchecked (R44).
+- The top's timing on this RTL (R45): at the placement of the first RTL with the
+  start at the egress register, the path from `xb_ready` through the start into
+  the read counts missed setup by 444 ps, now restructured, and the read
+  decision's path into the SRAM write data missed by 247.6 ps after repair,
+  which is not changed yet.
 - Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
