@@ -320,6 +320,8 @@ module buf_ctrl (
   logic [2:0] beat_stored;                       // ready without the beat on bc_data
   logic [2:0] beat_ready;
   logic [2:0] primed;                            // a first beat may leave
+  logic [2:0] primed_base;
+  logic [2:0] primed_queued;                     // as primed, for the TLP queued at the head
   logic [5:0] egress_beats;                      // beats of the TLP to leave next
   logic [2:0] cut_here;
 
@@ -365,10 +367,12 @@ module buf_ctrl (
       // stored beat of its class fetched but those that only a half-word or parked register holds.
       // At one beat a cycle each way a class on egress gets one read in two cycles, so a read lost
       // near the start would leave a gap inside the TLP. A TLP right behind one of its own class
-      // keeps that stream's pace and needs three.
-      primed[c] = (held[c] >= held_t'(4)) | (6'(held[c]) >= egress_beats)
-                | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd})
-                | (held[c] >= held_t'(3)) & eg_valid & eg_eop & (eg_class == 2'(c));
+      // keeps that stream's pace and needs three. All of a TLP's own beats count only below four,
+      // and the read decision takes the queued TLP's length, the only one it looks at.
+      primed_base[c] = (held[c] >= held_t'(4)) | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd})
+                     | (held[c] >= held_t'(3)) & eg_valid & eg_eop & (eg_class == 2'(c));
+      primed[c] = primed_base[c] | (egress_beats[5:2] == '0) & (held[c][1:0] >= egress_beats[1:0]);
+      primed_queued[c] = primed_base[c] | (start_beats[0][5:2] == '0) & (held[c][1:0] >= start_beats[0][1:0]);
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
     end
   end
@@ -590,7 +594,7 @@ module buf_ctrl (
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      surely_fires[c] = (sent != '0) | bc_gnt[c] & (in_flight != 2'd2) & primed[c];
+      surely_fires[c] = (sent != '0) | bc_gnt[c] & (in_flight != 2'd2) & primed_queued[c];
       on_egress[c] = start_valid[0] & (start_class[0] == 2'(c));
       on_deck[c] = start_valid[1] & (start_class[1] == 2'(c));
     end
@@ -665,7 +669,7 @@ module buf_ctrl (
     fewest[1] = can_read[1] & (~can_read[0] | held[1] < held[0]) & (~can_read[2] | held[1] <= held[2]);
     fewest[2] = can_read[2] & (~can_read[0] | held[2] < held[0]) & (~can_read[1] | held[2] < held[1]);
 
-    egress_short = (short | can_read & ~primed & {3{sent == '0}}) & on_egress;
+    egress_short = (short | can_read & ~primed_queued & {3{sent == '0}}) & on_egress;
     deck_short = short & on_deck;
     egress_low = can_read & held_low & on_egress;
     deck_low = can_read & held_low & on_deck;
@@ -718,14 +722,19 @@ module buf_ctrl (
   assign park_load = word_done & read_urgent | park_swap;
   assign park_write = park_forced | park_valid & ~read_urgent & ~word_done | park_swap;
 
-  // Both writes take their lower half from a half-word register, so one select serves them.
+  // Both writes take their lower half from a half-word register. Each write's half is selected
+  // ahead of the late choice between them.
+  logic [127:0] park_lower;
+
   assign write_class = park_write ? park_class : bc_class;
 
   always_comb begin
-    write_lower = '0;
+    park_lower = '0;
     for (int c = 0; c < 3; c++)
-      write_lower = write_lower | ({128{write_class == 2'(c)}} & half_beat[c]);
+      park_lower = park_lower | ({128{park_class == 2'(c)}} & half_beat[c]);
   end
+
+  assign write_lower = park_write ? park_lower : arrival_lower;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
