@@ -711,11 +711,12 @@ was dropped. A sixth finding showed no fault (R35).
        and the read counts are formed for both outcomes of the take and only
        selected by it. The read decision itself, from the start queue through
        the read order to the park and write select of the SRAM write data,
-       still missed setup by 247.6 ps after the placement's repair on that
-       RTL.
+       missed setup by 247.6 ps after the placement's repair on that RTL.
      - high
-     - The path from ``xb_ready`` restructured, with every bench run's output
-       unchanged line for line. The read decision's depth is not changed yet.
+     - The path from ``xb_ready`` restructured, and two stages of the read
+       decision formed ahead of it (the start wait's length test and the write
+       data's lower half), each with every bench run's output unchanged line
+       for line. The rest of the read decision's depth is not changed.
      - none yet. Open until the top meets setup on this RTL.
    * - R46
      - No directed bench case reproduces a gap inside a stored 33-beat

@@ -241,14 +241,18 @@ The first path is the start on a take at the same edge (design review, R45):
 the take reached the whole start decision and then the adders of the read
 counts. Commit ef2a8bd forms the start without the take, which joins it in one
 gate, and forms the read counts for both outcomes of the take, which then
-selects. Its bench output is the same line for line as before, and the 80
-seeds give the same figures. The second path is the read decision, from the
-start queue through the read order and the class's start wait to the park and
-write select of the SRAM write data, which is not changed yet.
+selects. The second path is the read decision, from the start queue through
+the class's start wait and the read order to the park choice and the lower
+half of the SRAM write data. Commit f59300b forms two of its stages from
+registers ahead of it: the start wait's test of a TLP's own beats, made with
+two bits for the queued TLP's length, and the write data's lower half for each
+of the two writes. After each commit the bench's output was the same line for
+line as before, and the 80 seeds gave the same logs.
 
-The top's stages were stopped in the clock tree at 11:14 UTC and began again
-on commit ef2a8bd with 14 threads (``make THREADS=14 global-route-rx_strip``).
-Its figures belong to the next part of this record.
+The top's stages were stopped in the clock tree at 11:14 UTC, began again on
+commit ef2a8bd with 14 threads and were stopped in its placement's repair at
+11:37 UTC, and began again on commit f59300b at 11:38 UTC (``make THREADS=14
+global-route-rx_strip``). Their figures belong to the next part of this record.
 
 Open after this part
 --------------------

@@ -37,7 +37,7 @@ passed), setup +29.2 ps at SS and hold +1.6 ps at FF, 58.4% routed, its two
 chains shift and its hand-off views were written and read back (record *Start
 at the egress register and read rings of five*). The top is not laid out on
 this RTL yet: its placement on the RTL before the last change missed setup by
-247.6 ps (open items), and its run begins again on this commit. The last
+247.6 ps (open items), and its run began again on this commit. The last
 layouts are those of record *Commitments, early starts and the start wait* on
 commit 0c32244, where the partition read **SIGNOFF PASS** (26 passed) and the
 top routed with 0 violations but missed setup at SS by 12.9 ps on one path
@@ -123,8 +123,9 @@ Open:
 - The top's timing on this RTL (R45): at the placement of the first RTL with the
   start at the egress register, the path from `xb_ready` through the start into
   the read counts missed setup by 444 ps, now restructured, and the read
-  decision's path into the SRAM write data missed by 247.6 ps after repair,
-  which is not changed yet.
+  decision's path into the SRAM write data missed by 247.6 ps after repair, of
+  which two stages are now formed ahead of it. The top's placement on this
+  commit gives the new figure.
 - Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
