@@ -716,8 +716,10 @@ was dropped. A sixth finding showed no fault (R35).
      - The path from ``xb_ready`` restructured, and two stages of the read
        decision formed ahead of it (the start wait's length test and the write
        data's lower half), each with every bench run's output unchanged line
-       for line. The rest of the read decision's depth is not changed.
-     - none yet. Open until the top meets setup on this RTL.
+       for line. The top's placement on that RTL met setup (+7.9 ps with
+       ideal clocks, after repair from -313.3 ps).
+     - the top's placement (flow report). Open until the top is signed off on
+       this RTL.
    * - R46
      - No directed bench case reproduces a gap inside a stored 33-beat
        posted TLP behind a long run of one-beat TLPs, as reported for the RTL

@@ -252,7 +252,18 @@ line as before, and the 80 seeds gave the same logs.
 The top's stages were stopped in the clock tree at 11:14 UTC, began again on
 commit ef2a8bd with 14 threads and were stopped in its placement's repair at
 11:37 UTC, and began again on commit f59300b at 11:38 UTC (``make THREADS=14
-global-route-rx_strip``). Their figures belong to the next part of this record.
+global-route-rx_strip``). On commit f59300b synthesis gave 126,904 cells
+(21,941.5 um2; the read counts formed for both outcomes of the take add about
+3,000 cells), and placement's timing repair began at -313.3 ps (4,461 endpoints,
+the worst at port 5's SRAM write data) and ended at +18.8 ps with 2 endpoints
+inside the repair's margin of 20 ps:
+
+.. code-block:: text
+
+   placement   wns max 0.0   worst slack max 7.9   (ideal clocks)   241 buffers inserted, 2,747 cells resized (2,246 by threshold voltage)
+
+The clock tree began at 12:18 UTC. The later stages' figures belong to the next
+part of this record.
 
 Open after this part
 --------------------

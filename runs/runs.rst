@@ -681,3 +681,13 @@ clock tree have no hold, overflow or DRC figures.
      -
      - 123,842 cells synthesized; 4,818 endpoints failing after repair
      - 30_start_at_the_egress_register.rst
+   * - top on the take in the last gate and the read decision's stages ahead (make global-route-rx_strip THREADS=14, commit f59300b)
+     - rx_strip
+     - placement; clock tree begun
+     - +7.9
+     - 0.0
+     -
+     -
+     -
+     - 126,904 cells synthesized; repair from -313.3 ps
+     - 30_start_at_the_egress_register.rst
