@@ -206,11 +206,14 @@ five*), and the run was not taken on to the top's hand-off views.
 
 The top's sign-off on this layout (``signoff run signoff/rx_strip.toml -j 14
 --record``, at the lowest priority beside the next record's work) began at
-09:04 UTC. By 09:52 UTC it had passed size, design, bench, structure,
+09:04 UTC. By 12:25 UTC it had passed size, design, bench, structure,
 placement, coverage, crossings, equiv, rtl, mutants (the one known survivor,
-the header limit at link down) and gatesim (16 of 16), with lock, frozen,
-rebuilt and antenna not applicable. Its remaining items, the scan shift and
-the own checks follow it in the same clone.
+the header limit at link down), gatesim (16 of 16), grid, lvs, corners,
+macros, power, drc and ir, with lock, frozen, rebuilt and antenna not
+applicable. Slack failed on the one path above (setup at SS, -12.9 ps, 1 of
+74,450 endpoints), and electrical and parasitics stayed open on the tool rows
+alone (signoff/pending). Its remaining items, the scan shift and the own checks
+follow it in the same clone.
 
 Open after this part
 --------------------
