@@ -262,14 +262,46 @@ inside the repair's margin of 20 ps:
 
    placement   wns max 0.0   worst slack max 7.9   (ideal clocks)   241 buffers inserted, 2,747 cells resized (2,246 by threshold voltage)
 
-The clock tree began at 12:18 UTC. The later stages' figures belong to the next
-part of this record.
+The clock tree began at 12:18 UTC and was interrupted at about 12:20 UTC. It
+began again from the standing placement at 12:54 UTC (``make THREADS=14
+global-route-rx_strip`` on commit b276047, whose flow inputs are those of
+commit f59300b) and ended at 14:50 UTC. Its timing repair, with the repair
+margins of the flow (15 ps more setup uncertainty at 12,641 partition-fed
+register clock pins, 80 ps at the partitions' clock pins and 30 ps at 2,576
+clock-gate pins), began at -135.0 ps on 3,237 endpoints and ended at -41.6 ps
+on 1,431. Hold repair inserted 6,661 buffers:
+
+.. code-block:: text
+
+   clock tree   tns max -140.3   wns max -27.0   worst slack min 9.3   120,807 um2, 81% utilization
+
+The stage's database, read alone at SS with the estimated parasitics of
+placement and propagated clocks (a scratch script with the steps of
+``flow/report.tcl``), gave -40.6 ps, a TNS of -1,322.8 ps and 213 failing
+endpoints, every one in ``buf_ctrl``. The worst paths start at ``xb_ready``
+and run through the take at the same edge into the fetch state:
+
+.. code-block:: text
+
+   xb_ready_2 (450 ps) -> eg_return -> fire -> take -> one-beat fetch select -> early_next[0]       -40.6 ps
+   xb_ready_2 (450 ps) -> eg_return -> fire -> take -> one-beat fetch select -> fetch_ptr[0][5]     -29.7 ps
+   xb_ready_3 (450 ps) -> eg_return -> fire -> take -> one-beat fetch select -> fetch_to_limit[0][4] -24.1 ps
+
+The input's launch counts 566.8 ps of clock latency and the capture flop
+491.9 ps, and fire reached the fetch select of each class at about 1,203 ps,
+from where nine more gates led to the register. A take that fetches a beat,
+from a register copy or the bypass, entered the select of one beat fetched,
+which then chose among the candidate pointers, distances and flags. Since the
+RTL changed again (the next record), global routing was stopped at 15:04 UTC
+in its overflow iterations, and this RTL was not routed.
 
 Open after this part
 --------------------
 
-- The run of both levels on this RTL, its sign-off at both levels, scan shift,
-  own checks and hand-off views.
+- The run of both levels, its sign-off at both levels, scan shift, own checks
+  and hand-off views, now on the RTL of the next record.
+- The top's timing at the clock tree: the take at the same edge into the fetch
+  state (above).
 - The throughput goal (signoff/pending; design review, R43).
 - The top's timing: the read decision's path into the SRAM write data (R45).
 - The start's weaknesses: a grant of one cycle starts no TLP, and the stall
