@@ -528,10 +528,10 @@ class Receiver:
 class Link:
     """PHY stream of one port: blocks, tokens, gaps and the events between them."""
 
-    def __init__(self, case, port):
+    def __init__(self, case, port, seed=None):
         self.case = case
         self.port = port
-        self.rng = random.Random(case.seed * 131 + port)
+        self.rng = random.Random((case.seed if seed is None else seed) * 131 + port)
         self.make = Factory(port, self.rng)
         self.rx = Receiver(case, port)
         self.entries = []
@@ -2374,6 +2374,10 @@ def workload_stream(link, start, grant, beats):
 
 def run_workload():
     case = Case("workload", 2)
+    # Port 2 carries the stream that seed 57 gives it. Near the end of a stored posted TLP its last
+    # beat leaves the half-word register while the read of its word is still on the SRAM pins, so
+    # egress must take it from the SRAM command register (design review, R43).
+    case.links[2] = Link(case, 2, seed=57)
     case.power_up()
     case.control(OP_GNT, 8, 3, 0)
     case.control(OP_READY, 8, 0, 1)

@@ -282,6 +282,8 @@ module buf_ctrl (
   logic [1:0]   ring_early_upper;
 
   // START QUEUE
+  logic         in_flight_full;                  // two TLPs in flight, so a start needs a take at its edge
+  logic         read_sure;                       // a queued head starting now gets the SRAM in this cycle
   logic         start_valid  [2];
   logic [1:0]   start_class  [2];
   logic [5:0]   start_beats  [2];
@@ -294,6 +296,7 @@ module buf_ctrl (
   logic [2:0]   park_owner;                      // park_valid for that class
   logic [127:0] park_beat;
   logic [2:0]   written_latest;                  // sram_wdata holds the newest complete word of the class
+  logic [2:0]   written_behind;                  // sram_wdata holds the word before the class's parked word
 
   // CUT RECORDS
   logic         cut_valid  [3];
@@ -321,7 +324,8 @@ module buf_ctrl (
   logic [2:0] beat_ready;
   logic [2:0] primed;                            // a first beat may leave
   logic [2:0] primed_base;
-  logic [2:0] primed_queued;                     // as primed, for the TLP queued at the head
+  logic [2:0] primed_sure;                       // a first beat may leave, as its first read is sure
+  logic [2:0] primed_queued;                     // as primed without primed_sure, for the TLP queued at the head
   logic [5:0] egress_beats;                      // beats of the TLP to leave next
   logic [2:0] cut_here;
 
@@ -351,11 +355,14 @@ module buf_ctrl (
 
       // Near the arrival the next beat can still be in a register while its word is being
       // written or read: the half-word register holds beat wr_ptr - 1 or wr_ptr - 2, whichever
-      // is even, sram_wdata the newest word written, and park_beat the upper half of a parked
-      // word. A read of that beat on the SRAM pins then loses the beat on landing.
+      // is even, sram_wdata the newest word written or the one before a parked word, and park_beat
+      // the upper half of a parked word. A read of that beat on the SRAM pins then loses the beat
+      // on landing.
       from_half[c] = ~odd & lower_empty & (wr_odd ? rd_near[c][1] : rd_near[c][2]);
-      from_written_lower[c] = ~odd & lower_empty & wr_odd & rd_near[c][3] & written_latest[c];
-      from_written_upper[c] = odd & upper_empty & (wr_odd ? rd_near[c][2] : rd_near[c][1]) & written_latest[c];
+      from_written_lower[c] = ~odd & lower_empty & (wr_odd & rd_near[c][3] & written_latest[c]
+                                                  | ~wr_odd & rd_near[c][4] & written_behind[c]);
+      from_written_upper[c] = odd & upper_empty & ((wr_odd ? rd_near[c][2] : rd_near[c][1]) & written_latest[c]
+                                                 | ~wr_odd & rd_near[c][3] & written_behind[c]);
       from_park[c] = odd & upper_empty & ~wr_odd & rd_near[c][1] & park_owner[c];
       from_copy[c] = from_half[c] | from_written_lower[c] | from_written_upper[c] | from_park[c];
       from_bypass[c] = none_fetched & (fetch_back[c] == '0) & beat_class_hit[c];
@@ -366,12 +373,17 @@ module buf_ctrl (
       // A TLP starts only with four beats of its class held, or all of its beats, or with every
       // stored beat of its class fetched but those that only a half-word or parked register holds.
       // At one beat a cycle each way a class on egress gets one read in two cycles, so a read lost
-      // near the start would leave a gap inside the TLP. A TLP right behind one of its own class
-      // keeps that stream's pace and needs three. All of a TLP's own beats count only below four,
-      // and the read decision takes the queued TLP's length, the only one it looks at.
+      // near the start would leave a gap inside the TLP. Three are enough right behind a TLP of
+      // its own class, which keeps that stream's pace, or when the first read is sure. With the
+      // first read sure, the class may also have its newest word still on the SRAM command
+      // register, since that read keeps the register unchanged until the word lands. All of a
+      // TLP's own beats count only below four, and the read decision takes the queued TLP's
+      // length, the only one it looks at. The read decision leaves out the sure start, which it
+      // sees as a head waiting for its beats and so gives the urgent read all the same.
       primed_base[c] = (held[c] >= held_t'(4)) | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd})
                      | (held[c] >= held_t'(3)) & eg_valid & eg_eop & (eg_class == 2'(c));
-      primed[c] = primed_base[c] | (egress_beats[5:2] == '0) & (held[c][1:0] >= egress_beats[1:0]);
+      primed_sure[c] = read_sure & ((held[c] >= held_t'(3)) | (fetch_back[c] <= 8'd2) & ~wr_odd & written_latest[c]);
+      primed[c] = primed_base[c] | primed_sure[c] | (egress_beats[5:2] == '0) & (held[c][1:0] >= egress_beats[1:0]);
       primed_queued[c] = primed_base[c] | (start_beats[0][5:2] == '0) & (held[c][1:0] >= start_beats[0][1:0]);
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
     end
@@ -412,7 +424,8 @@ module buf_ctrl (
       egress_hot[c] = (egress_class == 2'(c));
   end
 
-  assign need_take = (sent == '0) & (in_flight == 2'd2);
+  assign in_flight_full = (in_flight == 2'd2);
+  assign need_take = (sent == '0) & in_flight_full;
   assign drop_now = (egress_queued | arrive_valid) & (sent == '0) & ~|(egress_hot & bc_gnt);
 
   always_comb begin
@@ -716,6 +729,11 @@ module buf_ctrl (
   logic         read_now;
 
   assign park_forced = park_valid & |(beat_class_hit & {park_class == 2'd2, park_class == 2'd1, park_class == 2'd0});
+
+  // Unless the parked word must be written or a second word completes, an urgent read takes the
+  // SRAM, so a queued head that starts in this cycle gets its read in the cycle of its first beat.
+  assign read_sure = start_valid[0] & ~in_flight_full & ~park_forced & ~(word_done & park_valid);
+
   assign park_swap = word_done & park_valid & urgent & bc_eop;
   assign read_urgent = urgent & ~park_forced & ~(word_done & park_valid);
   assign read_now = read_urgent | (read_pick != '0) & ~park_valid & ~word_done;
@@ -795,12 +813,18 @@ module buf_ctrl (
     sram_wdata <= {park_write ? park_beat : bc_data, write_lower};
   end
 
-  // A parked word or a discard leaves the written word behind the newest of its class.
+  // A parked word or a discard leaves the written word behind the newest of its class. Behind a
+  // parked word it is still the word before, and its beats can be the next to leave while their
+  // read is on the SRAM pins, because the parked word took that read's slot.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       written_latest <= '0;
-    else
+      written_behind <= '0;
+    end else begin
       written_latest <= (write_now ? 3'b001 << write_class : written_latest) & ~({3{park_load | discard}} & beat_class_hit);
+      written_behind <= {3{~write_now}} & (written_behind | written_latest & {3{park_load}} & beat_class_hit)
+                      & ~({3{discard}} & beat_class_hit);
+    end
   end
 
   // READS IN FLIGHT
