@@ -672,25 +672,43 @@ was dropped. A sixth finding showed no fault (R35).
        next beat the SRAM still has to deliver leaves a gap inside it.
      - medium
      - Read rings of five beats a half; a start wait of four beats of the
-       class, three right behind a TLP of the same class, or all of the TLP's
-       own or every beat of its class that the SRAM holds; a read order that
+       class, or all of the TLP's own or every beat of its class that the SRAM
+       holds, or three right behind a TLP of the same class; a read order that
        brings the class on egress, the next sent TLP's class and then every
        other class to four beats before the class on egress reads on to six.
+       Since commit f00b13a a queued TLP also starts on three beats, or with
+       its class's newest word still on the SRAM command register, when its
+       first read is sure: fewer than two TLPs in flight, no parked word that
+       its class's next beat forces out, and no word completing while one is
+       parked. The read decision sees such a start as a head waiting for its
+       beats and reads for it urgently in the start cycle, so the TLP keeps
+       the slack that four beats give. These terms drive only the start, and
+       ``buf_ctrl`` synthesized alone keeps 41 gate levels into the SRAM
+       write data. The word on the SRAM command register also stays a beat
+       source behind a parked word of its class. The gap of seed 57 came from
+       that word: the TLP's last beat waited in its half-word register until
+       its class's next beat arrived, went into a parked word and a forced
+       write, the next word was parked again, and the read issued after the
+       write landed a cycle after the beat was due.
        The committed workload run reads 999. Over 80 seeds of the workload
-       generator (a scratch set, seeds 2 to 81) the figure reads 998 to 1000
-       with 109 idle cycles in 640 port windows of 3,100 cycles, against 996
-       to 1000 and 217 without the three-beat start and the order to four. One
-       idle cycle inside a stored TLP remains, on seed 57 in every variant
-       tried: the TLP's last beat waited in its half-word register until its
-       class's next beat arrived, went into a parked word and a forced write,
-       and had left every register copy before its read could land. On 40 of
-       those seeds, with the order and start rules before the three-beat
-       start, rings of three read 993 to 997, of four 996 to 999 and of eight
-       999 to 1000 with 20 idle cycles. A start wait of three beats for every
-       TLP gave 40 idle cycles over the 80 seeds but a second gap (seed 60).
-     - bench run workload (figure), the stored-TLP check of every run. Open:
-       the goal of 1000 is not met, and the gap of seed 57 shows that a
-       stored TLP can still leave a gap inside it (signoff/pending).
+       generator (a scratch set, seeds 2 to 81 on every port, 640 port
+       windows of 3,100 cycles) the figure reads 999 to 1000, 74 seeds at
+       1000, with 8 idle cycles and none inside a stored TLP, against 998 to
+       1000 with 109 idle cycles and the gap of seed 57 at commit b276047, and
+       996 to 1000 with 217 before the three-beat start behind the same class
+       and the order to four. On 40 of those seeds, with the order and start
+       rules before that, rings of three read 993 to 997, of four 996 to 999
+       and of eight 999 to 1000 with 20 idle cycles. A start wait of three
+       beats for every TLP gave 40 idle cycles but a second gap (seed 60), and
+       with the terms above it still gave one there: a TLP that started on
+       three beats in a cycle whose SRAM slot had to be a write had no slack
+       left, and a parked word written back to back with a forced one cost it
+       a beat.
+     - bench run workload (figure; port 2 carries the stream of seed 57 and
+       fails on the RTL before commit f00b13a), the stored-TLP check of every
+       run. Open: the goal of 1000 is not met, with 999 on the committed run
+       and on 6 of the 80 seeds (signoff/pending). The idle cycles left are
+       listed in the specification, SRAM access rate.
    * - R44
      - A TLP is chosen one cycle before it can start, so a grant that is high
        for one cycle starts no TLP, and a TLP chosen on a grant that falls is

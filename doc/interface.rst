@@ -777,9 +777,10 @@ start can take two cycles more.
 
 A TLP's first beat reaches the pins at the edge after its start unless
 ``xb_ready_p`` holds the TLP before it. A stored TLP starts once four beats of
-its class have been read from the SRAM (three right behind a TLP of its own
-class), or all of its own beats, or every beat of its class that the SRAM holds,
-so that the TLP leaves without a gap.
+its class have been read from the SRAM, or all of its own beats, or every beat
+of its class that the SRAM holds, so that the TLP leaves without a gap. Three
+beats are enough right behind a TLP of its own class, or when the port can read
+the SRAM for that class in the cycle of the first beat.
 
 A port starts TLPs in this order:
 

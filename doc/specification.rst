@@ -306,7 +306,7 @@ register (chip enable, write enable, address and the 256-bit write data), which
 drives the macro's pins with no logic between, because the macro needs 50 ps of
 setup at the far side of the channel. A read therefore lands two cycles after
 it is decided, and the decision counts reads in flight. Each class keeps its
-fetched beats in two rings of three registers, one for lower halves and one for
+fetched beats in two rings of five registers, one for lower halves and one for
 upper halves, so that every register loads from one fixed half of the read data
 and needs no input mux. Both beats of a word read are kept, the one not yet
 needed in its class's ring. Reads are given in this order, counting beats held
@@ -328,15 +328,34 @@ With one beat a cycle arriving and leaving, writes and reads alternate, and the
 class on egress gets one read in two cycles, enough to keep pace but not to
 make up a read given to another class. The margin of six beats lets it lose one
 read and still hold the four beats with which its next TLP starts. A TLP starts
-only once four beats of its class are held or in flight, or all of its own
-beats, or every beat of its class that the SRAM holds, the rest waiting in a
-half-word or parked register. A TLP right behind one of its own class, whose
-last beat is in the egress beat register, continues that stream and starts with
-three.
+once one of the following holds, counting beats held or in flight:
+
+- four beats of its class, or all of its own beats, or every beat of its class
+  that the SRAM holds, the rest waiting in a half-word or parked register;
+- three beats of its class, right behind a TLP of its own class whose last
+  beat is in the egress beat register, which continues that stream;
+- three beats of its class, or every beat of its class but the newest word,
+  which the SRAM command register still holds, when the TLP is queued and its
+  first read is sure.
+
+The first read is sure when fewer than two TLPs are in flight and an urgent
+read can take the SRAM in the start cycle, that is, no parked word must be
+written because its class's next beat arrives, and no word completes while
+another is parked. The read decision sees such a start as a TLP waiting for
+its beats, which reads urgently, so the class reads in the cycle of the first
+beat and keeps the one cycle of slack that four beats give otherwise. A read
+also leaves the SRAM command register unchanged until its word lands. The
+read decision itself takes no input from these rules, so its path is as
+before.
 
 The egress beat is a one-hot AND-OR select over the rings, the two halves of
 the word landing from the SRAM, the half-word registers (an even beat that
-egress has caught up with) and ``bc_data`` (the bypass).
+egress has caught up with), the word of the SRAM command register, the upper
+beat of the parked word and ``bc_data`` (the bypass). The SRAM command register
+is a source while it holds the newest complete word of a class, or the word
+just before that class's parked word, until the next write replaces it. A
+beat taken from a register copy while its read is on the SRAM pins is dropped
+from that read when it lands.
 
 Each port holds the following 128-bit beat registers at the top, 5,120 data
 flops in all.
@@ -1260,8 +1279,54 @@ the workload figure, measured by bench run workload on each variant:
      - yes
      - 989
    * - 5 + 5, that workload, start wait by length, read order above
+       (commit b276047)
      - yes
      - 999
+   * - 5 + 5, that workload with port 2 on the stream of seed 57, start on
+       three beats when the first read is sure (commit f00b13a)
+     - yes
+     - 999
+
+The single committed run is too short to compare variants that differ by a few
+idle cycles, so these were also measured on the workload generator with
+seeds 2 to 81 on every port (a scratch set, 640 port windows of 3,100 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Figure, lowest to highest
+     - Seeds at 1000
+     - Idle cycles with a TLP waiting
+     - Idle cycles inside a stored TLP
+   * - commit b276047
+     - 998 to 1000
+     - 25
+     - 109
+     - 1 (seed 57)
+   * - commit f00b13a
+     - 999 to 1000
+     - 74
+     - 8
+     - 0
+
+The idle cycles left at commit f00b13a all fall between TLPs, each before a
+TLP whose class holds fewer than four beats:
+
+- Five start behind a TLP of another class with three beats held, in a cycle
+  whose SRAM slot must be a write (the parked word's class has its next beat
+  arriving, or a second word completes while one is parked). Starting then
+  would leave the TLP without slack for the rest of its length.
+- Two follow a short TLP of another class whose reads, as the class on egress,
+  went ahead of the class that came next. ``buf_ctrl`` learns that class only
+  when the TLP is sent, which behind a TLP of two beats is too late for a read
+  to land before the TLP would start.
+- One is a TLP sent with an empty start queue, which the sure first read does
+  not cover.
+
+Seed 49 ends with a bench failure at both commits alike, because port 3 has
+no fully received TLP waiting for 4 cycles near the end of its window, so its
+stream is too short for the window.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -1657,7 +1722,9 @@ port.
        which waits for the core.
    * - ``+test=workload``
      - The sustained workload, which prints the throughput figure and gives
-       the activity for power.
+       the activity for power. Port 2 carries the stream that the generator's
+       seed 57 gives it, in which a stored posted TLP's last beat must leave
+       from the word on the SRAM command register behind a parked word.
    * - ``+test=egress``
      - Order and commitments at the crossbar: a write waiting ungranted with
        63 to 128 discarded or departed TLPs between it and a read or a
