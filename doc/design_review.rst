@@ -705,10 +705,14 @@ was dropped. A sixth finding showed no fault (R35).
        left, and a parked word written back to back with a forced one cost it
        a beat.
      - bench run workload (figure; port 2 carries the stream of seed 57 and
-       fails on the RTL before commit f00b13a), the stored-TLP check of every
-       run. Open: the goal of 1000 is not met, with 999 on the committed run
-       and on 6 of the 80 seeds (signoff/pending). The idle cycles left are
-       listed in the specification, SRAM access rate.
+       fails on the RTL before commit f00b13a), bench run egress (a read
+       started on its word on the SRAM command register, which fails on that
+       RTL on port 4, and a completion started on three beats, which fails
+       there on ports 2 and 6), the stored-TLP check of every run. Both egress
+       cases rest on cycle timing as in R41. Open: the goal of 1000 is not
+       met, with 999 on the committed run and on 6 of the 80 seeds
+       (signoff/pending). The idle cycles left are listed in the
+       specification, SRAM access rate.
    * - R44
      - A TLP is chosen one cycle before it can start, so a grant that is high
        for one cycle starts no TLP, and a TLP chosen on a grant that falls is

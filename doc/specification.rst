@@ -1732,7 +1732,12 @@ port.
        and one-beat reads stored with ``xb_ready`` low when a grant falls,
        one-cycle grants over partly stored TLPs and one-beat reads, and stored
        one-beat TLPs of all classes, alone and between TLPs of 2 to 6 beats,
-       which must leave back to back once every class is granted.
+       which must leave back to back once every class is granted. Then, with
+       the same back-to-back check, a stored one-beat read whose word the next
+       read completes just before its start (the next read timed 4 to 11
+       cycles after the grant, one offset a port), and a completion that holds
+       three beats when it is to start behind posted writes arriving back to
+       back, so that SRAM writes and reads alternate.
 
 The tests B1 to B10 from the protocol model belong to the run ``dll`` and B11
 to the run ``errors``.

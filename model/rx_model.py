@@ -2702,6 +2702,79 @@ def egress_back_to_back(case, start, between):
     return grant + total + 50
 
 
+def egress_start_on_written_word(case, start, offsets):
+    """Nothing is granted while every port stores a posted write of 16 beats and behind it a read
+    of one beat whose beat is even in its SRAM word, so that it waits in its half-word register.
+    Then every class is granted, and a second read of one beat arrives near the time at which the
+    first one would start, at the port's offset. The second read completes the first one's word,
+    which the SRAM command register then holds until its read lands, and the first read must still
+    leave right behind the write."""
+    end = start
+    for p, link in enumerate(case.links):
+        stored = sum(r[3] for r in link.rx.expect if r[0] == X_TLP and r[1] == NP)
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.sized(P, 16))
+        if stored % 2:
+            link.tlp(link.make.make("MRd32", 1))
+        link.tlp(link.make.make("MRd32", 1))
+        link.burst_end()
+        end = max(end, captured_by(link, mark, start))
+    grant = end + 40
+    case.control(OP_WAIT, grant)
+    case.control(OP_BACK_TO_BACK, 8, 1)
+    case.control(OP_GNT, 8, 3, 1)
+    for p, link in enumerate(case.links):
+        link.wait(grant + offsets[p])
+        link.burst()
+        link.tlp(link.make.make("MRd32", 1))
+        link.burst_end()
+        link.rx.assume_drained()
+    case.control(OP_WAIT, grant + 80)
+    case.control(OP_BACK_TO_BACK, 8, 0)
+    case.control(OP_GNT, 8, 3, 0)
+    return grant + 90
+
+
+def egress_start_on_three(case, start):
+    """Nothing is granted while every port stores a posted write of 34 beats. Then every class is
+    granted, and posted writes of 33 DW with a completion among them arrive back to back, so that
+    writes and reads of the SRAM alternate and the completion's class can hold only three beats
+    when it is to start behind the writes. By port, one or two writes go ahead of the completion,
+    and its first beat is odd or even in its SRAM word, which a one-beat completion ahead of it
+    sets."""
+    end = start
+    for p, link in enumerate(case.links):
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.sized(P, 34))
+        link.burst_end()
+        end = max(end, captured_by(link, mark, start))
+    grant = end + 40
+    case.control(OP_WAIT, grant)
+    case.control(OP_BACK_TO_BACK, 8, 1)
+    case.control(OP_GNT, 8, 3, 1)
+    for p, link in enumerate(case.links):
+        stored = sum(r[3] for r in link.rx.expect if r[0] == X_TLP and r[1] == CPL)
+        link.wait(grant - 8)
+        link.burst(align=False)
+        for _ in range(1 + p % 2):
+            link.tlp(link.make.make("MWr32", 30))
+        if stored % 2 != (p // 2) % 2:
+            link.tlp(link.make.make("Cpl", 0))
+        link.tlp(link.make.make("CplD", 26))
+        for _ in range(3):
+            link.tlp(link.make.make("MWr32", 30))
+        link.burst_end(align=False)
+        link.rx.assume_drained()
+    case.control(OP_WAIT, grant + 160)
+    case.control(OP_BACK_TO_BACK, 8, 0)
+    case.control(OP_GNT, 8, 3, 0)
+    return grant + 170
+
+
 def egress_discard_unsent(case, start):
     """A TLP of 2 to 4 beats with a bad LCRC, then its good replay, on a class that stays ungranted
     until both are stored: the failed copy was never sent, so it is discarded and never leaves."""
@@ -2797,6 +2870,10 @@ def run_egress():
     # Stored TLPs of one beat, alone and between longer ones, leave back to back.
     now = egress_back_to_back(case, now + 20, between=False)
     now = egress_back_to_back(case, now + 20, between=True)
+
+    # Stored TLPs that start on their class's newest word or on three beats leave back to back.
+    now = egress_start_on_written_word(case, now + 20, tuple(range(4, 12)))
+    now = egress_start_on_three(case, now + 20)
     case.control(OP_WAIT, now)
     case.control(OP_GNT, 8, 3, 1)
     case.finish(reads=False)
