@@ -640,11 +640,13 @@ was dropped. A sixth finding showed no fault (R35).
      - bench run resets (three 4-cycle core resets that reach ports 5, 1 and
        3 just after an ``rx_clk`` edge). Open as a weakness of the bench.
    * - R41
-     - Two bench cases rest on fixed timing: the core resets of run resets on
-       the ``rx_clk`` phases and the 1 ps rounding of their half-periods, and
-       the arriving-read case of run egress on a 5-cycle delay from capture
-       to ``ct_ctrl``. A change of those clocks or of the receive pipeline's
-       length moves the case off the cycle that it tests, and the run then
+     - Four bench cases rest on fixed timing: the core resets of run resets on
+       the ``rx_clk`` phases and the 1 ps rounding of their half-periods, the
+       arriving-read case of run egress on a 5-cycle delay from capture to
+       ``ct_ctrl``, and the two start cases at the end of run egress (R43) on
+       the delay from capture to ``buf_ctrl`` and on the SRAM schedule. A
+       change of those clocks, of the receive pipeline's length or of the
+       read order moves a case off the cycle that it tests, and the run then
        passes without testing it.
      - low
      - Not changed. The cases must be worked out again after such a change.
