@@ -283,7 +283,8 @@ module buf_ctrl (
 
   // START QUEUE
   logic         in_flight_full;                  // two TLPs in flight, so a start needs a take at its edge
-  logic         read_sure;                       // a queued head starting now gets the SRAM in this cycle
+  logic         head_sure;                       // a queued head with fewer than two TLPs in flight
+  logic         write_free;                      // no write is forced on the SRAM in this cycle
   logic         start_valid  [2];
   logic [1:0]   start_class  [2];
   logic [5:0]   start_beats  [2];
@@ -324,8 +325,8 @@ module buf_ctrl (
   logic [2:0] beat_ready;
   logic [2:0] primed;                            // a first beat may leave
   logic [2:0] primed_base;
-  logic [2:0] primed_sure;                       // a first beat may leave, as its first read is sure
-  logic [2:0] primed_queued;                     // as primed without primed_sure, for the TLP queued at the head
+  logic [2:0] primed_sure;                       // a first beat may leave while write_free holds
+  logic [2:0] primed_queued;                     // as primed, for the TLP queued at the head
   logic [5:0] egress_beats;                      // beats of the TLP to leave next
   logic [2:0] cut_here;
 
@@ -382,8 +383,8 @@ module buf_ctrl (
       // sees as a head waiting for its beats and so gives the urgent read all the same.
       primed_base[c] = (held[c] >= held_t'(4)) | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd})
                      | (held[c] >= held_t'(3)) & eg_valid & eg_eop & (eg_class == 2'(c));
-      primed_sure[c] = read_sure & ((held[c] >= held_t'(3)) | (fetch_back[c] <= 8'd2) & ~wr_odd & written_latest[c]);
-      primed[c] = primed_base[c] | primed_sure[c] | (egress_beats[5:2] == '0) & (held[c][1:0] >= egress_beats[1:0]);
+      primed_sure[c] = head_sure & ((held[c] >= held_t'(3)) | ~back_over_two[c] & ~wr_odd & written_latest[c]);
+      primed[c] = primed_base[c] | (egress_beats[5:2] == '0) & (held[c][1:0] >= egress_beats[1:0]);
       primed_queued[c] = primed_base[c] | (start_beats[0][5:2] == '0) & (held[c][1:0] >= start_beats[0][1:0]);
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
     end
@@ -424,7 +425,7 @@ module buf_ctrl (
       egress_hot[c] = (egress_class == 2'(c));
   end
 
-  assign in_flight_full = (in_flight == 2'd2);
+  assign in_flight_full = in_flight[1] & ~in_flight[0];
   assign need_take = (sent == '0) & in_flight_full;
   assign drop_now = (egress_queued | arrive_valid) & (sent == '0) & ~|(egress_hot & bc_gnt);
 
@@ -435,7 +436,8 @@ module buf_ctrl (
   end
 
   assign load = ~eg_valid | eg_ready;
-  assign fire_early = load & egress_valid & |(egress_hot & beat_ready & (primed & bc_gnt | {3{sent != '0}}));
+  assign fire_early = load & egress_valid & (|(egress_hot & beat_ready & (primed & bc_gnt | {3{sent != '0}}))
+                                           | write_free & |(egress_hot & beat_ready & primed_sure & bc_gnt));
   assign fire = fire_early & (~need_take | eg_return);
   assign take = {3{fire}} & egress_hot;
   assign copy_drop = take & from_copy & fetched;
@@ -732,7 +734,17 @@ module buf_ctrl (
 
   // Unless the parked word must be written or a second word completes, an urgent read takes the
   // SRAM, so a queued head that starts in this cycle gets its read in the cycle of its first beat.
-  assign read_sure = start_valid[0] & ~in_flight_full & ~park_forced & ~(word_done & park_valid);
+  // Both cases are read from the class of the arriving beat alone, and join the start in its last
+  // gates, to keep bc_ off a long path into the egress register.
+  logic [2:0] park_blocks;                       // a beat of the class arriving now forces a write
+
+  always_comb begin
+    for (int c = 0; c < 3; c++)
+      park_blocks[c] = park_valid & ((park_class == 2'(c)) | wr_ptr[c][0]);
+  end
+
+  assign head_sure = start_valid[0] & ~in_flight_full;
+  assign write_free = ~|(beat_class_hit & park_blocks);
 
   assign park_swap = word_done & park_valid & urgent & bc_eop;
   assign read_urgent = urgent & ~park_forced & ~(word_done & park_valid);
