@@ -684,9 +684,11 @@ was dropped. A sixth finding showed no fault (R35).
        its class's next beat forces out, and no word completing while one is
        parked. The read decision sees such a start as a head waiting for its
        beats and reads for it urgently in the start cycle, so the TLP keeps
-       the slack that four beats give. These terms drive only the start, and
-       ``buf_ctrl`` synthesized alone keeps 41 gate levels into the SRAM
-       write data. The word on the SRAM command register also stays a beat
+       the slack that four beats give. These terms drive only the start, the
+       arriving beat's part joining it in its last gates (commit a4fcd0e).
+       ``buf_ctrl`` synthesized alone in generic gates keeps 41 levels into
+       the SRAM write data and 59 overall, with one more, 16, from ``bc_`` to
+       the egress register. The top has not been placed on this RTL. The word on the SRAM command register also stays a beat
        source behind a parked word of its class. The gap of seed 57 came from
        that word: the TLP's last beat waited in its half-word register until
        its class's next beat arrived, went into a parked word and a forced
