@@ -1304,14 +1304,14 @@ seeds 2 to 81 on every port (a scratch set, 640 port windows of 3,100 cycles):
      - 25
      - 109
      - 1 (seed 57)
-   * - commit f00b13a
+   * - commits f00b13a and a4fcd0e
      - 999 to 1000
      - 74
      - 8
      - 0
 
-The idle cycles left at commit f00b13a all fall between TLPs, each before a
-TLP whose class holds fewer than four beats:
+The idle cycles left all fall between TLPs, each before a TLP whose class
+holds fewer than four beats:
 
 - Five start behind a TLP of another class with three beats held, in a cycle
   whose SRAM slot must be a write (the parked word's class has its next beat
