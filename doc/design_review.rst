@@ -688,8 +688,9 @@ was dropped. A sixth finding showed no fault (R35).
        arriving beat's part joining it in its last gates (commit a4fcd0e).
        ``buf_ctrl`` synthesized alone in generic gates keeps 41 levels into
        the SRAM write data and 59 overall, with one more, 16, from ``bc_`` to
-       the egress register. The top has not been placed on this RTL. The word on the SRAM command register also stays a beat
-       source behind a parked word of its class. The gap of seed 57 came from
+       the egress register. The top has not been placed on this RTL. The
+       word on the SRAM command register also stays a beat source behind a
+       parked word of its class. The gap of seed 57 came from
        that word: the TLP's last beat waited in its half-word register until
        its class's next beat arrived, went into a parked word and a forced
        write, the next word was parked again, and the read issued after the
@@ -713,10 +714,12 @@ was dropped. A sixth finding showed no fault (R35).
        started on its word on the SRAM command register, which fails on that
        RTL on port 4, and a completion started on three beats, which fails
        there on ports 2 and 6), the stored-TLP check of every run. Both egress
-       cases rest on cycle timing as in R41. Open: the goal of 1000 is not
-       met, with 999 on the committed run and on 6 of the 80 seeds
-       (signoff/pending). The idle cycles left are listed in the
-       specification, SRAM access rate.
+       cases rest on cycle timing as in R41. The sure start's test of the
+       SRAM slot is covered by the scratch set alone: without it seed 60 has
+       an idle cycle inside a stored TLP, and every bench run still passes.
+       Open: the goal of 1000 is not met, with 999 on the committed run and
+       on 6 of the 80 seeds (signoff/pending). The idle cycles left are
+       listed in the specification, SRAM access rate.
    * - R44
      - A TLP is chosen one cycle before it can start, so a grant that is high
        for one cycle starts no TLP, and a TLP chosen on a grant that falls is
