@@ -939,6 +939,7 @@ module buf_ctrl (
         logic      fetch_two;
         logic      fetch_one;
         logic      fetch_none;
+        logic      take_fetch;
         logic      lower_in;
         logic      upper_in;
         logic      lower_out;
@@ -996,10 +997,12 @@ module buf_ctrl (
           back_base = fetch_back[c] + 8'(beat_class_hit[c]);
 
         // Every candidate value is formed from registers, and the late read decision only selects.
+        // A take that fetches a beat, from a register copy or the bypass, selects after it, since
+        // the take can wait on xb_ready at the pins. It comes only in a cycle without a read.
         fetch_two = read_now & read_pick[c] & want_lower[c] & want_upper[c];
-        fetch_one = read_now & read_pick[c] & ~(want_lower[c] & want_upper[c])
-                  | ~(read_now & read_pick[c]) & (copy_now[c] | take[c] & from_bypass[c]);
+        fetch_one = read_now & read_pick[c] & ~(want_lower[c] & want_upper[c]);
         fetch_none = ~fetch_two & ~fetch_one;
+        take_fetch = take[c] & ~(read_now & read_pick[c]) & (from_copy[c] & ~fetched[c] | from_bypass[c]);
 
         // A first beat moves sop_ptr up to the old wr_ptr. The early beats end with the word that
         // holds the third one, so that no read at the limit takes a lower half alone and leaves
@@ -1011,22 +1014,27 @@ module buf_ctrl (
         limit_after = ({8{fetch_two}} & (limit_base - 8'd2))
                     | ({8{fetch_one}} & (limit_base - 8'd1))
                     | ({8{fetch_none}} & limit_base);
-        fetch_to_limit[c] <= limit_after;
+        fetch_to_limit[c] <= take_fetch ? limit_base - 8'd1 : limit_after;
 
         // A discard with early beats fetched, before or in this cycle, puts fetch_ptr back on the
         // discarded first beat, which is also where wr_ptr goes. A discard is a last beat, so
         // early_count is that of sop_ptr here.
         rewind = discard_here & ((fetch_to_limit[c] < early_count) | read_now & read_pick[c] & (early_lower[c] | early_upper[c]));
 
-        if (rewind)
+        if (take_fetch & ~rewind)
+          fetch_ptr[c] <= step(fetch_ptr[c]);
+        else if (rewind)
           fetch_ptr[c] <= sop_ptr;
         else
           fetch_ptr[c] <= ({8{fetch_two}} & step(step(fetch_ptr[c])))
                         | ({8{fetch_one}} & step(fetch_ptr[c]))
                         | ({8{fetch_none}} & fetch_ptr[c]);
-        fetch_back[c] <= {8{~rewind}} & (({8{fetch_two}} & (back_base - 8'd2))
-                                       | ({8{fetch_one}} & (back_base - 8'd1))
-                                       | ({8{fetch_none}} & back_base));
+        if (take_fetch)
+          fetch_back[c] <= {8{~rewind}} & (back_base - 8'd1);
+        else
+          fetch_back[c] <= {8{~rewind}} & (({8{fetch_two}} & (back_base - 8'd2))
+                                         | ({8{fetch_one}} & (back_base - 8'd1))
+                                         | ({8{fetch_none}} & back_base));
 
         // bound flags for each number of beats fetched
         for (int k = 0; k < 3; k++) begin
@@ -1043,12 +1051,17 @@ module buf_ctrl (
           over_three_by[k] = (back_left > 8'd3);
         end
 
-        past_bound[c] <= ~rewind & (fetch_two & bound_by[2] | fetch_one & bound_by[1] | fetch_none & bound_by[0]);
-        past_bound_next[c] <= ~rewind & (fetch_two & bound_next_by[2] | fetch_one & bound_next_by[1] | fetch_none & bound_next_by[0]);
-        early_now[c] <= fetch_two & early_by[2] | fetch_one & early_by[1] | fetch_none & early_by[0];
-        early_next[c] <= fetch_two & early_next_by[2] | fetch_one & early_next_by[1] | fetch_none & early_next_by[0];
-        back_over_two[c] <= ~rewind & (fetch_two & over_two_by[2] | fetch_one & over_two_by[1] | fetch_none & over_two_by[0]);
-        back_over_three[c] <= ~rewind & (fetch_two & over_three_by[2] | fetch_one & over_three_by[1] | fetch_none & over_three_by[0]);
+        past_bound[c] <= ~rewind & (take_fetch ? bound_by[1]
+                                   : fetch_two & bound_by[2] | fetch_one & bound_by[1] | fetch_none & bound_by[0]);
+        past_bound_next[c] <= ~rewind & (take_fetch ? bound_next_by[1]
+                                        : fetch_two & bound_next_by[2] | fetch_one & bound_next_by[1] | fetch_none & bound_next_by[0]);
+        early_now[c] <= take_fetch ? early_by[1] : fetch_two & early_by[2] | fetch_one & early_by[1] | fetch_none & early_by[0];
+        early_next[c] <= take_fetch ? early_next_by[1]
+                       : fetch_two & early_next_by[2] | fetch_one & early_next_by[1] | fetch_none & early_next_by[0];
+        back_over_two[c] <= ~rewind & (take_fetch ? over_two_by[1]
+                                      : fetch_two & over_two_by[2] | fetch_one & over_two_by[1] | fetch_none & over_two_by[0]);
+        back_over_three[c] <= ~rewind & (take_fetch ? over_three_by[1]
+                                        : fetch_two & over_three_by[2] | fetch_one & over_three_by[1] | fetch_none & over_three_by[0]);
 
         // Both outcomes of the take are formed ahead of it, since the take of a first beat can
         // wait on xb_ready at the pins, and the take then only selects.
