@@ -282,6 +282,9 @@ module buf_ctrl (
   logic [1:0]   ring_early_upper;
 
   // START QUEUE
+  logic         in_flight_full;                  // two TLPs in flight, so a start needs a take at its edge
+  logic         head_sure;                       // a queued head with fewer than two TLPs in flight
+  logic         write_free;                      // no write is forced on the SRAM in this cycle
   logic         start_valid  [2];
   logic [1:0]   start_class  [2];
   logic [5:0]   start_beats  [2];
@@ -294,6 +297,7 @@ module buf_ctrl (
   logic [2:0]   park_owner;                      // park_valid for that class
   logic [127:0] park_beat;
   logic [2:0]   written_latest;                  // sram_wdata holds the newest complete word of the class
+  logic [2:0]   written_behind;                  // sram_wdata holds the word before the class's parked word
 
   // CUT RECORDS
   logic         cut_valid  [3];
@@ -321,6 +325,7 @@ module buf_ctrl (
   logic [2:0] beat_ready;
   logic [2:0] primed;                            // a first beat may leave
   logic [2:0] primed_base;
+  logic [2:0] primed_sure;                       // a first beat may leave while write_free holds
   logic [2:0] primed_queued;                     // as primed, for the TLP queued at the head
   logic [5:0] egress_beats;                      // beats of the TLP to leave next
   logic [2:0] cut_here;
@@ -351,11 +356,14 @@ module buf_ctrl (
 
       // Near the arrival the next beat can still be in a register while its word is being
       // written or read: the half-word register holds beat wr_ptr - 1 or wr_ptr - 2, whichever
-      // is even, sram_wdata the newest word written, and park_beat the upper half of a parked
-      // word. A read of that beat on the SRAM pins then loses the beat on landing.
+      // is even, sram_wdata the newest word written or the one before a parked word, and park_beat
+      // the upper half of a parked word. A read of that beat on the SRAM pins then loses the beat
+      // on landing.
       from_half[c] = ~odd & lower_empty & (wr_odd ? rd_near[c][1] : rd_near[c][2]);
-      from_written_lower[c] = ~odd & lower_empty & wr_odd & rd_near[c][3] & written_latest[c];
-      from_written_upper[c] = odd & upper_empty & (wr_odd ? rd_near[c][2] : rd_near[c][1]) & written_latest[c];
+      from_written_lower[c] = ~odd & lower_empty & (wr_odd & rd_near[c][3] & written_latest[c]
+                                                  | ~wr_odd & rd_near[c][4] & written_behind[c]);
+      from_written_upper[c] = odd & upper_empty & ((wr_odd ? rd_near[c][2] : rd_near[c][1]) & written_latest[c]
+                                                 | ~wr_odd & rd_near[c][3] & written_behind[c]);
       from_park[c] = odd & upper_empty & ~wr_odd & rd_near[c][1] & park_owner[c];
       from_copy[c] = from_half[c] | from_written_lower[c] | from_written_upper[c] | from_park[c];
       from_bypass[c] = none_fetched & (fetch_back[c] == '0) & beat_class_hit[c];
@@ -366,11 +374,16 @@ module buf_ctrl (
       // A TLP starts only with four beats of its class held, or all of its beats, or with every
       // stored beat of its class fetched but those that only a half-word or parked register holds.
       // At one beat a cycle each way a class on egress gets one read in two cycles, so a read lost
-      // near the start would leave a gap inside the TLP. A TLP right behind one of its own class
-      // keeps that stream's pace and needs three. All of a TLP's own beats count only below four,
-      // and the read decision takes the queued TLP's length, the only one it looks at.
+      // near the start would leave a gap inside the TLP. Three are enough right behind a TLP of
+      // its own class, which keeps that stream's pace, or when the first read is sure. With the
+      // first read sure, the class may also have its newest word still on the SRAM command
+      // register, since that read keeps the register unchanged until the word lands. All of a
+      // TLP's own beats count only below four, and the read decision takes the queued TLP's
+      // length, the only one it looks at. The read decision leaves out the sure start, which it
+      // sees as a head waiting for its beats and so gives the urgent read all the same.
       primed_base[c] = (held[c] >= held_t'(4)) | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd})
                      | (held[c] >= held_t'(3)) & eg_valid & eg_eop & (eg_class == 2'(c));
+      primed_sure[c] = head_sure & ((held[c] >= held_t'(3)) | ~back_over_two[c] & ~wr_odd & written_latest[c]);
       primed[c] = primed_base[c] | (egress_beats[5:2] == '0) & (held[c][1:0] >= egress_beats[1:0]);
       primed_queued[c] = primed_base[c] | (start_beats[0][5:2] == '0) & (held[c][1:0] >= start_beats[0][1:0]);
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
@@ -412,7 +425,8 @@ module buf_ctrl (
       egress_hot[c] = (egress_class == 2'(c));
   end
 
-  assign need_take = (sent == '0) & (in_flight == 2'd2);
+  assign in_flight_full = in_flight[1] & ~in_flight[0];
+  assign need_take = (sent == '0) & in_flight_full;
   assign drop_now = (egress_queued | arrive_valid) & (sent == '0) & ~|(egress_hot & bc_gnt);
 
   always_comb begin
@@ -422,7 +436,8 @@ module buf_ctrl (
   end
 
   assign load = ~eg_valid | eg_ready;
-  assign fire_early = load & egress_valid & |(egress_hot & beat_ready & (primed & bc_gnt | {3{sent != '0}}));
+  assign fire_early = load & egress_valid & (|(egress_hot & beat_ready & (primed & bc_gnt | {3{sent != '0}}))
+                                           | write_free & |(egress_hot & beat_ready & primed_sure & bc_gnt));
   assign fire = fire_early & (~need_take | eg_return);
   assign take = {3{fire}} & egress_hot;
   assign copy_drop = take & from_copy & fetched;
@@ -716,6 +731,21 @@ module buf_ctrl (
   logic         read_now;
 
   assign park_forced = park_valid & |(beat_class_hit & {park_class == 2'd2, park_class == 2'd1, park_class == 2'd0});
+
+  // Unless the parked word must be written or a second word completes, an urgent read takes the
+  // SRAM, so a queued head that starts in this cycle gets its read in the cycle of its first beat.
+  // Both cases are read from the class of the arriving beat alone, and join the start in its last
+  // gates, to keep bc_ off a long path into the egress register.
+  logic [2:0] park_blocks;                       // a beat of the class arriving now forces a write
+
+  always_comb begin
+    for (int c = 0; c < 3; c++)
+      park_blocks[c] = park_valid & ((park_class == 2'(c)) | wr_ptr[c][0]);
+  end
+
+  assign head_sure = start_valid[0] & ~in_flight_full;
+  assign write_free = ~|(beat_class_hit & park_blocks);
+
   assign park_swap = word_done & park_valid & urgent & bc_eop;
   assign read_urgent = urgent & ~park_forced & ~(word_done & park_valid);
   assign read_now = read_urgent | (read_pick != '0) & ~park_valid & ~word_done;
@@ -795,12 +825,18 @@ module buf_ctrl (
     sram_wdata <= {park_write ? park_beat : bc_data, write_lower};
   end
 
-  // A parked word or a discard leaves the written word behind the newest of its class.
+  // A parked word or a discard leaves the written word behind the newest of its class. Behind a
+  // parked word it is still the word before, and its beats can be the next to leave while their
+  // read is on the SRAM pins, because the parked word took that read's slot.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       written_latest <= '0;
-    else
+      written_behind <= '0;
+    end else begin
       written_latest <= (write_now ? 3'b001 << write_class : written_latest) & ~({3{park_load | discard}} & beat_class_hit);
+      written_behind <= {3{~write_now}} & (written_behind | written_latest & {3{park_load}} & beat_class_hit)
+                      & ~({3{discard}} & beat_class_hit);
+    end
   end
 
   // READS IN FLIGHT
@@ -903,6 +939,7 @@ module buf_ctrl (
         logic      fetch_two;
         logic      fetch_one;
         logic      fetch_none;
+        logic      take_fetch;
         logic      lower_in;
         logic      upper_in;
         logic      lower_out;
@@ -960,10 +997,12 @@ module buf_ctrl (
           back_base = fetch_back[c] + 8'(beat_class_hit[c]);
 
         // Every candidate value is formed from registers, and the late read decision only selects.
+        // A take that fetches a beat, from a register copy or the bypass, selects after it, since
+        // the take can wait on xb_ready at the pins. It comes only in a cycle without a read.
         fetch_two = read_now & read_pick[c] & want_lower[c] & want_upper[c];
-        fetch_one = read_now & read_pick[c] & ~(want_lower[c] & want_upper[c])
-                  | ~(read_now & read_pick[c]) & (copy_now[c] | take[c] & from_bypass[c]);
+        fetch_one = read_now & read_pick[c] & ~(want_lower[c] & want_upper[c]);
         fetch_none = ~fetch_two & ~fetch_one;
+        take_fetch = take[c] & ~(read_now & read_pick[c]) & (from_copy[c] & ~fetched[c] | from_bypass[c]);
 
         // A first beat moves sop_ptr up to the old wr_ptr. The early beats end with the word that
         // holds the third one, so that no read at the limit takes a lower half alone and leaves
@@ -975,22 +1014,27 @@ module buf_ctrl (
         limit_after = ({8{fetch_two}} & (limit_base - 8'd2))
                     | ({8{fetch_one}} & (limit_base - 8'd1))
                     | ({8{fetch_none}} & limit_base);
-        fetch_to_limit[c] <= limit_after;
+        fetch_to_limit[c] <= take_fetch ? limit_base - 8'd1 : limit_after;
 
         // A discard with early beats fetched, before or in this cycle, puts fetch_ptr back on the
         // discarded first beat, which is also where wr_ptr goes. A discard is a last beat, so
         // early_count is that of sop_ptr here.
         rewind = discard_here & ((fetch_to_limit[c] < early_count) | read_now & read_pick[c] & (early_lower[c] | early_upper[c]));
 
-        if (rewind)
+        if (take_fetch & ~rewind)
+          fetch_ptr[c] <= step(fetch_ptr[c]);
+        else if (rewind)
           fetch_ptr[c] <= sop_ptr;
         else
           fetch_ptr[c] <= ({8{fetch_two}} & step(step(fetch_ptr[c])))
                         | ({8{fetch_one}} & step(fetch_ptr[c]))
                         | ({8{fetch_none}} & fetch_ptr[c]);
-        fetch_back[c] <= {8{~rewind}} & (({8{fetch_two}} & (back_base - 8'd2))
-                                       | ({8{fetch_one}} & (back_base - 8'd1))
-                                       | ({8{fetch_none}} & back_base));
+        if (take_fetch)
+          fetch_back[c] <= {8{~rewind}} & (back_base - 8'd1);
+        else
+          fetch_back[c] <= {8{~rewind}} & (({8{fetch_two}} & (back_base - 8'd2))
+                                         | ({8{fetch_one}} & (back_base - 8'd1))
+                                         | ({8{fetch_none}} & back_base));
 
         // bound flags for each number of beats fetched
         for (int k = 0; k < 3; k++) begin
@@ -1007,12 +1051,17 @@ module buf_ctrl (
           over_three_by[k] = (back_left > 8'd3);
         end
 
-        past_bound[c] <= ~rewind & (fetch_two & bound_by[2] | fetch_one & bound_by[1] | fetch_none & bound_by[0]);
-        past_bound_next[c] <= ~rewind & (fetch_two & bound_next_by[2] | fetch_one & bound_next_by[1] | fetch_none & bound_next_by[0]);
-        early_now[c] <= fetch_two & early_by[2] | fetch_one & early_by[1] | fetch_none & early_by[0];
-        early_next[c] <= fetch_two & early_next_by[2] | fetch_one & early_next_by[1] | fetch_none & early_next_by[0];
-        back_over_two[c] <= ~rewind & (fetch_two & over_two_by[2] | fetch_one & over_two_by[1] | fetch_none & over_two_by[0]);
-        back_over_three[c] <= ~rewind & (fetch_two & over_three_by[2] | fetch_one & over_three_by[1] | fetch_none & over_three_by[0]);
+        past_bound[c] <= ~rewind & (take_fetch ? bound_by[1]
+                                   : fetch_two & bound_by[2] | fetch_one & bound_by[1] | fetch_none & bound_by[0]);
+        past_bound_next[c] <= ~rewind & (take_fetch ? bound_next_by[1]
+                                        : fetch_two & bound_next_by[2] | fetch_one & bound_next_by[1] | fetch_none & bound_next_by[0]);
+        early_now[c] <= take_fetch ? early_by[1] : fetch_two & early_by[2] | fetch_one & early_by[1] | fetch_none & early_by[0];
+        early_next[c] <= take_fetch ? early_next_by[1]
+                       : fetch_two & early_next_by[2] | fetch_one & early_next_by[1] | fetch_none & early_next_by[0];
+        back_over_two[c] <= ~rewind & (take_fetch ? over_two_by[1]
+                                      : fetch_two & over_two_by[2] | fetch_one & over_two_by[1] | fetch_none & over_two_by[0]);
+        back_over_three[c] <= ~rewind & (take_fetch ? over_three_by[1]
+                                        : fetch_two & over_three_by[2] | fetch_one & over_three_by[1] | fetch_none & over_three_by[0]);
 
         // Both outcomes of the take are formed ahead of it, since the take of a first beat can
         // wait on xb_ready at the pins, and the take then only selects.
