@@ -741,14 +741,23 @@ was dropped. A sixth finding showed no fault (R35).
        selected by it. The read decision itself, from the start queue through
        the read order to the park and write select of the SRAM write data,
        missed setup by 247.6 ps after the placement's repair on that RTL.
+       With those mended, the top's clock tree (commit f59300b) missed setup
+       by 40.6 ps at SS on 213 endpoints, all from ``xb_ready`` through the
+       take into the fetch state (``early_next``, ``fetch_ptr``,
+       ``fetch_to_limit``), where a take that fetches a beat from a register
+       copy or the bypass entered the select of one beat fetched.
      - high
      - The path from ``xb_ready`` restructured, and two stages of the read
        decision formed ahead of it (the start wait's length test and the write
-       data's lower half), each with every bench run's output unchanged line
-       for line. The top's placement on that RTL met setup (+7.9 ps with
-       ideal clocks, after repair from -313.3 ps).
-     - the top's placement (flow report). Open until the top is signed off on
-       this RTL.
+       data's lower half). The fetch state now selects on the read decision
+       alone, and a take that fetches a beat, which comes only in a cycle
+       without a read, selects last (commit 99502ea). Each change left every
+       bench run's output unchanged line for line. The top's placement met
+       setup on commit f59300b (+7.9 ps with ideal clocks, after repair from
+       -313.3 ps) and on commit 99502ea (+11.8 ps, after repair from
+       -293.5 ps).
+     - the top's placement and clock tree (flow reports). Open until the top
+       is signed off on this RTL.
    * - R46
      - No directed bench case reproduces a gap inside a stored 33-beat
        posted TLP behind a long run of one-beat TLPs, as reported for the RTL

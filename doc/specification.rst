@@ -1514,6 +1514,12 @@ of every enable mux:
      -
      -
      - 21,942 um2
+   * - and the start on three beats when the first read is sure, with the
+       take selecting last in the fetch state (commit 99502ea)
+     - 125,992
+     -
+     -
+     - 21,908 um2
 
 With scan flops the top's own cells take 18,509 um2 at global placement. The
 planned 20 um channel and the north cap hold about 18,800 um2 at 124 um of
@@ -1522,7 +1528,7 @@ legalized. The top channel was therefore widened to 33.96 um, and it has grown
 with each narrower partition since, to 41.38 um. The planned size of the top's
 own logic is now 92,000 cells, with a sign-off limit of twice that. The read
 rings of five beats a half, which the workload figure needs, bring synthesis to
-126,904 cells (make synth-rx_strip).
+125,992 cells (make synth-rx_strip on commit 99502ea).
 
 Protocol model
 --------------

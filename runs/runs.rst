@@ -683,11 +683,21 @@ clock tree have no hold, overflow or DRC figures.
      - 30_start_at_the_egress_register.rst
    * - top on the take in the last gate and the read decision's stages ahead (make global-route-rx_strip THREADS=14, commit f59300b)
      - rx_strip
+     - clock tree (placement +7.9 ps); global route stopped
+     - -27.0
+     - -140.3
+     -
+     -
+     -
+     - 126,904 cells synthesized; 120,807 um2 at the tree; -40.6 ps and 213 endpoints read alone at SS
+     - 30_start_at_the_egress_register.rst
+   * - top on the sure start and the take's last select (make global-route-rx_strip THREADS=14, commit 99502ea)
+     - rx_strip
      - placement; clock tree begun
-     - +7.9
+     - +11.8
      - 0.0
      -
      -
      -
-     - 126,904 cells synthesized; repair from -313.3 ps
-     - 30_start_at_the_egress_register.rst
+     - 125,992 cells synthesized; repair from -293.5 ps
+     - 31_sure_start_and_take_in_fetch_state.rst

@@ -28,16 +28,21 @@ every bench run passes at both levels. A TLP starts when its first beat enters
 the egress beat register, on its grant and with at most two TLPs in flight,
 counting the take of a last beat at the same edge, so one-beat TLPs leave back
 to back and the commitment after a grant falls holds. The read rings hold five
-beats a half, and the workload reads 999 beats per 1,000 cycles against the
-goal of 1000 (signoff/pending; design review, R43). A TLP cut right after its
-STP token is now Nak'd.
+beats a half, a queued TLP starts on three beats when its first read is sure,
+and no stored TLP has an idle cycle inside it on the workload generator's 80
+seeds. The workload reads 999 beats per 1,000 cycles against the goal of 1000
+(signoff/pending; design review, R43). A TLP cut right after its STP token is
+now Nak'd.
 
 The partition is laid out and signed off on this RTL: **SIGNOFF PASS** (26
 passed), setup +29.2 ps at SS and hold +1.6 ps at FF, 58.4% routed, its two
 chains shift and its hand-off views were written and read back (record *Start
-at the egress register and read rings of five*). The top is not laid out on
-this RTL yet: its run on this RTL met setup at placement (+7.9 ps with ideal
-clocks) and had reached the clock tree when this commit landed. The last
+at the egress register and read rings of five*); the partition's RTL has not
+changed since. The top is not laid out on this RTL yet: its run met setup at
+placement (+11.8 ps with ideal clocks) and had reached the clock tree when
+this commit landed (record *Sure start and the take in the fetch state*). The
+run of the RTL before, commit f59300b, missed setup at the clock tree by 27.0 ps
+on the path from `xb_ready` into the fetch state, now restructured. The last
 layouts are those of record *Commitments, early starts and the start wait* on
 commit 0c32244, where the partition read **SIGNOFF PASS** (26 passed) and the
 top routed with 0 violations but missed setup at SS by 12.9 ps on one path
@@ -54,8 +59,8 @@ the build or of CI. It last ran on the signed-off partition of commit d050c1c
 
 ## Targets
 
-The throughput and the top's synthesized cells are from this commit (make bench,
-make synth-rx_strip), and the partition's figures from the run of record *Start
+The throughput and the top's synthesized cells are from this RTL (make bench,
+make synth-rx_strip on commit 99502ea), and the partition's figures from the run of record *Start
 at the egress register and read rings of five* on this RTL. The top's figures
 are from the clean rebuild of commit 08fc8a6 on earlier RTL, unless the row
 names another. Timing is at SS with 5%
@@ -80,7 +85,7 @@ partition under the top from the netlists and SPEF of both levels.
 | partition die area | 8,400 to 9,700 um2 | 8,695.5 um2 (75.600 x 115.02 um) | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | set for the next run: 149,352 um2, 6.38:1 (153 x 976.16 um), with a top channel of 41.38 um beside the 75.600 um partitions | make check-floorplan-rx_port |
 | partition cells | about 24,000 | 25,204 synthesized, 30,021 placed | signoff rx_port |
-| top's own cells | about 92,000; limit 184,000 synthesized | **126,904** synthesized on this RTL, over the plan for the read rings of five beats a half (Specification, Outline); 123,156 instances at global route on commit 0c32244; 111,412 routed at 08fc8a6 | make synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
+| top's own cells | about 92,000; limit 184,000 synthesized | **125,992** synthesized on this RTL, over the plan for the read rings of five beats a half (Specification, Outline); 123,156 instances at global route on commit 0c32244; 111,412 routed at 08fc8a6 | make synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
 | top's shift-path hold buffers | below 2% of the top's instances | **5,121**, 4.16% of 123,156 at global route on commit 0c32244; functional 2,053 and SRAM inputs 32 | make hold-buffers (scripts/count_hold_buffers.tcl) |
 | scan shift through every chain | every chain | 2 of 2 partition chains; 8 of 8 strip chains (08fc8a6) (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 4 of 4 in the strip's (lines 70, 73, 74 and 85): every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
@@ -114,9 +119,9 @@ Open:
 - The top's layout on this RTL, with its sign-off, scan shift, own checks and
   hand-off views.
 - The throughput goal: 999 beats per 1,000 cycles against 1000, from the SRAM's
-  alternating writes and reads at full rate both ways (R43), and 998 to 1000
-  over 80 seeds of the workload generator, on one of which a stored TLP still
-  leaves an idle cycle inside it (signoff/pending).
+  alternating writes and reads at full rate both ways (R43), and 999 to 1000
+  over 80 seeds of the workload generator, with 8 idle cycles between TLPs in
+  640 port windows and none inside a stored TLP (signoff/pending).
 - A grant high for one cycle starts no TLP, and grants that toggle every cycle
   can stall another granted class, which the bench's stall check leaves
   unchecked (R44).
@@ -124,9 +129,11 @@ Open:
   start at the egress register, the path from `xb_ready` through the start into
   the read counts missed setup by 444 ps, now restructured, and the read
   decision's path into the SRAM write data missed by 247.6 ps after repair, of
-  which two stages are now formed ahead of it. The top's placement on this RTL
-  then met setup (+7.9 ps with ideal clocks, after repair from -313.3 ps); its
-  later stages have not ended.
+  which two stages are now formed ahead of it. At the clock tree of the next
+  RTL the path from `xb_ready` through the take into the fetch state missed by
+  40.6 ps, read alone at SS; the take now selects last there. The top's
+  placement on this RTL met setup (+11.8 ps with ideal clocks, after repair
+  from -293.5 ps); its later stages have not ended.
 - Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
