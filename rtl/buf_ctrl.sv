@@ -505,11 +505,14 @@ module buf_ctrl (
     end
   end
 
+  // The beat register's gate opens on fire_early, ahead of the take at this edge, which would
+  // reach the gate's enable from xb_ready too late. A beat loaded without fire follows an
+  // egress register that is empty or being taken, so eg_valid is low behind it.
   logic egress_clk;
 
   clk_gate u_egress_gate (
     .clk     (core_clk),
-    .en      (fire),
+    .en      (fire_early),
     .test_en (scan_mode),
     .gclk    (egress_clk)
   );
