@@ -2394,9 +2394,13 @@ def run_workload():
 
     case.control(OP_WAIT, grant)
     case.control(OP_GNT, 8, 3, 1)
+    # Through the window every cycle in which a fully received TLP waits must carry a beat on
+    # every port, so the run fails where the figure would read below 1000 (design review, R43).
     case.control(OP_WAIT, window[0])
     case.control(OP_WIN_START)
+    case.control(OP_BACK_TO_BACK, 8, 1)
     case.control(OP_WAIT, window[1])
+    case.control(OP_BACK_TO_BACK, 8, 0)
     case.control(OP_WIN_END)
     case.control(OP_READY, 8, 0, 2)
     case.control(OP_GNT, 8, 3, 2)

@@ -22,6 +22,8 @@ module buf_ctrl (
   output logic         bc_free_nullified,
   output logic         bc_started,
   input  logic [2:0]   bc_gnt,
+  input  logic         bc_next_valid,
+  input  logic [1:0]   bc_next_class,
 
   // SRAM
   output logic         sram_ce,
@@ -283,7 +285,7 @@ module buf_ctrl (
 
   // START QUEUE
   logic         in_flight_full;                  // two TLPs in flight, so a start needs a take at its edge
-  logic         head_sure;                       // a queued head with fewer than two TLPs in flight
+  logic [2:0]   head_sure;                       // a queued head, or with none the class sent next, and fewer than two TLPs in flight
   logic         write_free;                      // no write is forced on the SRAM in this cycle
   logic         start_valid  [2];
   logic [1:0]   start_class  [2];
@@ -383,7 +385,7 @@ module buf_ctrl (
       // sees as a head waiting for its beats and so gives the urgent read all the same.
       primed_base[c] = (held[c] >= held_t'(4)) | (fetch_back[c] <= {6'd0, park_owner[c], wr_odd})
                      | (held[c] >= held_t'(3)) & eg_valid & eg_eop & (eg_class == 2'(c));
-      primed_sure[c] = head_sure & ((held[c] >= held_t'(3)) | ~back_over_two[c] & ~wr_odd & written_latest[c]);
+      primed_sure[c] = head_sure[c] & ((held[c] >= held_t'(3)) | ~back_over_two[c] & ~wr_odd & written_latest[c]);
       primed[c] = primed_base[c] | (egress_beats[5:2] == '0) & (held[c][1:0] >= egress_beats[1:0]);
       primed_queued[c] = primed_base[c] | (start_beats[0][5:2] == '0) & (held[c][1:0] >= start_beats[0][1:0]);
       cut_here[c] = cut_valid[c] & (rd_ptr[c] == cut_ptr[c]);
@@ -599,19 +601,29 @@ module buf_ctrl (
   logic [2:0] want_lower;
   logic [2:0] want_upper;
   logic [2:0] can_read;
-  logic [2:0] held_short;                        // fewer than three after this cycle's take
-  logic [2:0] held_low;                          // fewer than four
-  logic [2:0] held_margin;                       // fewer than six
   logic [2:0] on_egress;
-  logic [2:0] on_deck;
+  logic [2:0] on_next;                           // class of the TLP that ct_ctrl sends next
+  logic       next_valid;
+  logic [1:0] next_class;
 
   logic [2:0] surely_fires;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      next_valid <= 1'b0;
+    else
+      next_valid <= bc_next_valid;
+  end
+
+  always_ff @(posedge core_clk) begin
+    next_class <= bc_next_class;
+  end
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       surely_fires[c] = (sent != '0) | bc_gnt[c] & (in_flight != 2'd2) & primed_queued[c];
       on_egress[c] = start_valid[0] & (start_class[0] == 2'(c));
-      on_deck[c] = start_valid[1] & (start_class[1] == 2'(c));
+      on_next[c] = next_valid & (next_class == 2'(c));
     end
   end
 
@@ -644,69 +656,59 @@ module buf_ctrl (
       upper_full = (upper_total[c] > total_t'(RING_SLOTS)) | (upper_total[c] == total_t'(RING_SLOTS)) & ~upper_leaves;
 
       can_read[c] = (want_lower[c] | want_upper[c]) & ~(want_lower[c] & lower_full) & ~(want_upper[c] & upper_full);
-      held_short[c] = (held[c] < held_t'(3)) | (held[c] == held_t'(3)) & (lower_leaves | upper_leaves);
-      held_low[c] = (held[c] < held_t'(4)) | (held[c] == held_t'(4)) & (lower_leaves | upper_leaves);
-      held_margin[c] = (held[c] < held_t'(6)) | (held[c] == held_t'(6)) & (lower_leaves | upper_leaves);
     end
   end
 
+  // READ DEADLINES
+  // Every class gets the cycle by which its next read must be decided, counted in beats along the
+  // egress stream: the two queued TLPs, then the TLP on bc_start or, failing that, a TLP of the
+  // class that ct_ctrl sends next (bc_next), taken as NEXT_BEATS long. A class's held beats cover
+  // its TLPs in that order, and the first beat they do not cover sets the deadline. A started
+  // TLP needs that beat two cycles ahead of its slot. A TLP yet to start needs four beats at its
+  // start, or three right behind a TLP of its own class, so its deadline comes earlier. A class
+  // with nothing in the stream is taken to start a TLP UNKNOWN_GAP beats behind it.
+  //
+  // The deadlines are formed from registers and bc_ a cycle ahead, without and with the two beats
+  // of this cycle's read, which only selects (a read of one beat counts as two). Each is kept with
+  // three added (due), saturated at 31, so that it stays unsigned. The stream moves one beat a
+  // cycle, which takes one from every deadline alike and leaves their order as it was.
+  localparam int NEXT_BEATS = 4;                 // assumed length of the class sent next
+  localparam int UNKNOWN_GAP = 2;                // beats assumed between the stream and a TLP behind it
+  localparam int DUE_NEAR = 4;                   // due at or below this must read now
+
+  typedef logic [4:0] due_t;
+  typedef logic [6:0] span_t;                    // beats along the stream
+
+  due_t       due      [3];
+  logic [2:0] due_near;
+
   // READ PRIORITY
-  // A class holding fewer than three beats, reads in flight included, reads first, the class on
-  // egress ahead of the next started TLP and that ahead of the rest, so that a TLP started in the
-  // cycle of its first beat finds two beats ready. A class on egress whose TLP waits to start for
-  // its beats counts as short. Then the class on egress, the next started TLP and every other
-  // class read up to four beats each, the class on egress then up to six, and past those the
-  // class holding the fewest beats reads, so that every class keeps the beats with which its
-  // next TLP starts.
+  // A queued TLP that waits to start for its beats reads first, and with no TLP queued so does
+  // the class sent next while it holds fewer than four, so that a TLP started in the cycle of its
+  // first beat finds the read it counts on. Otherwise the class with the earliest deadline reads,
+  // the lower class first on a tie, and the read is urgent when its deadline is now.
   //
   // With one beat a cycle arriving and leaving, reads and writes alternate, so the class on
   // egress gets one read in two cycles and cannot make up a read given to another class. The
-  // margin of six lets it lose one and still hold the four beats with which its next TLP starts.
-  logic [2:0] short;
-  logic [2:0] fewest;
-  logic [2:0] egress_short;
-  logic [2:0] deck_short;
-  logic [2:0] egress_low;
-  logic [2:0] deck_low;
-  logic [2:0] egress_margin;
-  logic [2:0] candidates;
+  // deadlines give each read to the class whose beats the stream reaches first.
+  logic [2:0] waiting;
+  logic [2:0] earliest;
   logic       urgent;
   logic [2:0] read_pick;
   logic [7:0] read_address;
 
   always_comb begin
-    logic [2:0] level [7];
-
     for (int c = 0; c < 3; c++)
-      short[c] = can_read[c] & held_short[c];
+      waiting[c] = can_read[c] & (on_egress[c] & ~primed_queued[c] & (sent == '0)
+                                  | ~start_valid[0] & on_next[c] & (held[c] < held_t'(4)));
 
-    fewest[0] = can_read[0] & (~can_read[1] | held[0] <= held[1]) & (~can_read[2] | held[0] <= held[2]);
-    fewest[1] = can_read[1] & (~can_read[0] | held[1] < held[0]) & (~can_read[2] | held[1] <= held[2]);
-    fewest[2] = can_read[2] & (~can_read[0] | held[2] < held[0]) & (~can_read[1] | held[2] < held[1]);
+    earliest[0] = can_read[0] & (~can_read[1] | due[0] <= due[1]) & (~can_read[2] | due[0] <= due[2]);
+    earliest[1] = can_read[1] & (~can_read[0] | due[1] < due[0]) & (~can_read[2] | due[1] <= due[2]);
+    earliest[2] = can_read[2] & (~can_read[0] | due[2] < due[0]) & (~can_read[1] | due[2] < due[1]);
 
-    egress_short = (short | can_read & ~primed_queued & {3{sent == '0}}) & on_egress;
-    deck_short = short & on_deck;
-    egress_low = can_read & held_low & on_egress;
-    deck_low = can_read & held_low & on_deck;
-    egress_margin = can_read & held_margin & on_egress;
-
-    level[0] = egress_short;
-    level[1] = deck_short;
-    level[2] = egress_low;
-    level[3] = deck_low;
-    level[4] = can_read & held_low & fewest;
-    level[5] = egress_margin;
-    level[6] = fewest;
-
-    candidates = '0;
-    for (int k = 6; k >= 0; k--) begin
-      if (level[k] != '0)
-        candidates = level[k];
-    end
-
-    urgent = (egress_short != '0) | (deck_short != '0) | (short != '0) & (egress_low == '0);
-
-    read_pick = candidates & ~{candidates[1] | candidates[0], candidates[0], 1'b0};
+    // The earliest class is near whenever any readable class is, so urgent skips the comparisons.
+    urgent = (waiting != '0) | ((can_read & due_near) != '0);
+    read_pick = (waiting != '0) ? waiting : earliest;
 
     read_address = '0;
     for (int c = 0; c < 3; c++)
@@ -743,7 +745,8 @@ module buf_ctrl (
       park_blocks[c] = park_valid & ((park_class == 2'(c)) | wr_ptr[c][0]);
   end
 
-  assign head_sure = start_valid[0] & ~in_flight_full;
+  // With no TLP queued, a send of the class that ct_ctrl was to send next gets the same read.
+  assign head_sure = {3{start_valid[0]}} | on_next;
   assign write_free = ~|(beat_class_hit & park_blocks);
 
   assign park_swap = word_done & park_valid & urgent & bc_eop;
@@ -836,6 +839,108 @@ module buf_ctrl (
       written_latest <= (write_now ? 3'b001 << write_class : written_latest) & ~({3{park_load | discard}} & beat_class_hit);
       written_behind <= {3{~write_now}} & (written_behind | written_latest & {3{park_load}} & beat_class_hit)
                       & ~({3{discard}} & beat_class_hit);
+    end
+  end
+
+  // DEADLINE UPDATE
+  // With three added, a deadline is the other classes' beats ahead of the class's first uncovered
+  // beat, plus its held beats, plus one. A TLP yet to start counts its first beats for less, since
+  // it needs four at its start, or three right behind its own class: holding none, two or three
+  // of them (none or two behind its own class) it gets no plus one, and holding one it gets minus
+  // one. Each class's deadline is formed without the third TLP, with it of that class and with it
+  // of another, so that bc_ only selects and adds the length.
+  always_ff @(posedge core_clk) begin
+    logic       third_valid;
+    logic [1:0] third_class;
+    span_t      third_beats;
+    span_t      beats0;
+
+    third_valid = bc_start_valid | bc_next_valid;
+    third_class = bc_start_valid ? bc_start_class : bc_next_class;
+    third_beats = bc_start_valid ? span_t'(bc_start_beats) : span_t'(NEXT_BEATS);
+    beats0 = span_t'(start_beats[0] - sent);
+
+    if (!core_rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        due[c] <= '1;
+        due_near[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        logic  mine0;
+        logic  mine1;
+        logic  follows;                          // the last queued TLP is of this class
+        span_t own1;                             // own beats ahead of the second queued TLP
+        span_t own2;                             // and behind it
+        span_t other1;
+        span_t other2;
+        due_t  due_by  [2][3];                   // without or with a read, then without, own or other third TLP
+        logic  near_by [2][3];
+
+        mine0 = start_valid[0] & (start_class[0] == 2'(c));
+        mine1 = start_valid[1] & (start_class[1] == 2'(c));
+        follows = start_valid[1] ? mine1 : mine0;
+        own1 = mine0 ? beats0 : '0;
+        other1 = start_valid[0] & ~mine0 ? beats0 : '0;
+        own2 = own1 + (mine1 ? span_t'(start_beats[1]) : '0);
+        other2 = other1 + (start_valid[1] & ~mine1 ? span_t'(start_beats[1]) : '0);
+
+        for (int r = 0; r < 2; r++) begin
+          logic [3:0] h;
+          logic       in0;
+          logic       in1;
+          logic       in_third;
+          span_t      past;                      // own beats held past the queued TLPs
+          span_t      rest_base;
+          span_t      lead_queued;
+          span_t      lead_base;
+          span_t      lead [3];
+
+          h = 4'(held[c]) + 4'(2 * r);
+          in0 = mine0 & (span_t'(h) < own1);
+          in1 = ~in0 & mine1 & (span_t'(h) < own2);
+          past = span_t'(h) - own2;
+          in_third = past < third_beats;
+
+          // a queued TLP: started, right behind its own class, or fresh
+          if (in0)
+            lead_queued = span_t'(h) + ((sent != '0) ? 7'd1 : (span_t'(h) == 7'd1) ? 7'd0 - 7'd1
+                                        : (span_t'(h) >= 7'd4) ? 7'd1 : 7'd0);
+          else
+            lead_queued = other1 + span_t'(h) + ((span_t'(h) == own1 + 1'b1) ? 7'd0 - 7'd1
+                                                 : (span_t'(h) >= own1 + (mine0 ? 7'd3 : 7'd4)) ? 7'd1 : 7'd0);
+
+          // behind the queued TLPs, continuing the last one's class or fresh
+          rest_base = other2 + span_t'(h);
+          lead_base = rest_base + ((span_t'(h) == own2 + 1'b1) ? 7'd0 - 7'd1
+                                   : (span_t'(h) >= own2 + (follows ? 7'd3 : 7'd4)) ? 7'd1 : 7'd0);
+          lead[0] = lead_base + span_t'(UNKNOWN_GAP);
+          lead[2] = lead_base + span_t'(UNKNOWN_GAP) + third_beats;
+          if (in_third)
+            lead[1] = lead_base;
+          else
+            lead[1] = rest_base + span_t'(UNKNOWN_GAP) + ((past == third_beats + 1'b1) ? 7'd0 - 7'd1
+                                                          : (past >= third_beats + 7'd3) ? 7'd1 : 7'd0);
+
+          for (int t = 0; t < 3; t++) begin
+            span_t value;
+
+            value = (in0 | in1) ? lead_queued : lead[t];
+            due_by[r][t] = (value > span_t'(31)) ? due_t'(31) : due_t'(value);
+            near_by[r][t] = (value <= span_t'(DUE_NEAR));
+          end
+        end
+
+        begin
+          int t;
+          int r;
+
+          t = ~third_valid ? 0 : (third_class == 2'(c)) ? 1 : 2;
+          r = (read_now & read_pick[c]) ? 1 : 0;
+          due[c] <= due_by[r][t];
+          due_near[c] <= near_by[r][t];
+        end
+      end
     end
   end
 

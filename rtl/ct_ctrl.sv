@@ -37,6 +37,8 @@ module ct_ctrl #(
   output logic [5:0]   bc_start_beats,
   output logic [1:0]   bc_start_end_dw,
   output logic [2:0]   bc_req,
+  output logic         bc_next_valid,
+  output logic [1:0]   bc_next_class,
   input  logic [2:0]   bc_gnt,
   input  logic         bc_free_valid,
   input  logic [1:0]   bc_free_class,
@@ -415,6 +417,8 @@ module ct_ctrl #(
       bc_bad <= 1'b0;
       bc_discard <= 1'b0;
       bc_start_valid <= 1'b0;
+      bc_next_valid <= 1'b0;
+      bc_next_class <= '0;
       bc_start_class <= '0;
       bc_start_beats <= '0;
       bc_start_end_dw <= '0;
@@ -426,6 +430,10 @@ module ct_ctrl #(
       bc_bad <= cs_valid & cs_eop & cs_bad;
       bc_discard <= discard;
       bc_start_valid <= start_now;
+      // The oldest eligible TLP while it waits for a send slot, so that buffer control can read
+      // ahead for its class.
+      bc_next_valid <= (eligible != '0) & ~start_now & ~dropping;
+      bc_next_class <= start_class;
       if (start_now) begin
         bc_start_class <= start_class;
         bc_start_beats <= head_beats[start_class];

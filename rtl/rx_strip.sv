@@ -474,6 +474,8 @@ module rx_strip
   logic [5:0]   bc_start_beats    [PORTS];
   logic [1:0]   bc_start_end_dw   [PORTS];
   logic [2:0]   bc_req            [PORTS];
+  logic         bc_next_valid     [PORTS];
+  logic [1:0]   bc_next_class     [PORTS];
   logic [2:0]   bc_gnt            [PORTS];
   logic         bc_free_valid     [PORTS];
   logic [1:0]   bc_free_class     [PORTS];
@@ -534,6 +536,8 @@ module rx_strip
       .bc_free_nullified (bc_free_nullified[p]),
       .bc_started        (bc_started[p]),
       .bc_gnt            (bc_gnt[p]),
+      .bc_next_valid     (bc_next_valid[p]),
+      .bc_next_class     (bc_next_class[p]),
       .sram_ce           (sram_ce[p]),
       .sram_we           (sram_we[p]),
       .sram_addr         (sram_addr[p]),
@@ -591,6 +595,8 @@ module rx_strip
     .bc_start_beats    (bc_start_beats[0]),
     .bc_start_end_dw   (bc_start_end_dw[0]),
     .bc_req            (bc_req[0]),
+    .bc_next_valid     (bc_next_valid[0]),
+    .bc_next_class     (bc_next_class[0]),
     .bc_gnt            (bc_gnt[0]),
     .bc_free_valid     (bc_free_valid[0]),
     .bc_free_class     (bc_free_class[0]),
@@ -690,6 +696,8 @@ module rx_strip
     .bc_start_beats    (bc_start_beats[1]),
     .bc_start_end_dw   (bc_start_end_dw[1]),
     .bc_req            (bc_req[1]),
+    .bc_next_valid     (bc_next_valid[1]),
+    .bc_next_class     (bc_next_class[1]),
     .bc_gnt            (bc_gnt[1]),
     .bc_free_valid     (bc_free_valid[1]),
     .bc_free_class     (bc_free_class[1]),
@@ -789,6 +797,8 @@ module rx_strip
     .bc_start_beats    (bc_start_beats[2]),
     .bc_start_end_dw   (bc_start_end_dw[2]),
     .bc_req            (bc_req[2]),
+    .bc_next_valid     (bc_next_valid[2]),
+    .bc_next_class     (bc_next_class[2]),
     .bc_gnt            (bc_gnt[2]),
     .bc_free_valid     (bc_free_valid[2]),
     .bc_free_class     (bc_free_class[2]),
@@ -888,6 +898,8 @@ module rx_strip
     .bc_start_beats    (bc_start_beats[3]),
     .bc_start_end_dw   (bc_start_end_dw[3]),
     .bc_req            (bc_req[3]),
+    .bc_next_valid     (bc_next_valid[3]),
+    .bc_next_class     (bc_next_class[3]),
     .bc_gnt            (bc_gnt[3]),
     .bc_free_valid     (bc_free_valid[3]),
     .bc_free_class     (bc_free_class[3]),
@@ -987,6 +999,8 @@ module rx_strip
     .bc_start_beats    (bc_start_beats[4]),
     .bc_start_end_dw   (bc_start_end_dw[4]),
     .bc_req            (bc_req[4]),
+    .bc_next_valid     (bc_next_valid[4]),
+    .bc_next_class     (bc_next_class[4]),
     .bc_gnt            (bc_gnt[4]),
     .bc_free_valid     (bc_free_valid[4]),
     .bc_free_class     (bc_free_class[4]),
@@ -1086,6 +1100,8 @@ module rx_strip
     .bc_start_beats    (bc_start_beats[5]),
     .bc_start_end_dw   (bc_start_end_dw[5]),
     .bc_req            (bc_req[5]),
+    .bc_next_valid     (bc_next_valid[5]),
+    .bc_next_class     (bc_next_class[5]),
     .bc_gnt            (bc_gnt[5]),
     .bc_free_valid     (bc_free_valid[5]),
     .bc_free_class     (bc_free_class[5]),
@@ -1185,6 +1201,8 @@ module rx_strip
     .bc_start_beats    (bc_start_beats[6]),
     .bc_start_end_dw   (bc_start_end_dw[6]),
     .bc_req            (bc_req[6]),
+    .bc_next_valid     (bc_next_valid[6]),
+    .bc_next_class     (bc_next_class[6]),
     .bc_gnt            (bc_gnt[6]),
     .bc_free_valid     (bc_free_valid[6]),
     .bc_free_class     (bc_free_class[6]),
@@ -1284,6 +1302,8 @@ module rx_strip
     .bc_start_beats    (bc_start_beats[7]),
     .bc_start_end_dw   (bc_start_end_dw[7]),
     .bc_req            (bc_req[7]),
+    .bc_next_valid     (bc_next_valid[7]),
+    .bc_next_class     (bc_next_class[7]),
     .bc_gnt            (bc_gnt[7]),
     .bc_free_valid     (bc_free_valid[7]),
     .bc_free_class     (bc_free_class[7]),
