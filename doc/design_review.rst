@@ -650,6 +650,8 @@ was dropped. A sixth finding showed no fault (R35).
        passes without testing it.
      - low
      - Not changed. The cases must be worked out again after such a change.
+       The read order changed at commit 8bed6c9 and the two start cases were
+       not worked out again.
      - none. Open as a weakness of the bench.
    * - R42
      - A start slot came back only when the crossbar took the last beat of
@@ -675,51 +677,56 @@ was dropped. A sixth finding showed no fault (R35).
      - medium
      - Read rings of five beats a half; a start wait of four beats of the
        class, or all of the TLP's own or every beat of its class that the SRAM
-       holds, or three right behind a TLP of the same class; a read order that
-       brings the class on egress, the next sent TLP's class and then every
-       other class to four beats before the class on egress reads on to six.
-       Since commit f00b13a a queued TLP also starts on three beats, or with
-       its class's newest word still on the SRAM command register, when its
-       first read is sure: fewer than two TLPs in flight, no parked word that
-       its class's next beat forces out, and no word completing while one is
-       parked. The read decision sees such a start as a head waiting for its
-       beats and reads for it urgently in the start cycle, so the TLP keeps
-       the slack that four beats give. These terms drive only the start, the
-       arriving beat's part joining it in its last gates (commit a4fcd0e).
-       ``buf_ctrl`` synthesized alone in generic gates keeps 41 levels into
-       the SRAM write data and 59 overall, with one more, 16, from ``bc_`` to
-       the egress register. The top has not been placed on this RTL. The
-       word on the SRAM command register also stays a beat source behind a
-       parked word of its class. The gap of seed 57 came from
-       that word: the TLP's last beat waited in its half-word register until
-       its class's next beat arrived, went into a parked word and a forced
-       write, the next word was parked again, and the read issued after the
-       write landed a cycle after the beat was due.
-       The committed workload run reads 999. Over 80 seeds of the workload
-       generator (a scratch set, seeds 2 to 81 on every port, 640 port
-       windows of 3,100 cycles) the figure reads 999 to 1000, 74 seeds at
-       1000, with 8 idle cycles and none inside a stored TLP, against 998 to
-       1000 with 109 idle cycles and the gap of seed 57 at commit b276047, and
-       996 to 1000 with 217 before the three-beat start behind the same class
-       and the order to four. On 40 of those seeds, with the order and start
-       rules before that, rings of three read 993 to 997, of four 996 to 999
-       and of eight 999 to 1000 with 20 idle cycles. A start wait of three
-       beats for every TLP gave 40 idle cycles but a second gap (seed 60), and
-       with the terms above it still gave one there: a TLP that started on
-       three beats in a cycle whose SRAM slot had to be a write had no slack
-       left, and a parked word written back to back with a forced one cost it
-       a beat.
-     - bench run workload (figure; port 2 carries the stream of seed 57 and
-       fails on the RTL before commit f00b13a), bench run egress (a read
-       started on its word on the SRAM command register, which fails on that
-       RTL on port 4, and a completion started on three beats, which fails
-       there on ports 2 and 6), the stored-TLP check of every run. Both egress
-       cases rest on cycle timing as in R41. The sure start's test of the
-       SRAM slot is covered by the scratch set alone: without it seed 60 has
-       an idle cycle inside a stored TLP, and every bench run still passes.
-       Open: the goal of 1000 is not met, with 999 on the committed run and
-       on 6 of the 80 seeds (signoff/pending). The idle cycles left are
-       listed in the specification, SRAM access rate.
+       holds, or three right behind a TLP of the same class, or three when the
+       first read is sure (commit f00b13a). Since commit 8bed6c9 reads follow
+       the egress stream: every class has a registered deadline, formed a
+       cycle ahead from the two queued TLPs, the TLP on ``bc_start`` or
+       ``ct_ctrl``'s next pick (new outputs ``bc_next_valid`` and
+       ``bc_next_class``) and its held beats, and the readable class with the
+       earliest deadline reads, a queued head waiting for its beats first.
+       With no TLP queued the next pick's class reads first, and a send of it
+       may start on three beats as a queued head does, also with two TLPs in
+       flight. At commit 99502ea seven of the eight idle cycles left came
+       from the class on egress reading urgently while it already held every
+       beat its TLP still needed, which parked a word and made the next slot a
+       write just before the next class's start, and one from a send with no
+       TLP queued and two in flight. The committed workload run reads 1000
+       (999 at 99502ea, port 3 at cycle 3488). Over 80 seeds of the workload
+       generator (a scratch set, seeds 2 to 81 on every port, 640 port windows
+       of 3,100 cycles) every seed reads 1000 with no idle cycle, against 999
+       to 1000 with 74 seeds at 1000 and 8 idle cycles at 99502ea, and 998 to
+       1000 with 109 idle cycles and the gap of seed 57 at commit b276047. No
+       seed has an idle cycle inside a stored TLP at either of the last two
+       commits. A scratch variant of the deadline order without ``bc_next``
+       left 25 idle cycles on that set. On 40 of those seeds, with the order
+       and start rules before commit b276047, rings of three read 993 to 997,
+       of four 996 to 999 and of eight 999 to 1000. The word on the SRAM
+       command register stays a beat source behind a parked word of its
+       class. The gap of seed 57 came from that word: the TLP's last beat
+       waited in its half-word register until its class's next beat arrived,
+       went into a parked word and a forced write, and the read issued after
+       the write landed a cycle after the beat was due. ``buf_ctrl``
+       synthesized alone in generic gates (yosys, no ABC) has 37 levels into
+       the SRAM write data (41 at 99502ea), 49 into ``held`` and
+       ``fetch_ptr`` (59), and 2 from ``eg_return`` to the egress register
+       (2). The longest path, 53 levels, now ends at the deadline registers,
+       from ``sent``. ``bc_start`` reaches them through 41 levels (46 into
+       the egress register, as before) and ``bc_next`` through 7. Mapped by
+       ABC to generic gates, the write data takes 25 levels (24), ``held`` 39
+       (43), ``eg_return`` to the egress register 5 (4) and the deadline
+       registers 44 (43 for the longest path before), with 24,641 cells
+       against 21,206. Neither the partition nor the top has been placed on
+       this RTL.
+     - bench run workload (figure, and the back-to-back check through its
+       window, which fails on 99502ea at port 3, cycle 3487, and passes at
+       8bed6c9), bench run egress (a read started on its word on the SRAM
+       command register and a completion started on three beats, which fail
+       on the RTL before commit f00b13a), the stored-TLP check of every run.
+       Both egress cases rest on cycle timing as in R41 and have not been
+       worked out again for the read order of 8bed6c9. The sure start's test
+       of the SRAM slot is covered by no test at 8bed6c9: without it every
+       bench run passes and the scratch set still shows no idle cycle and no
+       gap. Open until the top is placed and meets setup on this RTL.
    * - R44
      - A TLP is chosen one cycle before it can start, so a grant that is high
        for one cycle starts no TLP, and a TLP chosen on a grant that falls is

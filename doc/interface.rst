@@ -477,6 +477,17 @@ top flop and arrives within 250 ps, and every east output must be valid within
      - out
      - core_clk
      - per class, an eligible TLP waits (to ``xb_req``)
+   * - ``bc_next_valid``
+     - 1
+     - out
+     - core_clk
+     - an eligible TLP waited in the cycle before and was neither sent nor
+       dropped
+   * - ``bc_next_class``
+     - 2
+     - out
+     - core_clk
+     - with ``bc_next_valid``: class of the TLP that would be sent next
    * - ``bc_gnt``
      - 3
      - in
@@ -588,6 +599,9 @@ crosses the boundary in one cycle.
   with ``xb_nullify``, even when fewer beats arrived than
   ``bc_start_beats`` announced. It is freed with ``bc_free_nullified`` high.
 - ``bc_req`` is registered from the descriptor state.
+- ``bc_next_valid`` and ``bc_next_class`` give the send choice of the cycle
+  before while it waits for a send slot. They steer the reads of ``buf_ctrl``
+  and never start a TLP.
 
 PHY lanes
 ---------

@@ -288,14 +288,14 @@ SRAM access
 
 The SRAM has one port, and ``buf_ctrl`` makes at most one access per cycle,
 a write or a read of one word of two beats. A write takes the SRAM unless a
-class running short of beats needs a read:
+read is urgent:
 
 - A word is written in the cycle its upper beat arrives, with that beat from
   ``bc_data`` and the lower beat from the class's half-word register, where the
   even beat waits for its partner.
-- When a class holding fewer than two beats needs a read in that cycle, the
-  read takes the SRAM and the word is parked. The parked word is written in the
-  next free cycle, or at the latest when the next beat of its class arrives,
+- When a read is urgent in that cycle (see below), the read takes the SRAM and
+  the word is parked. The parked word is written in the next free cycle, or at
+  the latest when the next beat of its class arrives,
   because that beat replaces the lower half that the word still needs.
 - A word that completes while another is parked is written at once.
 - The last beat of a discarded TLP completes no word, so it never meets a
@@ -309,16 +309,34 @@ it is decided, and the decision counts reads in flight. Each class keeps its
 fetched beats in two rings of five registers, one for lower halves and one for
 upper halves, so that every register loads from one fixed half of the read data
 and needs no input mux. Both beats of a word read are kept, the one not yet
-needed in its class's ring. Reads are given in this order, counting beats held
-and in flight:
+needed in its class's ring.
 
-- the class on egress holding fewer than three beats, or whose TLP waits to
-  start for its beats, then the class of the next sent TLP holding fewer than
-  three,
-- the class on egress and then the class of the next sent TLP up to four beats,
-- every other class up to four beats, the one holding the fewest first,
-- the class on egress up to six beats,
-- the class holding the fewest beats, which fills the rings.
+Reads follow the egress stream. ``ct_ctrl`` registers its pick while the pick
+waits for a send slot (``bc_next_valid``, ``bc_next_class``), so ``buf_ctrl``
+knows the classes of the two queued TLPs, of the TLP on ``bc_start`` and
+otherwise of the TLP to be sent next, taken as four beats long. Each class's
+held and in-flight beats cover its TLPs in stream order, and the first beat
+they do not cover sets the class's deadline, the cycle by which its read must
+be decided:
+
+- for a started TLP, two cycles before that beat's turn on egress;
+- for a TLP yet to start, earlier by up to two cycles, since it needs four
+  beats at its start, or three right behind a TLP of its own class;
+- for a class with no TLP in the stream, as for a TLP starting two beats
+  behind the stream.
+
+The deadlines are formed a cycle ahead from registers and ``bc_``, with and
+without the read being decided, which only selects, so the read decision
+compares registered values. Reads are then given in this order:
+
+- a queued TLP waiting to start for its beats, or with no TLP queued, the
+  class to be sent next while it holds fewer than four beats;
+- otherwise the readable class with the earliest deadline, the lower class on
+  a tie.
+
+A read is urgent, and takes the SRAM from a completing or parked word, when it
+is of the first kind or its deadline is the current cycle. Other reads use
+free cycles, which also fill the rings.
 
 A TLP that is still arriving and not yet sent is
 fetched no further than the word that holds its third beat, because a discard
@@ -326,8 +344,7 @@ takes its beats back, and a parked word is never fetched before it is written.
 
 With one beat a cycle arriving and leaving, writes and reads alternate, and the
 class on egress gets one read in two cycles, enough to keep pace but not to
-make up a read given to another class. The margin of six beats lets it lose one
-read and still hold the four beats with which its next TLP starts. A TLP starts
+make up a read given to another class. A TLP starts
 once one of the following holds, counting beats held or in flight:
 
 - four beats of its class, or all of its own beats, or every beat of its class
@@ -335,18 +352,18 @@ once one of the following holds, counting beats held or in flight:
 - three beats of its class, right behind a TLP of its own class whose last
   beat is in the egress beat register, which continues that stream;
 - three beats of its class, or every beat of its class but the newest word,
-  which the SRAM command register still holds, when the TLP is queued and its
-  first read is sure.
+  which the SRAM command register still holds, when the TLP is queued, or
+  sent with no TLP queued as the class to be sent next, and its first read is
+  sure.
 
-The first read is sure when fewer than two TLPs are in flight and an urgent
-read can take the SRAM in the start cycle, that is, no parked word must be
-written because its class's next beat arrives, and no word completes while
-another is parked. The read decision sees such a start as a TLP waiting for
-its beats, which reads urgently, so the class reads in the cycle of the first
-beat and keeps the one cycle of slack that four beats give otherwise. A read
-also leaves the SRAM command register unchanged until its word lands. The
-read decision itself takes no input from these rules, so its path is as
-before.
+The first read is sure when an urgent read can take the SRAM in the start
+cycle, that is, no parked word must be written because its class's next beat
+arrives, and no word completes while another is parked. The read order gives
+such a TLP the first read, so the class reads in the cycle of the first beat
+and keeps the one cycle of slack that four beats give otherwise. With two
+TLPs in flight the start also waits for the take at its edge, and the read is
+made all the same. A read also leaves the SRAM command register unchanged
+until its word lands. The read decision takes no input from these rules.
 
 The egress beat is a one-hot AND-OR select over the rings, the two halves of
 the word landing from the SRAM, the half-word registers (an even beat that
@@ -1278,14 +1295,18 @@ the workload figure, measured by bench run workload on each variant:
        four beats (built, commit 0c32244)
      - yes
      - 989
-   * - 5 + 5, that workload, start wait by length, read order above
-       (commit b276047)
+   * - 5 + 5, that workload, start wait by length, read order by fixed
+       levels of beats held (commit b276047)
      - yes
      - 999
    * - 5 + 5, that workload with port 2 on the stream of seed 57, start on
        three beats when the first read is sure (commit f00b13a)
      - yes
      - 999
+   * - 5 + 5, that workload, reads by deadline along the egress stream with
+       ``ct_ctrl``'s next pick (commit 8bed6c9)
+     - yes
+     - 1000
 
 The single committed run is too short to compare variants that differ by a few
 idle cycles, so these were also measured on the workload generator with
@@ -1304,27 +1325,28 @@ seeds 2 to 81 on every port (a scratch set, 640 port windows of 3,100 cycles):
      - 25
      - 109
      - 1 (seed 57)
-   * - commits f00b13a and a4fcd0e
+   * - commits f00b13a, a4fcd0e and 99502ea
      - 999 to 1000
      - 74
      - 8
      - 0
+   * - commit 8bed6c9
+     - 1000
+     - 80
+     - 0
+     - 0
 
-The idle cycles left all fall between TLPs, each before a TLP whose class
-holds fewer than four beats:
+At commit 99502ea the 8 idle cycles all fell between TLPs, before a TLP whose
+class held one to three beats. In seven, the class on egress already held
+every beat its TLP still needed and still read urgently by the fixed levels.
+That read parked a word, so the next cycle was a forced write, and the
+class of the next TLP, which ``buf_ctrl`` learned only from ``bc_start``, got
+its read a cycle late or could not use the sure start. The eighth was a TLP
+sent with no TLP queued and two in flight, which the sure start did not cover.
+Reads by deadline give such a class's read to the class that the stream
+reaches first, and ``bc_next`` names that class before it is sent.
 
-- Five start behind a TLP of another class with three beats held, in a cycle
-  whose SRAM slot must be a write (the parked word's class has its next beat
-  arriving, or a second word completes while one is parked). Starting then
-  would leave the TLP without slack for the rest of its length.
-- Two follow a short TLP of another class whose reads, as the class on egress,
-  went ahead of the class that came next. ``buf_ctrl`` learns that class only
-  when the TLP is sent, which behind a TLP of two beats is too late for a read
-  to land before the TLP would start.
-- One is a TLP sent with an empty start queue, which the sure first read does
-  not cover.
-
-Seed 49 ends with a bench failure at both commits alike, because port 3 has
+Seed 49 ends with a bench failure at every commit alike, because port 3 has
 no fully received TLP waiting for 4 cycles near the end of its window, so its
 stream is too short for the window.
 
@@ -1724,7 +1746,10 @@ port.
      - The sustained workload, which prints the throughput figure and gives
        the activity for power. Port 2 carries the stream that the generator's
        seed 57 gives it, in which a stored posted TLP's last beat must leave
-       from the word on the SRAM command register behind a parked word.
+       from the word on the SRAM command register behind a parked word. Through
+       the window every port must carry a beat in every cycle in which a fully
+       received TLP waits, so the run fails where the figure would read below
+       1000.
    * - ``+test=egress``
      - Order and commitments at the crossbar: a write waiting ungranted with
        63 to 128 discarded or departed TLPs between it and a read or a
