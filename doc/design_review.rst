@@ -758,8 +758,11 @@ was dropped. A sixth finding showed no fault (R35).
        decision formed ahead of it (the start wait's length test and the write
        data's lower half). The fetch state now selects on the read decision
        alone, and a take that fetches a beat, which comes only in a cycle
-       without a read, selects last (commit 99502ea). Each change left every
-       bench run's output unchanged line for line. The top's placement met
+       without a read, selects last (commit 99502ea). The egress beat
+       register's clock gate, whose enable the top's tree on that commit
+       failed first (-187.3 ps before repair), opens on ``fire_early`` ahead of
+       the take (commit 9f3a27b). Each change left every bench run's output
+       unchanged line for line. The top's placement met
        setup on commit f59300b (+7.9 ps with ideal clocks, after repair from
        -313.3 ps) and on commit 99502ea (+11.8 ps, after repair from
        -293.5 ps).

@@ -691,13 +691,13 @@ clock tree have no hold, overflow or DRC figures.
      -
      - 126,904 cells synthesized; 120,807 um2 at the tree; -40.6 ps and 213 endpoints read alone at SS
      - 30_start_at_the_egress_register.rst
-   * - top on the sure start and the take's last select (make global-route-rx_strip THREADS=14, commit 99502ea)
+   * - top on the sure start and the take's last select (make global-route-rx_strip THREADS=14, commit 99502ea, r31)
      - rx_strip
-     - placement; clock tree begun
+     - placement; clock tree stopped in its repair
      - +11.8
      - 0.0
      -
      -
      -
-     - 125,992 cells synthesized; repair from -293.5 ps
-     - 31_sure_start_and_take_in_fetch_state.rst
+     - 125,992 cells synthesized; repair from -293.5 ps; the tree's repair began at -187.3 ps
+     - 31_reads_by_deadline.rst

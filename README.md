@@ -28,22 +28,25 @@ every bench run passes at both levels. A TLP starts when its first beat enters
 the egress beat register, on its grant and with at most two TLPs in flight,
 counting the take of a last beat at the same edge, so one-beat TLPs leave back
 to back and the commitment after a grant falls holds. The read rings hold five
-beats a half, a queued TLP starts on three beats when its first read is sure,
-and no stored TLP has an idle cycle inside it on the workload generator's 80
-seeds. The workload reads 999 beats per 1,000 cycles against the goal of 1000
-(signoff/pending; design review, R43). A TLP cut right after its STP token is
-now Nak'd.
+beats a half, each class reads by a deadline along the egress stream with
+`ct_ctrl`'s next pick (`bc_next`), and a queued TLP starts on three beats when
+its first read is sure. The workload reads 1000 beats per 1,000 cycles, the
+goal, and so does every one of 80 seeds of the workload generator, with no
+idle cycle (design review, R43). A TLP cut right after its STP token is now
+Nak'd.
 
-The partition is laid out and signed off on this RTL: **SIGNOFF PASS** (26
-passed), setup +29.2 ps at SS and hold +1.6 ps at FF, 58.4% routed, its two
-chains shift and its hand-off views were written and read back (record *Start
-at the egress register and read rings of five*); the partition's RTL has not
-changed since. The top is not laid out on this RTL yet: its run met setup at
-placement (+11.8 ps with ideal clocks) and had reached the clock tree when
-this commit landed (record *Sure start and the take in the fetch state*). The
-run of the RTL before, commit f59300b, missed setup at the clock tree by 27.0 ps
-on the path from `xb_ready` into the fetch state, now restructured. The last
-layouts are those of record *Commitments, early starts and the start wait* on
+Neither level is laid out on this RTL yet. The run of both levels on it began
+with the partition (record *Reads by deadline and the take in the fetch
+state*), since `bc_next` adds three outputs to each partition. The partition was
+last signed off on the RTL before `bc_next`: **SIGNOFF PASS** (26 passed),
+setup +29.2 ps at SS and hold +1.6 ps at FF, 58.4% routed, its two chains
+shift and its hand-off views were written and read back (record *Start at the
+egress register and read rings of five*). The top of commit f59300b missed
+setup at the clock tree by 27.0 ps on the path from `xb_ready` into the fetch
+state, and the top of commit 99502ea met setup at placement (+11.8 ps with
+ideal clocks) and began its tree's repair at -187.3 ps at the egress beat
+register's clock gate; both paths are restructured. The last layouts are
+those of record *Commitments, early starts and the start wait* on
 commit 0c32244, where the partition read **SIGNOFF PASS** (26 passed) and the
 top routed with 0 violations but missed setup at SS by 12.9 ps on one path
 before any ECO, and of the clean rebuild of commit 08fc8a6 (record *Clean
@@ -59,9 +62,10 @@ the build or of CI. It last ran on the signed-off partition of commit d050c1c
 
 ## Targets
 
-The throughput and the top's synthesized cells are from this RTL (make bench,
-make synth-rx_strip on commit 99502ea), and the partition's figures from the run of record *Start
-at the egress register and read rings of five* on this RTL. The top's figures
+The throughput is from this commit (make bench). The top's synthesized cells
+are from commit 99502ea, before the read order by deadline, and the
+partition's figures from the run of record *Start at the egress register and
+read rings of five*, on the RTL before `bc_next`. The top's figures
 are from the clean rebuild of commit 08fc8a6 on earlier RTL, unless the row
 names another. Timing is at SS with 5%
 OCV and 30 ps uncertainty, on extracted parasitics. The flat checks read every
@@ -69,7 +73,7 @@ partition under the top from the netlists and SPEF of both levels.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| egress throughput per port | 1000 beats per 1000 cycles | **999**, below the goal (signoff/pending) | make bench, run workload |
+| egress throughput per port | 1000 beats per 1000 cycles | 1000; 1000 on each of seeds 2 to 81 of the workload generator (scratch set, record *Reads by deadline and the take in the fetch state*) | make bench, run workload |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port, every stage meets setup at SS | scripts/check_cut_through.tcl |
 | partition setup and hold | 0 ps | setup +29.2 ps at SS, hold +1.6 ps at FF | signoff rx_port |
 | top setup and hold | 0 ps | func: setup +7.8 ps at SS, +174.3 ps at TT, +246.3 ps at FF; hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: setup +949.4 ps at SS, hold +1.0 ps at FF | signoff rx_strip (slack) |
@@ -116,12 +120,8 @@ rebuild of both levels from a clean checkout; the hand-off views (`make handoff`
 
 Open:
 
-- The top's layout on this RTL, with its sign-off, scan shift, own checks and
-  hand-off views.
-- The throughput goal: 999 beats per 1,000 cycles against 1000, from the SRAM's
-  alternating writes and reads at full rate both ways (R43), and 999 to 1000
-  over 80 seeds of the workload generator, with 8 idle cycles between TLPs in
-  640 port windows and none inside a stored TLP (signoff/pending).
+- Both levels' layouts on this RTL, with their sign-off, scan shift, own checks
+  and hand-off views.
 - A grant high for one cycle starts no TLP, and grants that toggle every cycle
   can stall another granted class, which the bench's stall check leaves
   unchecked (R44).
@@ -131,9 +131,10 @@ Open:
   decision's path into the SRAM write data missed by 247.6 ps after repair, of
   which two stages are now formed ahead of it. At the clock tree of the next
   RTL the path from `xb_ready` through the take into the fetch state missed by
-  40.6 ps, read alone at SS; the take now selects last there. The top's
-  placement on this RTL met setup (+11.8 ps with ideal clocks, after repair
-  from -293.5 ps); its later stages have not ended.
+  40.6 ps, read alone at SS; the take now selects last there, and the egress
+  beat register's clock gate opens ahead of the take. The deadline registers
+  of the read order are a new deep path (R43). The top has not been placed on
+  this RTL.
 - Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
