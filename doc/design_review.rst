@@ -722,11 +722,15 @@ was dropped. A sixth finding showed no fault (R35).
        8bed6c9), bench run egress (a read started on its word on the SRAM
        command register and a completion started on three beats, which fail
        on the RTL before commit f00b13a), the stored-TLP check of every run.
-       Both egress cases rest on cycle timing as in R41 and have not been
-       worked out again for the read order of 8bed6c9. The sure start's test
-       of the SRAM slot is covered by no test at 8bed6c9: without it every
-       bench run passes and the scratch set still shows no idle cycle and no
-       gap. Open until the top is placed and meets setup on this RTL.
+       Both egress cases rest on cycle timing as in R41. On scratch copies of
+       commit fbbcd67, without the sure start runs workload and egress fail,
+       without the start on the newest word runs workload and egress fail,
+       and without the sure start's three beats run workload alone fails, so
+       the second egress case no longer reaches its cycle under the read order
+       of 8bed6c9. The sure start's test of the SRAM slot is covered by no
+       test: tied high, every bench run passes and the scratch set still shows
+       no idle cycle and no gap. Open until the top is placed and meets setup
+       on this RTL.
    * - R44
      - A TLP is chosen one cycle before it can start, so a grant that is high
        for one cycle starts no TLP, and a TLP chosen on a grant that falls is
