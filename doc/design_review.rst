@@ -729,8 +729,11 @@ was dropped. A sixth finding showed no fault (R35).
        the second egress case no longer reaches its cycle under the read order
        of 8bed6c9. The sure start's test of the SRAM slot is covered by no
        test: tied high, every bench run passes and the scratch set still shows
-       no idle cycle and no gap. Open until the top is placed and meets setup
-       on this RTL.
+       no idle cycle and no gap. The top's placement on commit 4af8a99 missed
+       setup by 122.6 ps with ideal clocks, the worst from the start queue
+       through the chained arithmetic of the queued TLPs' beats into the
+       deadline registers (``due``), so the deadline must be formed in fewer
+       levels. Open until the top meets setup on this RTL.
    * - R44
      - A TLP is chosen one cycle before it can start, so a grant that is high
        for one cycle starts no TLP, and a TLP chosen on a grant that falls is

@@ -161,14 +161,74 @@ On commit 99502ea (r31):
                 the worst at g_east[6].u_buf_ctrl.u_egress_gate.u_icg_split1/ENA
 
 Commit 9f3a27b mends that enable, and r32 was stopped when the read order
-changed. The partition's RTL changes with ``bc_next``, so r33 builds both
-levels: ``make THREADS=14 final-rx_port gds-rx_port abstract-rx_port``, then
-the partition's sign-off, scan shift and hand-off views beside ``make
-THREADS=14 global-route-rx_strip``.
+changed. The partition's RTL changes with ``bc_next``, so r33 built both
+levels, the partition first:
+
+.. code-block:: text
+
+   build-rx_port           make THREADS=14 final-rx_port gds-rx_port abstract-rx_port   16:32 to 17:15 UTC, 2,568 s, 14.2 GB
+   signoff-rx_port         signoff run signoff/rx_port.toml -j 4 --record               17:15 to 17:52 UTC, 2,233 s, 7.7 GB
+   scan-shift-rx_port      make THREADS=2 scan-shift-rx_port                           133 s
+   handoff-rx_port         make THREADS=2 handoff-rx_port                              375 s
+   global-route-rx_strip   make THREADS=14 global-route-rx_strip                        from 17:15 UTC, stopped in the clock tree at 18:05 UTC
+
+The partition
+-------------
+
+.. code-block:: text
+
+   placement                 wns max 0.0   worst slack max 10.5
+   detailed route            21 min 45 s   router violations 0
+   final at SS               worst slack max 23.6   worst slack min 27.7
+   final at TT               worst slack max 188.0  worst slack min 14.9
+   final at FF               worst slack max 207.3  worst slack min 2.1
+
+Sign-off (``signoff run signoff/rx_port.toml -j 4 --record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rx_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   setup +23.6 ps SS, hold +2.1 ps FF; 25,261 cells synthesized, 5,034.9 um2 in 8,592.9 um2 of core
+   die 75.600 x 115.02 um (8,695.5 um2); wire 186,916 um; drc, lvs, routing clean
+   power 10.45 mW; IR drop 0.43% VDD, 0.41% VSS; mutants 93.3% (28 of 30), control 95% (19 of 20); gatesim 16 of 16
+   bench_egress_beats_per_kcycle 1000
+
+The draws left three survivors. Two are listed in the design review (bit 1 of
+``tx_ack_seq`` forced to 0 between requests, and FIFO row 5 also written at
+write pointer 4). The third, ``link_up`` inverted in ``ct_ctrl``'s
+flow-control turn, is new to the list and has not been examined yet. Scan
+shift passes on both chains (1,311 and 5,712 flops), and the hand-off views
+were written and read back with every read-back passing. The partition's
+utilization by ``scripts/check_cells.tcl`` was not run on this route.
+
+The top
+-------
+
+Synthesis gave 145,703 cells (24,112.7 um2), 19,711 more than on commit
+99502ea for the deadline registers and their arithmetic, within the limit of
+184,000. The floorplan reads an effective utilization of 0.803. Placement's
+repair began at -240.6 ps (4,092 endpoints, the worst at port 7's SRAM write
+data) and ended at -116.9 ps with 1,773 endpoints failing, the worst at the
+deadline registers:
+
+.. code-block:: text
+
+   placement   tns max -46,248.3   wns max -122.6   worst slack max -122.6   (ideal clocks)
+   port 3's start_valid[0] -> subtracters and adders of the queued TLPs' beats -> due[0][4]   -122.6 ps
+
+The path runs through about 25 cells of chained 7-bit arithmetic (the queued
+TLPs' remaining beats, their sums and the compares with the held beats) from
+the start queue to the deadline. Since the placement missed setup by far more
+than the later stages recover, the clock tree was stopped at 18:05 UTC. The
+deadline must be formed in fewer levels before the top is placed again.
 
 Open after this part
 --------------------
 
-- Both levels' layouts on commit 4af8a99, their sign-off, scan shift, own
-  checks and hand-off views.
+- The deadline path of the read order (above; design review, R43).
+- The top's layout on the RTL that mends it, its sign-off, scan shift, own
+  checks and hand-off views; the partition's sign-off stands for any change
+  that leaves its RTL alone.
+- The partition's third surviving mutant (``link_up`` in the flow-control
+  turn) and its utilization on this route.
 - The start's weaknesses (R44).

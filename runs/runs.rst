@@ -701,3 +701,23 @@ clock tree have no hold, overflow or DRC figures.
      -
      - 125,992 cells synthesized; repair from -293.5 ps; the tree's repair began at -187.3 ps
      - 31_reads_by_deadline.rst
+   * - partition on reads by deadline (make final-rx_port gds-rx_port abstract-rx_port THREADS=14 at commit 4af8a99, r33; sign-off -j 4)
+     - rx_port
+     - synthesis to GDS, abstract and views; sign-off; scan shift; hand-off views
+     - +23.6
+     - 0.0
+     - +2.1 FF
+     - 0
+     - router 0 violations; drc, lvs, routing clean; SIGNOFF PASS (26 passed); 5,034.9 um2 of cells in 8,695.5 um2
+     - 2,568 s, 14.2 GB; sign-off 2,233 s, 7.7 GB; hand-off 375 s
+     - 31_reads_by_deadline.rst
+   * - top on reads by deadline (make global-route-rx_strip THREADS=14, commit 4af8a99, r33)
+     - rx_strip
+     - placement; clock tree stopped
+     - -122.6
+     - -46,248.3
+     -
+     -
+     -
+     - 145,703 cells synthesized; repair from -240.6 ps; 1,773 endpoints failing, the worst at the deadline registers
+     - 31_reads_by_deadline.rst
