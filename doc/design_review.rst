@@ -734,16 +734,6 @@ was dropped. A sixth finding showed no fault (R35).
        through the chained arithmetic of the queued TLPs' beats into the
        deadline registers (``due``), so the deadline must be formed in fewer
        levels. Open until the top meets setup on this RTL.
-   * - R44
-     - A TLP is chosen one cycle before it can start, so a grant that is high
-       for one cycle starts no TLP, and a TLP chosen on a grant that falls is
-       dropped and costs two cycles. Under grants that toggle every cycle the
-       port can stay idle while another class holds its grant. The bench's
-       stall check therefore counts its idle edges again from every grant
-       fall, which leaves such a stall unchecked.
-     - low
-     - Not changed. The interface specification states both.
-     - none. Open as a weakness of the start and of the bench.
    * - R45
      - ``xb_ready`` enters the start decision in ``buf_ctrl`` without a
        register, since the take at an edge frees a slot at the same edge. At

@@ -16,8 +16,8 @@ end). The top ``rx_strip`` holds the partitions, eight ``fakeram7_256x256``
 macros (one per port), the buffer control and egress stage of each port,
 error-message aggregation and the APB4 register port. Ports and registers are
 given in the interface specification. A port starts a TLP only on a grant that
-is high for two cycles or more, since it chooses the TLP one cycle before the
-start (Interface specification, Requests and grants).
+is high for two cycles or more, since it chooses the TLP at least one cycle
+before the start (Interface specification, Requests and grants).
 
 Outline and origin
 ~~~~~~~~~~~~~~~~~~

@@ -783,11 +783,17 @@ then, which can be up to one maximum TLP (34 beats) later plus the cycles in
 which ``xb_ready_p`` is low. Since a take frees its slot at the same edge, TLPs
 of every length, one beat included, leave back to back.
 
-The port chooses a TLP one cycle before it can start it. A TLP chosen on a
-grant that falls before the start, or while the TLP waits behind the one in
+The port chooses the next TLP as soon as fewer than two TLPs are sent and not
+freed, which can be up to one maximum TLP before its start. The order rules
+below apply at that choice, with the grants as registered then. A TLP chosen on
+a grant that falls before the start, or while the TLP waits behind the one in
 flight or for its beats, is not started and waits for its grant again. A grant
-high for one cycle therefore starts no TLP. After any grant falls, the next
-start can take two cycles more.
+high for one cycle therefore starts no TLP, and after any grant falls the next
+start can take two cycles more. Until a class whose TLP was put back in this way
+sends another TLP, it gives way to every class with an eligible TLP whose grant
+was registered high at the last two edges, unless its own grant was high at both
+as well. A class whose grant toggles every cycle therefore holds back no class
+that is granted all along.
 
 A TLP's first beat reaches the pins at the edge after its start unless
 ``xb_ready_p`` holds the TLP before it. A stored TLP starts once four beats of
@@ -796,15 +802,15 @@ of its class that the SRAM holds, so that the TLP leaves without a gap. Three
 beats are enough right behind a TLP of its own class, or when the port can read
 the SRAM for that class in the cycle of the first beat.
 
-A port starts TLPs in this order:
+A port chooses TLPs in this order:
 
 - TLPs of one class start in arrival order.
 - A posted TLP may start ahead of older non-posted and completion TLPs.
 - A non-posted or completion TLP never starts ahead of an older posted TLP,
   even on a grant that its class already holds. Its request stays low while
   such a posted TLP waits.
-- When several granted classes have an eligible TLP, the oldest by arrival
-  starts first.
+- When several granted classes have an eligible TLP, the oldest by arrival is
+  chosen first, apart from a class that gives way as above.
 
 Transmitter requests
 --------------------

@@ -1768,7 +1768,11 @@ port.
        read completes just before its start (the next read timed 4 to 11
        cycles after the grant, one offset a port), and a completion that holds
        three beats when it is to start behind posted writes arriving back to
-       back, so that SRAM writes and reads alternate.
+       back, so that SRAM writes and reads alternate. Last, every port stores
+       a TLP of one class and six of another behind it, and the second class
+       is granted at every edge while the first class's grant toggles at every
+       edge. From 12 cycles after the grants, every cycle in which a TLP of
+       the second class waits fully received must carry a beat.
 
 The tests B1 to B10 from the protocol model belong to the run ``dll`` and B11
 to the run ``errors``.

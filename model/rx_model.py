@@ -2659,7 +2659,7 @@ def egress_head_after_departed(case, p, start, between, waiting):
     return both + 50
 
 
-OP_BACK_TO_BACK = 44                   # every cycle with a stored TLP waiting carries a beat
+OP_BACK_TO_BACK = 44                   # every cycle with a stored TLP waiting carries a beat (c: classes left out, d: from now)
 
 
 def egress_back_to_back(case, start, between):
@@ -2839,6 +2839,43 @@ def egress_drop_keeps_order(case, start):
     return both + 40
 
 
+def egress_toggled_grant(case, start):
+    """Nothing is granted while every port stores a TLP of one class of 1 to 3 beats and behind it
+    six TLPs of another class of 1 to 4 beats (3 for reads): a completion and posted TLPs on ports
+    0 to 2, a read and posted TLPs on ports 3 to 5, a completion and reads on ports 6 and 7. Then
+    the second class is granted at every edge and the first at every other edge, and the second
+    class's TLPs must leave one beat a cycle. 400 cycles later both grants are held."""
+    pairs = [(CPL, P)] * 3 + [(NP, P)] * 3 + [(CPL, NP)] * 2
+    end = start
+    for p, link in enumerate(case.links):
+        first, steady = pairs[p]
+        mark = len(link.entries)
+        link.wait(start)
+        link.burst()
+        link.tlp(link.make.sized(first, link.rng.randint(1, 3)))
+        for _ in range(6):
+            link.tlp(link.make.sized(steady, link.rng.randint(1, 4)))
+        link.burst_end()
+        link.rx.assume_drained()
+        end = max(end, captured_by(link, mark, start))
+    grant = end + 40
+    case.control(OP_WAIT, grant)
+    for p, (first, steady) in enumerate(pairs):
+        case.control(OP_GNT, p, steady, 1)
+        case.control(OP_GNT, p, first, 3)
+    case.control(OP_WAIT, grant + 12)
+    for p, (first, steady) in enumerate(pairs):
+        case.control(OP_BACK_TO_BACK, p, 1, 1 << first, 1)
+    held = grant + 400
+    case.control(OP_WAIT, held)
+    case.control(OP_BACK_TO_BACK, 8, 0)
+    for p, (first, steady) in enumerate(pairs):
+        case.control(OP_GNT, p, first, 1)
+    case.control(OP_WAIT, held + 40)
+    case.control(OP_GNT, 8, 3, 0)
+    return held + 50
+
+
 def run_egress():
     case = Case("egress", 11)
     case.power_up()
@@ -2878,6 +2915,9 @@ def run_egress():
     # Stored TLPs that start on their class's newest word or on three beats leave back to back.
     now = egress_start_on_written_word(case, now + 20, tuple(range(4, 12)))
     now = egress_start_on_three(case, now + 20)
+
+    # A class granted at every edge sends one beat a cycle while an older class's grant toggles.
+    now = egress_toggled_grant(case, now + 20)
     case.control(OP_WAIT, now)
     case.control(OP_GNT, 8, 3, 1)
     case.finish(reads=False)

@@ -173,7 +173,22 @@ module ct_ctrl #(
   assign blocked[1] = (unstarted[0] != '0) & (posted_np_mark[start_ptr[0]] == start_ptr[1]);
   assign blocked[2] = (unstarted[0] != '0) & (posted_cpl_mark[start_ptr[0]] == start_ptr[2]);
 
-  assign eligible = head_valid & head_ready & bc_gnt & ~blocked;
+  // A class whose sent TLP was dropped on a falling grant, and which has not sent one since, gives
+  // way to the classes granted at the last two edges unless its own grant was high at both.
+  // Otherwise a grant that toggles every cycle gets its class chosen and dropped over and over,
+  // and a class granted all along never starts.
+  logic [2:0] gnt_last;
+  logic [2:0] dropped_class;
+  logic [2:0] granted;
+  logic       steady_granted;
+
+  always_ff @(posedge core_clk) begin
+    gnt_last <= bc_gnt;
+  end
+
+  assign granted = head_valid & head_ready & bc_gnt & ~blocked;
+  assign steady_granted = (granted & gnt_last) != '0;
+  assign eligible = granted & ~(dropped_class & ~gnt_last & {3{steady_granted}});
 
   // OLDEST ELIGIBLE
   // A TLP sent on bc_start is started by buffer control when its first beat leaves for the egress
@@ -313,6 +328,7 @@ module ct_ctrl #(
       end
       scheduled <= '0;
       waiting <= '0;
+      dropped_class <= '0;
       nullified_pending <= '0;
       cpl_older <= 1'b0;
       arriving <= 1'b0;
@@ -352,6 +368,13 @@ module ct_ctrl #(
           nullified_pending[c] <= 1'b1;
         else if (free_event[c] & freed_nullified)
           nullified_pending[c] <= 1'b0;
+      end
+
+      for (int c = 0; c < 3; c++) begin
+        if (dropping & (back[c] != '0) & ~bc_gnt[c])
+          dropped_class[c] <= 1'b1;
+        else if (start_now & (start_class == 2'(c)))
+          dropped_class[c] <= 1'b0;
       end
 
       // A drop puts back every TLP sent and not started.

@@ -38,6 +38,8 @@ module egress_monitor #(
   input  logic [5:0]   gnt_mode,
   input  logic         order_mode,
   input  logic         back_to_back,
+  input  logic [2:0]   back_classes,
+  input  logic         back_at_once,
   input  logic         window,
   input  logic         final_check,
   input  int           pulse_count,
@@ -658,19 +660,20 @@ module egress_monitor #(
     return (in_tlp && tlp_class == c && tlp_index >= head[c]) ? tlp_index + 1 : head[c];
   endfunction
 
-  function automatic logic backlog();
+  function automatic logic backlog(logic [2:0] classes = 3'b111);
     logic waiting;
 
     waiting = 1'b0;
     for (int c = 0; c < 3; c++) begin
-      waiting = waiting | received(c, next_waiting(c));
+      waiting = waiting | classes[c] & received(c, next_waiting(c));
     end
     return waiting;
   endfunction
 
   // BACK TO BACK
-  // From the first beat after back_to_back rises, every cycle in which a fully received TLP waits
-  // carries a beat, between TLPs as well as inside them.
+  // From the first beat after back_to_back rises, or from its rise with back_at_once, every cycle
+  // in which a fully received TLP of back_classes waits carries a beat, between TLPs as well as
+  // inside them.
   logic back_seen = 1'b0;
   int   back_idle = 0;
 
@@ -679,7 +682,7 @@ module egress_monitor #(
       back_seen = 1'b0;
     end else if (xb_valid && xb_ready) begin
       back_seen = 1'b1;
-    end else if (back_seen && backlog()) begin
+    end else if ((back_seen || back_at_once) && backlog(back_classes)) begin
       violation(back_idle, $sformatf("idle cycle while a fully received TLP waits and every beat must follow the last (%s)",
                                      in_tlp ? "inside a TLP" : "between TLPs"));
     end
@@ -854,6 +857,7 @@ module egress_monitor #(
       case (gnt_mode[2*c +: 2])
         2'd0: grant[c] = 1'b0;
         2'd1: grant[c] = 1'b1;
+        2'd3: grant[c] = !grant[c];
         default: begin
           if ($urandom % 16 == 0) begin
             grant[c] = !grant[c];

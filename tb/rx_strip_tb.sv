@@ -110,6 +110,8 @@ module rx_strip_tb;
   logic [5:0]   gnt_mode [PORTS] = '{default: 6'b010101};
   logic         order_mode [PORTS] = '{default: 1'b0};
   logic         back_to_back [PORTS] = '{default: 1'b0};
+  logic [2:0]   back_classes [PORTS] = '{default: 3'b111};
+  logic         back_at_once [PORTS] = '{default: 1'b0};
   logic         window = 1'b0;
   logic         final_check = 1'b0;
   logic [1:0]   msg_ready_mode = 2'd1;
@@ -573,6 +575,8 @@ module rx_strip_tb;
       .gnt_mode       (gnt_mode[p]),
       .order_mode     (order_mode[p]),
       .back_to_back   (back_to_back[p]),
+      .back_classes   (back_classes[p]),
+      .back_at_once   (back_at_once[p]),
       .window         (window),
       .final_check    (final_check),
       .pulse_count    (pulse_count[p]),
@@ -939,6 +943,8 @@ module rx_strip_tb;
           for (int p = 0; p < PORTS; p++) begin
             if (a == PORTS || a == p) begin
               back_to_back[p] = b[0];
+              back_classes[p] = ~c[2:0];
+              back_at_once[p] = d[0];
             end
           end
         end

@@ -123,9 +123,6 @@ Open:
 
 - Both levels' layouts on this RTL, with their sign-off, scan shift, own checks
   and hand-off views.
-- A grant high for one cycle starts no TLP, and grants that toggle every cycle
-  can stall another granted class, which the bench's stall check leaves
-  unchecked (R44).
 - The top's timing on this RTL (R45): at the placement of the first RTL with the
   start at the egress register, the path from `xb_ready` through the start into
   the read counts missed setup by 444 ps, now restructured, and the read
@@ -147,8 +144,6 @@ Open:
 - core_clk shares: the trunk (333.2 to 339.5 ps against 330 ps) and the root stage
   (51.0 ps against 45 ps) miss their shares on three routes, though the insertion
   (593.7 ps) meets 595 ps (signoff/pending).
-- The partition's routed utilization on the outline set for 58%, which the
-  next run measures (signoff/pending).
 - The ECO stage is not a step of `make signoff`: it runs on the partition
   (`make eco-rx_port`), and the clean rebuild left no violation for it at either
   level.
