@@ -1078,6 +1078,97 @@ module egress_monitor #(
     link_q = phy_link_up;
   end
 
+  // UPDATEFC DEADLINES
+  // The classes take turns at the UpdateFC requests, so a class whose CREDIT_LIMIT changes is
+  // requested within FC_TURNS cycles. A good TLP with data changes its class's limit when its last
+  // beat leaves the buffer. When the egress register moved at each of the three edges before
+  // that beat's first cycle on xb_, it left the buffer two cycles earlier, and its class is owed a
+  // request FC_FIRST to FC_FIRST + 2 cycles after. After a core reset, or a link down long enough
+  // for the link-down clear, the first request opens the restart, and the other two classes
+  // follow within the same three cycles.
+  localparam int FC_FIRST = 3;
+  localparam int FC_TURNS = 3;
+  localparam int LINK_SETTLE = 100;      // no departure windows this close after a link down or a reset
+  localparam int LINK_CLEARED = 36;      // phy_link_up low to the last request of the old link
+
+  int         fc_due [3][8];             // window starts, oldest first
+  int         fc_due_tlp [3][8];         // last beat of the TLP owed, or -1 for the restart
+  int         fc_owed [3] = '{0, 0, 0};
+  logic       fc_restart = 1'b1;         // the next request opens the restart
+  logic [2:0] egress_stalled = '1;
+  logic       egress_data = 1'b0;
+  int         disturbed_at = 0;
+  int         link_fell_at = 0;
+  logic       link_seen = 1'b0;
+
+  task automatic fc_owe(int c, int from, int tlp_at);
+    fc_due[c][fc_owed[c]] = from;
+    fc_due_tlp[c][fc_owed[c]] = tlp_at;
+    fc_owed[c] = fc_owed[c] + 1;
+  endtask
+
+  task automatic fc_settle(int c, int count);
+    for (int k = count; k < fc_owed[c]; k++) begin
+      fc_due[c][k - count] = fc_due[c][k];
+      fc_due_tlp[c][k - count] = fc_due_tlp[c][k];
+    end
+    fc_owed[c] = fc_owed[c] - count;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !phy_link_up || !rx_rst_n) begin
+      disturbed_at = cycle;
+      fc_owed = '{0, 0, 0};
+      if (!core_rst_n) begin
+        fc_restart = 1'b1;
+      end else if (!phy_link_up && link_seen) begin
+        link_fell_at = cycle;
+        fc_restart = 1'b0;
+      end else if (!phy_link_up && cycle - link_fell_at >= LINK_CLEARED) begin
+        fc_restart = 1'b1;
+      end
+    end else begin
+      if (tx_fc_valid && tx_fc_class != 2'd3) begin
+        int c;
+        int count;
+
+        if (fc_restart) begin
+          fc_restart = 1'b0;
+          for (int k = 0; k < 3; k++) begin
+            fc_owe(k, cycle, -1);
+          end
+        end
+        c = int'(tx_fc_class);
+        count = 0;
+        while (count < fc_owed[c] && fc_due[c][count] <= cycle) begin
+          count = count + 1;
+        end
+        fc_settle(c, count);
+      end
+      for (int c = 0; c < 3; c++) begin
+        if (fc_owed[c] != 0 && cycle > fc_due[c][0] + FC_TURNS - 1) begin
+          string owed;
+
+          owed = fc_due_tlp[c][0] < 0 ? "for the restarted limit"
+                 : $sformatf("for the data credits of its TLP whose last beat left at cycle %0d", fc_due_tlp[c][0]);
+          fail($sformatf("no class %0d UpdateFC in cycles %0d to %0d %s (a changed CREDIT_LIMIT is requested within %0d cycles)",
+                         c, fc_due[c][0], fc_due[c][0] + FC_TURNS - 1, owed, FC_TURNS));
+          fc_settle(c, 1);
+        end
+      end
+
+      if (xb_valid && xb_sop) begin
+        egress_data = xb_data[30];
+      end
+      if (xb_valid && xb_eop && !xb_nullify && xb_class != 2'd3 && egress_data && egress_stalled == '0 &&
+          cycle - disturbed_at > LINK_SETTLE) begin
+        fc_owe(int'(xb_class), cycle + FC_FIRST, cycle);
+      end
+    end
+    egress_stalled = {egress_stalled[1:0], xb_valid && !xb_ready};
+    link_seen = core_rst_n && phy_link_up;
+  end
+
   // END OF RUN
   always @(posedge core_clk) begin
     if (final_check && !checked) begin
