@@ -2876,6 +2876,36 @@ def egress_toggled_grant(case, start):
     return held + 50
 
 
+def egress_departures_at_restart(case, start, lead=8):
+    """Nothing is granted while every port stores eight one-beat TLPs of class p mod 3. The link
+    goes down for 40 words and comes back, and the class is granted lead cycles before the
+    capture of the last word of the link down, so that its TLPs leave back to back and change its
+    CREDIT_LIMIT in every cycle while the restart requests all three classes. A fixed order of
+    requests then holds the other classes back for as long as the departures last."""
+    end = start
+    for p, link in enumerate(case.links):
+        cls = p % 3
+        mark = len(link.entries)
+        link.wait(start)
+        link.rx.assume_drained()
+        link.rx.freeze(cls)
+        link.burst()
+        for _ in range(HDR_CREDITS):
+            link.tlp(link.make.sized(cls, 1))
+        link.burst_end()
+        link.link_down(40)
+        grant = captured_by(link, mark, start) - lead
+        link.link_retrain()
+        link.wait(grant + 40)
+        link.rx.release(cls)
+        case.control(OP_WAIT, grant)
+        case.control(OP_GNT, p, cls, 1)
+        end = max(end, grant + 40)
+    case.control(OP_WAIT, end + 20)
+    case.control(OP_GNT, 8, 3, 0)
+    return end + 30
+
+
 def run_egress():
     case = Case("egress", 11)
     case.power_up()
@@ -2918,6 +2948,9 @@ def run_egress():
 
     # A class granted at every edge sends one beat a cycle while an older class's grant toggles.
     now = egress_toggled_grant(case, now + 20)
+
+    # One class leaves back to back while the restart after a link down requests every class.
+    now = egress_departures_at_restart(case, now + 20)
     case.control(OP_WAIT, now)
     case.control(OP_GNT, 8, 3, 1)
     case.finish(reads=False)
