@@ -824,8 +824,10 @@ Every ``tx_`` output is the partition's output registered once more at the top.
   cumulative credits allocated (CREDIT_LIMIT). Every change of a class's
   CREDIT_LIMIT leads to a request for that class, carrying the class's value in
   the cycle of the request. At most one class is requested per cycle, and the
-  order among classes is free. After link down, each class is requested with
-  the restarted limit.
+  classes with a change pending take turns, so a class waits at most two
+  cycles behind the others however often their limits change. After link down,
+  each class is requested with the restarted limit, the three in consecutive
+  cycles.
 - ``tx_dllp0`` and ``tx_dllp1`` carry the raw 6 bytes of each received DLLP
   (type byte 0 to CRC byte 5, byte 0 in [47:40]). The DLLP CRC is not checked
   here. The DLLPs of one cycle are those that complete in one received word.
@@ -1058,8 +1060,9 @@ Where requests meet
    * - An Ack and a Nak are due in the same cycle
      - Only the Nak is requested, and it retires the Ack owed.
    * - Several classes need an UpdateFC in one cycle
-     - One per cycle, in a free order. Each request carries its class's
-       current CREDIT_LIMIT, so a later request supersedes an earlier one.
+     - One per cycle, the classes taking turns. Each request carries its
+       class's current CREDIT_LIMIT, so a later request supersedes an earlier
+       one.
    * - APB transfer during ``core_rst_n``
      - PREADY stays low until the bridge sees the reset released, and the
        transfer then completes normally. This holds when ``core_rst_n`` falls

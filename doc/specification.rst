@@ -1768,11 +1768,14 @@ port.
        read completes just before its start (the next read timed 4 to 11
        cycles after the grant, one offset a port), and a completion that holds
        three beats when it is to start behind posted writes arriving back to
-       back, so that SRAM writes and reads alternate. Last, every port stores
+       back, so that SRAM writes and reads alternate. Then every port stores
        a TLP of one class and six of another behind it, and the second class
        is granted at every edge while the first class's grant toggles at every
        edge. From 12 cycles after the grants, every cycle in which a TLP of
-       the second class waits fully received must carry a beat.
+       the second class waits fully received must carry a beat. Last, port p
+       stores eight one-beat TLPs of class p mod 3, and its link goes down.
+       The class is granted just before the link is up again, so that its
+       TLPs leave back to back while the restart requests all three classes.
 
 The tests B1 to B10 from the protocol model belong to the run ``dll`` and B11
 to the run ``errors``.
@@ -1787,7 +1790,12 @@ behind the TLP in flight after the class's grant falls, a first beat later than
 2 cycles after the grant's last edge unless it follows the TLP in flight, and a
 port idle for more than 4 cycles while a class granted for longer, with no
 grant fall in that time, has a stored eligible TLP waiting. Where a case asks
-for it, an idle cycle while a fully received TLP waits also fails.
+for it, an idle cycle while a fully received TLP waits also fails. The
+monitor also fails an UpdateFC later than the turns among classes allow. A
+good TLP with data is owed a request of its class 3 to 5 cycles after its last
+beat reaches ``xb_``, when the egress stage did not stall in the three cycles
+before. After a core reset or a link down, the other two classes are owed a
+request within two cycles of the first.
 
 Besides the sign-off command, the project's own scripts check the capture-flop
 skew and the cut-through latency on all eight placed instances, the ``rx_clk``
