@@ -60,6 +60,7 @@ module buf_ctrl (
   typedef logic [HELD_BITS-1:0] held_t;
 
   typedef logic [7:0] beat_ptr_t;                // beat index within a region
+  typedef logic [6:0] span_t;                    // beats along the stream
 
   function automatic beat_ptr_t step(input beat_ptr_t ptr);
     return (ptr == beat_ptr_t'(REGION_BEATS - 1)) ? '0 : ptr + 1'b1;
@@ -292,6 +293,9 @@ module buf_ctrl (
   logic [5:0]   start_beats  [2];
   logic [1:0]   start_end_dw [2];
   logic [5:0]   sent;
+  span_t        head_left;                       // beats of the first queued TLP still to leave, zero with none queued
+  span_t        queue_left;                      // and of both queued TLPs
+  span_t        other_left   [3];                // queued beats of the other classes still to leave
 
   // PARKED AND WRITTEN WORDS
   logic         park_valid;
@@ -531,11 +535,91 @@ module buf_ctrl (
   assign done = fire & last;
   assign start_push = start_in & ~(done & ~egress_queued);
 
+  // QUEUED BEATS LEFT
+  // The counts after each outcome are formed from registers and bc_start, and drop_now, fire and
+  // last only select. With the queue empty sent is zero, so a send pushed as the head keeps its
+  // whole length, or one beat less when its first beat leaves.
+  span_t head_left_next;
+  span_t queue_left_next;
+  span_t other_left_next [3];
+
+  always_comb begin
+    span_t arrive_beats;
+    span_t tail_beats;
+
+    arrive_beats = span_t'(bc_start_beats);
+    tail_beats = span_t'(start_beats[1]);
+
+    if (drop_now)
+      head_left_next = '0;
+    else if (!fire)
+      head_left_next = (~start_valid[0] & bc_start_valid) ? arrive_beats : head_left;
+    else if (!last)
+      head_left_next = start_valid[0] ? head_left - 7'd1 : arrive_beats - 7'd1;
+    else if (start_valid[0])
+      head_left_next = start_valid[1] ? tail_beats : {7{bc_start_valid}} & arrive_beats;
+    else
+      head_left_next = head_left;
+
+    if (drop_now)
+      queue_left_next = '0;
+    else if (!fire)
+      queue_left_next = ~bc_start_valid ? queue_left : start_valid[0] ? head_left + arrive_beats : arrive_beats;
+    else if (!last)
+      queue_left_next = ~start_valid[0] ? arrive_beats - 7'd1
+                      : bc_start_valid ? (head_left - 7'd1) + arrive_beats : queue_left - 7'd1;
+    else if (start_valid[0])
+      queue_left_next = ({7{start_valid[1]}} & tail_beats) + ({7{bc_start_valid}} & arrive_beats);
+    else
+      queue_left_next = queue_left;
+
+    for (int c = 0; c < 3; c++) begin
+      logic  head_other;
+      logic  tail_other;
+      logic  arrive_other;
+      span_t arrive_part;
+      span_t hold;
+      span_t step;
+      span_t pop;
+
+      head_other = start_valid[0] & (start_class[0] != 2'(c));
+      tail_other = start_valid[1] & (start_class[1] != 2'(c));
+      arrive_other = bc_start_valid & (bc_start_class != 2'(c));
+      arrive_part = {7{arrive_other}} & arrive_beats;
+
+      if (start_valid[0]) begin
+        hold = bc_start_valid ? ({7{head_other}} & head_left) + arrive_part : other_left[c];
+        step = bc_start_valid ? ({7{head_other}} & (head_left - 7'd1)) + arrive_part : other_left[c] - 7'(head_other);
+        pop = ({7{tail_other}} & tail_beats) + arrive_part;
+      end else begin
+        hold = bc_start_valid ? arrive_part : other_left[c];
+        step = {7{arrive_other}} & (arrive_beats - 7'd1);
+        pop = other_left[c];
+      end
+
+      if (drop_now)
+        other_left_next[c] = '0;
+      else if (!fire)
+        other_left_next[c] = hold;
+      else
+        other_left_next[c] = last ? pop : step;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       start_valid[0] <= 1'b0;
       start_valid[1] <= 1'b0;
+      head_left <= '0;
+      queue_left <= '0;
+      for (int c = 0; c < 3; c++)
+        other_left[c] <= '0;
     end else begin
+      head_left <= head_left_next;
+      queue_left <= queue_left_next;
+      for (int c = 0; c < 3; c++)
+        other_left[c] <= other_left_next[c];
+
       if (drop_now) begin
         start_valid[0] <= 1'b0;
         start_valid[1] <= 1'b0;
@@ -672,7 +756,8 @@ module buf_ctrl (
   // with nothing in the stream is taken to start a TLP UNKNOWN_GAP beats behind it.
   //
   // The deadlines are formed from registers and bc_ a cycle ahead, without and with the two beats
-  // of this cycle's read, which only selects (a read of one beat counts as two). Each is kept with
+  // of this cycle's read, which only selects (a read of one beat counts as two). The queued TLPs'
+  // beats still to leave are kept in registers beside the start queue. Each deadline is kept with
   // three added (due), saturated at 31, so that it stays unsigned. The stream moves one beat a
   // cycle, which takes one from every deadline alike and leaves their order as it was.
   localparam int NEXT_BEATS = 4;                 // assumed length of the class sent next
@@ -680,10 +765,13 @@ module buf_ctrl (
   localparam int DUE_NEAR = 4;                   // due at or below this must read now
 
   typedef logic [4:0] due_t;
-  typedef logic [6:0] span_t;                    // beats along the stream
 
   due_t       due      [3];
   logic [2:0] due_near;
+
+  function automatic due_t due_of(input span_t value);
+    return (value > span_t'(31)) ? due_t'(31) : due_t'(value);
+  endfunction
 
   // READ PRIORITY
   // A queued TLP that waits to start for its beats reads first, and with no TLP queued so does
@@ -851,17 +939,17 @@ module buf_ctrl (
   // it needs four at its start, or three right behind its own class: holding none, two or three
   // of them (none or two behind its own class) it gets no plus one, and holding one it gets minus
   // one. Each class's deadline is formed without the third TLP, with it of that class and with it
-  // of another, so that bc_ only selects and adds the length.
+  // of another, so that bc_ only selects and adds the length. The beats still to leave of the
+  // queued TLPs come from registers, and each sum is formed for every step from minus one to plus
+  // three, so that the comparisons of the held beats only select.
   always_ff @(posedge core_clk) begin
     logic       third_valid;
     logic [1:0] third_class;
     span_t      third_beats;
-    span_t      beats0;
 
     third_valid = bc_start_valid | bc_next_valid;
     third_class = bc_start_valid ? bc_start_class : bc_next_class;
     third_beats = bc_start_valid ? span_t'(bc_start_beats) : span_t'(NEXT_BEATS);
-    beats0 = span_t'(start_beats[0] - sent);
 
     if (!core_rst_n) begin
       for (int c = 0; c < 3; c++) begin
@@ -873,75 +961,101 @@ module buf_ctrl (
         logic  mine0;
         logic  mine1;
         logic  follows;                          // the last queued TLP is of this class
-        span_t own1;                             // own beats ahead of the second queued TLP
-        span_t own2;                             // and behind it
+        logic [3:0] own2_low;                    // own beats in both queued TLPs, low bits
         span_t other1;
-        span_t other2;
         due_t  due_by  [2][3];                   // without or with a read, then without, own or other third TLP
         logic  near_by [2][3];
 
         mine0 = start_valid[0] & (start_class[0] == 2'(c));
         mine1 = start_valid[1] & (start_class[1] == 2'(c));
         follows = start_valid[1] ? mine1 : mine0;
-        own1 = mine0 ? beats0 : '0;
-        other1 = start_valid[0] & ~mine0 ? beats0 : '0;
-        own2 = own1 + (mine1 ? span_t'(start_beats[1]) : '0);
-        other2 = other1 + (start_valid[1] & ~mine1 ? span_t'(start_beats[1]) : '0);
+        own2_low = mine0 ? (mine1 ? queue_left[3:0] : head_left[3:0]) : (mine1 ? start_beats[1][3:0] : 4'd0);
+        other1 = {7{start_valid[0] & ~mine0}} & head_left;
 
         for (int r = 0; r < 2; r++) begin
           logic [3:0] h;
           logic       in0;
           logic       in1;
           logic       in_third;
-          span_t      past;                      // own beats held past the queued TLPs
-          span_t      rest_base;
+          logic [3:0] past;                      // own beats held past the queued TLPs
+          logic [3:0] past_first;                // past the first
+          logic       base_down;                 // one beat held of the TLP behind the queued ones
+          logic       base_up;                   // its start beats held
+          logic       past_down;
+          logic       past_up;
           span_t      lead_queued;
-          span_t      lead_base;
-          span_t      lead [3];
+          span_t      rest [UNKNOWN_GAP + 3];    // other classes' queued beats plus h, less one and upward
+          span_t      rest_third [3];            // the last three of rest, plus the third TLP
+          due_t       rest_due [UNKNOWN_GAP + 3];
+          logic       rest_near [UNKNOWN_GAP + 3];
+          due_t       third_due [3];
+          logic       third_near [3];
+          due_t       lead_due [3];
+          logic       lead_near [3];
 
           h = 4'(held[c]) + 4'(2 * r);
-          in0 = mine0 & (span_t'(h) < own1);
-          in1 = ~in0 & mine1 & (span_t'(h) < own2);
-          past = span_t'(h) - own2;
-          in_third = past < third_beats;
+          in0 = mine0 & (span_t'(h) < head_left);
+          in1 = ~in0 & mine1 & (mine0 ? (span_t'(h) < queue_left) : (span_t'(h) < span_t'(start_beats[1])));
+
+          // A distance past the queued TLPs' own beats counts only once the held beats reach that
+          // far, so four bits hold it.
+          past_first = h - head_left[3:0];
+          past = h - own2_low;
 
           // a queued TLP: started, right behind its own class, or fresh
           if (in0)
             lead_queued = span_t'(h) + ((sent != '0) ? 7'd1 : (span_t'(h) == 7'd1) ? 7'd0 - 7'd1
                                         : (span_t'(h) >= 7'd4) ? 7'd1 : 7'd0);
+          else if (mine0)
+            lead_queued = span_t'(h) + ((past_first == 4'd1) ? 7'd0 - 7'd1 : (past_first >= 4'd3) ? 7'd1 : 7'd0);
           else
-            lead_queued = other1 + span_t'(h) + ((span_t'(h) == own1 + 1'b1) ? 7'd0 - 7'd1
-                                                 : (span_t'(h) >= own1 + (mine0 ? 7'd3 : 7'd4)) ? 7'd1 : 7'd0);
+            lead_queued = other1 + (span_t'(h) + ((h == 4'd1) ? 7'd0 - 7'd1 : (h >= 4'd4) ? 7'd1 : 7'd0));
+
+          in_third = span_t'(past) < third_beats;
+          base_down = (past == 4'd1);
+          base_up = ~base_down & (past >= (follows ? 4'd3 : 4'd4));
+          past_down = (span_t'(past) == third_beats + 1'b1);
+          past_up = ~past_down & (span_t'(past) >= third_beats + 7'd3);
+
+          for (int k = 0; k < UNKNOWN_GAP + 3; k++) begin
+            rest[k] = other_left[c] + (span_t'(h) + span_t'(k) - 7'd1);
+            rest_due[k] = due_of(rest[k]);
+            rest_near[k] = (rest[k] <= span_t'(DUE_NEAR));
+          end
+          for (int k = 0; k < 3; k++) begin
+            rest_third[k] = rest[k + UNKNOWN_GAP] + third_beats;
+            third_due[k] = due_of(rest_third[k]);
+            third_near[k] = (rest_third[k] <= span_t'(DUE_NEAR));
+          end
 
           // behind the queued TLPs, continuing the last one's class or fresh
-          rest_base = other2 + span_t'(h);
-          lead_base = rest_base + ((span_t'(h) == own2 + 1'b1) ? 7'd0 - 7'd1
-                                   : (span_t'(h) >= own2 + (follows ? 7'd3 : 7'd4)) ? 7'd1 : 7'd0);
-          lead[0] = lead_base + span_t'(UNKNOWN_GAP);
-          lead[2] = lead_base + span_t'(UNKNOWN_GAP) + third_beats;
-          if (in_third)
-            lead[1] = lead_base;
-          else
-            lead[1] = rest_base + span_t'(UNKNOWN_GAP) + ((past == third_beats + 1'b1) ? 7'd0 - 7'd1
-                                                          : (past >= third_beats + 7'd3) ? 7'd1 : 7'd0);
+          lead_due[0] = base_down ? rest_due[UNKNOWN_GAP] : base_up ? rest_due[UNKNOWN_GAP + 2] : rest_due[UNKNOWN_GAP + 1];
+          lead_near[0] = base_down ? rest_near[UNKNOWN_GAP] : base_up ? rest_near[UNKNOWN_GAP + 2] : rest_near[UNKNOWN_GAP + 1];
+          lead_due[2] = base_down ? third_due[0] : base_up ? third_due[2] : third_due[1];
+          lead_near[2] = base_down ? third_near[0] : base_up ? third_near[2] : third_near[1];
+          if (in_third) begin
+            lead_due[1] = base_down ? rest_due[0] : base_up ? rest_due[2] : rest_due[1];
+            lead_near[1] = base_down ? rest_near[0] : base_up ? rest_near[2] : rest_near[1];
+          end else begin
+            lead_due[1] = past_down ? rest_due[UNKNOWN_GAP] : past_up ? rest_due[UNKNOWN_GAP + 2] : rest_due[UNKNOWN_GAP + 1];
+            lead_near[1] = past_down ? rest_near[UNKNOWN_GAP] : past_up ? rest_near[UNKNOWN_GAP + 2] : rest_near[UNKNOWN_GAP + 1];
+          end
 
           for (int t = 0; t < 3; t++) begin
-            span_t value;
-
-            value = (in0 | in1) ? lead_queued : lead[t];
-            due_by[r][t] = (value > span_t'(31)) ? due_t'(31) : due_t'(value);
-            near_by[r][t] = (value <= span_t'(DUE_NEAR));
+            due_by[r][t] = (in0 | in1) ? due_of(lead_queued) : lead_due[t];
+            near_by[r][t] = (in0 | in1) ? (lead_queued <= span_t'(DUE_NEAR)) : lead_near[t];
           end
         end
 
+        // The read, the latest input, selects last.
         begin
-          int t;
-          int r;
+          int   t;
+          logic read_here;
 
           t = ~third_valid ? 0 : (third_class == 2'(c)) ? 1 : 2;
-          r = (read_now & read_pick[c]) ? 1 : 0;
-          due[c] <= due_by[r][t];
-          due_near[c] <= near_by[r][t];
+          read_here = read_now & read_pick[c];
+          due[c] <= read_here ? due_by[1][t] : due_by[0][t];
+          due_near[c] <= read_here ? near_by[1][t] : near_by[0][t];
         end
       end
     end
