@@ -732,8 +732,14 @@ was dropped. A sixth finding showed no fault (R35).
        no idle cycle and no gap. The top's placement on commit 4af8a99 missed
        setup by 122.6 ps with ideal clocks, the worst from the start queue
        through the chained arithmetic of the queued TLPs' beats into the
-       deadline registers (``due``), so the deadline must be formed in fewer
-       levels. Open until the top meets setup on this RTL.
+       deadline registers (``due``). Since commit a5dc194 those beats are
+       counted in registers beside the start queue, and ``buf_ctrl`` mapped
+       by ABC to generic gates has 29 levels into the deadline registers (44
+       before) and 39 in yosys's own gates (53), with 25,666 cells against
+       24,358. The top's placement on a5dc194 meets setup with ideal clocks,
+       worst slack +6.2 ps and no failing endpoint, its worst paths running
+       from ``held`` into the deadline registers. Open until the top's clock
+       tree and routing meet setup on this RTL.
    * - R44
      - A TLP is chosen one cycle before it can start, so a grant that is high
        for one cycle starts no TLP, and a TLP chosen on a grant that falls is

@@ -327,7 +327,11 @@ be decided:
 
 The deadlines are formed a cycle ahead from registers and ``bc_``, with and
 without the read being decided, which only selects, so the read decision
-compares registered values. Reads are then given in this order:
+compares registered values. The beats that the queued TLPs still have to send
+are counted in registers beside the start queue, for the first TLP, for both
+and for the other classes' share, so a deadline adds the held beats to a
+registered count. The comparisons of the held beats with those counts then
+select among sums formed side by side. Reads are then given in this order:
 
 - a queued TLP waiting to start for its beats, or with no TLP queued, the
   class to be sent next while it holds fewer than four beats;
