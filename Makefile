@@ -113,8 +113,13 @@ $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/routed.inputs
 	  $(ROUTE_SCRIPT_$*))
 	@grep "^router violations" $(@D)/detail_route.log || true
 
+# The partition's final stage reads the scripted ECO's database, which repairs what the
+# routed database still misses; the top's reads the routed database.
+FINAL_FROM_rx_port = eco
+FINAL_FROM_rx_strip = routed
+
 $(FLOW_BUILD)/%/final.odb: $(FLOW_BUILD)/%/final.inputs
-	$(call stage,$(@D)/final.log,LEVEL=$* $(OPENROAD) flow/final.tcl)
+	$(call stage,$(@D)/final.log,LEVEL=$* FINAL_FROM=$(FINAL_FROM_$*) $(OPENROAD) flow/final.tcl)
 
 $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.spef $(FLOW_BUILD)/%/final.v: $(FLOW_BUILD)/%/final.odb ;
 
@@ -165,7 +170,7 @@ $(FLOW_BUILD)/rx_port/shift_held.inputs: $(FLOW_BUILD)/rx_port/global_routed.odb
   flow/rx_port.tcl constraints/rx_port_shift.sdc
 $(FLOW_BUILD)/rx_port/routed.inputs: $(FLOW_BUILD)/rx_port/shift_held.odb flow/detail_route.tcl flow/kit.tcl \
   flow/rx_port.tcl
-$(FLOW_BUILD)/rx_port/final.inputs: $(FLOW_BUILD)/rx_port/routed.odb flow/final.tcl flow/kit.tcl flow/rx_port.tcl
+$(FLOW_BUILD)/rx_port/final.inputs: $(FLOW_BUILD)/rx_port/eco.odb flow/final.tcl flow/kit.tcl flow/rx_port.tcl
 $(FLOW_BUILD)/rx_port/gds.inputs: $(FLOW_BUILD)/rx_port/final.def flow/gds.py
 $(FLOW_BUILD)/rx_port/abstract.inputs: $(FLOW_BUILD)/rx_port/final.odb $(FLOW_BUILD)/rx_port/final.spef \
   flow/abstract.tcl flow/kit.tcl flow/rx_port.tcl constraints/rx_port_func.sdc

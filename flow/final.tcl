@@ -2,7 +2,7 @@ source flow/$::env(LEVEL).tcl
 source flow/kit.tcl
 set output $build_root/$design
 
-read_db $output/routed.odb
+read_db $output/$::env(FINAL_FROM).odb
 
 # FILL
 filler_placement $fill_cells

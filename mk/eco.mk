@@ -1,7 +1,7 @@
 # ECO
 # A scripted change on a level's routed database, written beside it as eco.odb. The
 # router's first passes route only the nets whose cells or terminals the change touched.
-# The final stage still reads routed.odb at both levels. ECO_INPUT, ECO_OUTPUT and
+# The partition's final stage reads eco.odb, and the top's reads routed.odb. ECO_INPUT, ECO_OUTPUT and
 # ECO_HOLD_MARGIN (ps) in the environment run the script on another database or with
 # another hold margin.
 .PHONY: eco-rx_port eco-rx_strip
