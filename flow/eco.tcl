@@ -136,6 +136,10 @@ foreach bterm [$block getBTerms] {
 puts "[llength $phy_nets] nets from the PHY inputs to the capture flops kept out of the repair"
 
 # REPAIR
+source flow/eco_margins.tcl
+if {[dict exists $eco_hold_margins $design]} {
+  set repair_hold_margin [dict get $eco_hold_margins $design]
+}
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set repair_hold_margin $::env(ECO_HOLD_MARGIN)
 }

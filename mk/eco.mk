@@ -21,9 +21,9 @@ $(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/eco.inputs
 	$(call stage,$(@D)/eco.log,{ LEVEL=$* $(OPENROAD) flow/eco.tcl && LEVEL=$* $(OPENROAD) flow/eco_route.tcl; })
 	@grep "^eco \|^router violations" $(@D)/eco.log || true
 
-$(FLOW_BUILD)/rx_port/eco.inputs: $(FLOW_BUILD)/rx_port/routed.odb flow/eco.tcl flow/eco_route.tcl scripts/write_views.tcl flow/kit.tcl flow/rx_port.tcl \
+$(FLOW_BUILD)/rx_port/eco.inputs: $(FLOW_BUILD)/rx_port/routed.odb flow/eco.tcl flow/eco_margins.tcl flow/eco_route.tcl scripts/write_views.tcl flow/kit.tcl flow/rx_port.tcl \
   constraints/rx_port_func.sdc
-$(FLOW_BUILD)/rx_strip/eco.inputs: $(FLOW_BUILD)/rx_strip/routed.odb flow/eco.tcl flow/eco_route.tcl scripts/write_views.tcl flow/kit.tcl flow/rx_strip.tcl \
+$(FLOW_BUILD)/rx_strip/eco.inputs: $(FLOW_BUILD)/rx_strip/routed.odb flow/eco.tcl flow/eco_margins.tcl flow/eco_route.tcl scripts/write_views.tcl flow/kit.tcl flow/rx_strip.tcl \
   constraints/rx_strip_func.sdc $(addprefix $(FLOW_BUILD)/rx_port/rx_port_,SS.lib FF.lib)
 
 eco-rx_port: $(FLOW_BUILD)/rx_port/eco.odb
