@@ -721,3 +721,43 @@ clock tree have no hold, overflow or DRC figures.
      -
      - 145,703 cells synthesized; repair from -240.6 ps; 1,773 endpoints failing, the worst at the deadline registers
      - 31_reads_by_deadline.rst
+   * - partition on the give-way after a drop (make final-rx_port gds-rx_port abstract-rx_port THREADS=10 at commit 7542feb, r34; sign-off -j 6)
+     - rx_port
+     - synthesis to GDS, abstract and views; sign-off
+     - -13.5
+     - -34.7
+     - +3.3 FF
+     - 0
+     - router 0 violations; SIGNOFF FAIL on slack alone (25 passed), 4 endpoints from bc_gnt
+     - 3,524 s, 13.1 GB; sign-off 1,370 s
+     - 32_give_way_and_registered_counts.rst
+   * - partition from the scripted ECO at 15 ps hold margin (make eco-rx_port THREADS=6, final stage reading eco.odb, commit 970c011, r34)
+     - rx_port
+     - ECO, final, GDS, abstract and views; sign-off
+     - +12.6
+     - 0.0
+     - +13.4 FF
+     - 0
+     - SIGNOFF PASS (26 passed); 423 hold buffers added, 59.02% routed, over 58% within one point
+     - ECO 21:22 to 22:13 UTC
+     - 32_give_way_and_registered_counts.rst
+   * - partition from the scripted ECO at 12 ps hold margin (make eco-rx_port THREADS=8, commit a740d6d, r34; sign-off -j 6)
+     - rx_port
+     - ECO, final, GDS, abstract and views; sign-off; scan shift; hand-off views
+     - +11.9
+     - 0.0
+     - +10.9 FF
+     - 0
+     - router 0 violations; drc, lvs, routing clean; SIGNOFF PASS (26 passed); 5,048.5 um2 of cells, 58.8% routed
+     - ECO 2,815 s, 13.7 GB; final 483 s; sign-off 1,418 s, 7.8 GB; hand-off 1,468 s
+     - 32_give_way_and_registered_counts.rst
+   * - top on the registered counts (make place-rx_strip THREADS=8, then make global-route-rx_strip THREADS=14, commit a740d6d, r34)
+     - rx_strip
+     - placement; clock tree and global route running
+     - +10.5
+     - 0.0
+     -
+     -
+     -
+     - 157,864 cells synthesized; 5,277 repair buffers at placement
+     - 32_give_way_and_registered_counts.rst

@@ -22,9 +22,9 @@ copies and the trunk's layers*).
 ## State
 
 The RTL at this commit holds the mends of the defects found after the last
-layouts (run records *RTL defects and the partition rebuilt on them* and
-*Commitments, early starts and the start wait*, and the changes since), and
-every bench run passes at both levels. A TLP starts when its first beat enters
+layouts of the top (run records *RTL defects and the partition rebuilt on
+them*, *Commitments, early starts and the start wait* and the records since),
+and every bench run passes at both levels. A TLP starts when its first beat enters
 the egress beat register, on its grant and with at most two TLPs in flight,
 counting the take of a last beat at the same edge, so one-beat TLPs leave back
 to back and the commitment after a grant falls holds. The read rings hold five
@@ -32,24 +32,22 @@ beats a half, each class reads by a deadline along the egress stream with
 `ct_ctrl`'s next pick (`bc_next`), and a queued TLP starts on three beats when
 its first read is sure. The workload reads 1000 beats per 1,000 cycles, the
 goal, and so does every one of 80 seeds of the workload generator, with no
-idle cycle (design review, R43). A TLP cut right after its STP token is now
-Nak'd.
+idle cycle (design review, R43). The deadlines add the held beats to
+registered counts of the queued TLPs' beats. A class whose sent TLP was
+dropped on a falling grant gives way to steadily granted classes until it
+sends again, so a grant that toggles holds back no other class. A TLP cut
+right after its STP token is Nak'd.
 
-The partition is laid out and signed off on this RTL, with the three outputs
-of `bc_next`: **SIGNOFF PASS** (26 passed), setup +23.6 ps at SS and hold
-+2.1 ps at FF, its two chains shift and its hand-off views were written and
-read back (record *Reads by deadline and the take in the fetch state*). The
-top is not laid out on this RTL: its placement missed setup by 122.6 ps with
-ideal clocks (1,773 endpoints) on the new path from the start queue through
-the deadline arithmetic of the read order, so its clock tree was stopped. The
-top of commit f59300b missed
-setup at the clock tree by 27.0 ps on the path from `xb_ready` into the fetch
-state, and the top of commit 99502ea met setup at placement (+11.8 ps with
-ideal clocks) and began its tree's repair at -187.3 ps at the egress beat
-register's clock gate; both paths are restructured. The last layouts are
-those of record *Commitments, early starts and the start wait* on
-commit 0c32244, where the partition read **SIGNOFF PASS** (26 passed) and the
-top routed with 0 violations but missed setup at SS by 12.9 ps on one path
+The partition is laid out and signed off on this RTL: **SIGNOFF PASS** (26
+passed), setup +11.9 ps at SS and hold +10.9 ps at FF, on the database of the
+scripted ECO stage, which its final stage reads (record *Give-way after a
+drop, registered counts and the partition's ECO*). Its two chains shift and
+its hand-off views were written and read back. The top's placement on this
+RTL and the partition's final views meets setup with ideal clocks (+10.5 ps),
+and its clock tree, routes, sign-off, scan shift, own checks and hand-off
+views on this RTL are still to run. The last layouts of the top are those of
+record *Commitments, early starts and the start wait* on commit 0c32244,
+which routed with 0 violations but missed setup at SS by 12.9 ps on one path
 before any ECO, and of the clean rebuild of commit 08fc8a6 (record *Clean
 rebuild of both levels*), where `rx_strip` read **SIGNOFF OPEN** on the tool
 rows alone.
@@ -57,16 +55,19 @@ rows alone.
 **Release 1.0 is not yet cut.** It waits for the top's layout, sign-off and
 hand-off views on this RTL, and for the open items below.
 
-The scripted ECO stage (`make eco-rx_port`, `make eco-rx_strip`) is not a step of
-the build or of CI. It last ran on the signed-off partition of commit d050c1c
-(record *Clock slew at the gate copies and the routed data slews*).
+The partition's final stage reads the database of the scripted ECO stage
+(`make eco-rx_port`), which repairs the routed database at a hold margin of
+12 ps (flow/eco_margins.tcl). The top's ECO stage (`make eco-rx_strip`) is not
+a step of the build or of CI, and its route has not yet ended on a top: its
+first session's route grew to 25.3 GB at 40% of the first iteration (record
+*Repair margins at the partition pins and the ECO's allocator*).
 
 ## Targets
 
 The throughput is from this commit (make bench). The partition's figures and
-the top's synthesized cells are from the run of record *Reads by deadline and
-the take in the fetch state* on this RTL (commit 4af8a99), unless the row
-names another. The top's other figures
+the top's synthesized cells are from the run of record *Give-way after a drop,
+registered counts and the partition's ECO* on this RTL (the partition's ECO
+and sign-off at commit a740d6d), unless the row names another. The top's other figures
 are from the clean rebuild of commit 08fc8a6 on earlier RTL, unless the row
 names another. Timing is at SS with 5%
 OCV and 30 ps uncertainty, on extracted parasitics. The flat checks read every
@@ -76,7 +77,7 @@ partition under the top from the netlists and SPEF of both levels.
 |---|---|---|---|
 | egress throughput per port | 1000 beats per 1000 cycles | 1000; 1000 on each of seeds 2 to 81 of the workload generator (scratch set, record *Reads by deadline and the take in the fetch state*) | make bench, run workload |
 | cut-through latency, FIFO read to egress pins | 9 cycles | 8 on every port, every stage meets setup at SS | scripts/check_cut_through.tcl |
-| partition setup and hold | 0 ps | setup +23.6 ps at SS, hold +2.1 ps at FF | signoff rx_port |
+| partition setup and hold | 0 ps | setup +11.9 ps at SS, hold +10.9 ps at FF | signoff rx_port |
 | top setup and hold | 0 ps | func: setup +7.8 ps at SS, +174.3 ps at TT, +246.3 ps at FF; hold +19.2 ps at SS, +13.0 ps at TT, +1.0 ps at FF; shift: setup +949.4 ps at SS, hold +1.0 ps at FF | signoff rx_strip (slack) |
 | flat timing of the strip | 0 ps | func SS setup +3.0 ps, hold +19.2 ps; func FF setup +232.2 ps, hold +1.0 ps; shift SS setup +949.4 ps, hold +31.4 ps; shift FF setup +973.0 ps, hold +6.5 ps; SRAM output hold +135.1 ps at FF | scripts/check_flat_timing.tcl |
 | capture-flop skew | 40 ps a lane, 60 ps a port | 4.3 ps and 5.3 ps at SS, 3.3 ps and 4.6 ps at FF, every port | scripts/check_capture_skew.tcl |
@@ -85,16 +86,16 @@ partition under the top from the netlists and SPEF of both levels.
 | core_clk insertion and skew | 595 ps, 100 ps | 593.7 ps (partition 1), 94.7 ps with the SRAM clock pins (earliest 499.0 ps); the top's registers end at 573.7 ps | scripts/check_clock_insertion.tcl |
 | core_clk stages | root 45 ps, trunk 330 ps, tap 30 ps, branch 180 ps | root 51.0 ps and trunk 333.2 to 339.5 ps, **over their shares**; partitions' taps 24.7 to 28.0 ps and branches 175.7 to 176.3 ps (mean 158.6 to 159.1 ps); the top's leaves 66.6 to 137.3 ps behind taps of 33.2 to 87.1 ps with their balancing delay | scripts/check_clock_insertion.tcl |
 | SLVT share | at most 28% of cells | 3.5% of the partition, 4.5% of the top, 3.8% in all | scripts/check_cells.tcl |
-| static IR drop | 0.75% in a partition, 2.25% at the top | 0.43% VDD and 0.41% VSS in the partition; top (08fc8a6) 1.62% VDD and 1.07% VSS | signoff rx_port, rx_strip (ir) |
-| partition utilization | 58% | 58.4% routed (scripts/check_cells.tcl) and 58.9% in sign-off's figure on the RTL before `bc_next` (record *Start at the egress register and read rings of five*); 5,034.9 um2 of cells in 8,592.9 um2 of core on this RTL, not yet read by scripts/check_cells.tcl | signoff rx_port, scripts/check_cells.tcl |
+| static IR drop | 0.75% in a partition, 2.25% at the top | 0.37% VDD and 0.39% VSS in the partition; top (08fc8a6) 1.62% VDD and 1.07% VSS | signoff rx_port, rx_strip (ir) |
+| partition utilization | 58% | 58.8% routed: 5,048.5 um2 of cells in 8,592.9 um2 of core (scripts/check_cells.tcl on the final database) | signoff rx_port, scripts/check_cells.tcl |
 | partition die area | 8,400 to 9,700 um2 | 8,695.5 um2 (75.600 x 115.02 um) | signoff rx_port |
 | strip outline | at most 165,000 um2, at least 6:1 | set for the next run: 149,352 um2, 6.38:1 (153 x 976.16 um), with a top channel of 41.38 um beside the 75.600 um partitions | make check-floorplan-rx_port |
-| partition cells | about 24,000 | 25,261 synthesized | signoff rx_port |
-| top's own cells | about 92,000; limit 184,000 synthesized | **145,703** synthesized on this RTL, over the plan for the read rings of five beats a half and the read deadlines (Specification, Outline); 123,156 instances at global route on commit 0c32244; 111,412 routed at 08fc8a6 | make synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
+| partition cells | about 24,000 | 25,353 synthesized | signoff rx_port |
+| top's own cells | about 92,000; limit 184,000 synthesized | **157,864** synthesized on this RTL, over the plan for the read rings of five beats a half and the read deadlines with their registered counts (Specification, Outline); 123,156 instances at global route on commit 0c32244; 111,412 routed at 08fc8a6 | make synth-rx_strip, make hold-buffers, scripts/check_cells.tcl |
 | top's shift-path hold buffers | below 2% of the top's instances | **5,121**, 4.16% of 123,156 at global route on commit 0c32244; functional 2,053 and SRAM inputs 32 | make hold-buffers (scripts/count_hold_buffers.tcl) |
-| scan shift through every chain | every chain | 2 of 2 partition chains (1,311 and 5,712 flops); 8 of 8 strip chains (08fc8a6) (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
+| scan shift through every chain | every chain | 2 of 2 partition chains (1,311 and 5,718 flops); 8 of 8 strip chains (08fc8a6) (11,077 to 11,947 flops) | make scan-shift-rx_port, make scan-shift-rx_strip |
 | shift-mode exceptions on register pins | each proved | 2 of 2 in the partition's shift constraints, 4 of 4 in the strip's (lines 70, 73, 74 and 85): every pin a scan flop's D with SE held at 1 | scripts/check_shift_exceptions.tcl |
-| power | none | 10.45 mW a partition; 207.9 mW for the strip (08fc8a6) | signoff rx_port, rx_strip |
+| power | none | 10.51 mW a partition; 207.9 mW for the strip (08fc8a6) | signoff rx_port, rx_strip |
 | DRC, LVS, routing | clean | partition clean; top (08fc8a6) routed with 0 violations, LVS 7 of 7, drc 3 of 3 (the deck on 314 of 1,568 windows), routing 6 of 6 | signoff rx_port, rx_strip |
 | top's detailed route | fits the machine | 0 violations after 6 iterations, 2,129 s on 14 threads, 21.4 GB peak (jemalloc), alone on the machine | make signoff, step detail-route-rx_strip |
 
@@ -106,8 +107,9 @@ and the top's setup and hold.
 ## Closed and open
 
 Closed on this RTL: every bench run and the throughput goal; coverage and
-mutants at both levels in CI; the partition's layout, sign-off (gate-level
-runs, power and IR drop among them), scan shift and hand-off views.
+mutants at both levels in CI; the partition's layout through its scripted ECO,
+sign-off (gate-level runs, power and IR drop among them), utilization, scan
+shift and hand-off views.
 
 Closed on the RTL before the mends (clean rebuild of commit 08fc8a6): the
 partition's sign-off; the top's stitch, clock tree and global route
@@ -121,18 +123,15 @@ rebuild of both levels from a clean checkout; the hand-off views (`make handoff`
 
 Open:
 
-- Both levels' layouts on this RTL, with their sign-off, scan shift, own checks
-  and hand-off views.
-- The top's timing on this RTL (R45): at the placement of the first RTL with the
-  start at the egress register, the path from `xb_ready` through the start into
-  the read counts missed setup by 444 ps, now restructured, and the read
-  decision's path into the SRAM write data missed by 247.6 ps after repair, of
-  which two stages are now formed ahead of it. At the clock tree of the next
-  RTL the path from `xb_ready` through the take into the fetch state missed by
-  40.6 ps, read alone at SS; the take now selects last there, and the egress
-  beat register's clock gate opens ahead of the take. The deadline registers
-  of the read order are a new deep path: the top's placement on this RTL
-  missed setup there by 122.6 ps (R43).
+- The top's layout on this RTL, with its sign-off, scan shift, own checks and
+  hand-off views.
+- The top's timing on this RTL (R43, R45): the paths from `xb_ready` through
+  the start into the read counts, through the take into the fetch state and
+  into the egress beat register's clock gate, and from the start queue into
+  the read deadlines, each of which missed setup at the top's placement or
+  clock tree on an earlier RTL, are restructured, and the top's placement on
+  this RTL meets setup with ideal clocks (+10.5 ps). Its clock tree and routes
+  are still to show it.
 - Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
@@ -144,9 +143,8 @@ Open:
 - core_clk shares: the trunk (333.2 to 339.5 ps against 330 ps) and the root stage
   (51.0 ps against 45 ps) miss their shares on three routes, though the insertion
   (593.7 ps) meets 595 ps (signoff/pending).
-- The ECO stage is not a step of `make signoff`: it runs on the partition
-  (`make eco-rx_port`), and the clean rebuild left no violation for it at either
-  level.
+- The top's ECO stage is not a step of the build, and its route has not yet
+  ended on a top (above).
 - Release 1.0 (State, above).
 - Sign-off takes one Liberty set for a macro in every mode, so its shift-mode timing
   of the strip reads the partitions' functional models; the flat shift sessions
