@@ -761,3 +761,23 @@ clock tree have no hold, overflow or DRC figures.
      -
      - 157,864 cells synthesized; 5,277 repair buffers at placement
      - 32_give_way_and_registered_counts.rst
+   * - top on the registered counts, clock tree and global route (make global-route-rx_strip THREADS=14, commit a740d6d, r34)
+     - rx_strip
+     - clock tree; global route stopped in its first route's extra iterations
+     - -20.3
+     - -96.7
+     - +5.0
+     - not removed in 49 extra iterations; 45,089 in one route without them, 82% beside the trunk at the taps
+     -
+     - 124,703 um2 at the tree, 84%; 3,649 hold buffers; -17.2 ps and 109 endpoints read alone at SS
+     - 33_top_tree_and_trunk_congestion.rst
+   * - trial floorplan with the SRAM column's gaps open (make global-route-rx_strip THREADS=12 on a scratch copy of the floorplan, commit 779b115, r35)
+     - rx_strip
+     - placement; clock tree running
+     - -72.1
+     - -2,079.9
+     -
+     - 209 in one route without extra iterations at placement (565 with the column kept out)
+     -
+     - placement density 0.65 (0.80); all 111 failing endpoints are east output ports
+     - 33_top_tree_and_trunk_congestion.rst

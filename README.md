@@ -44,8 +44,13 @@ scripted ECO stage, which its final stage reads (record *Give-way after a
 drop, registered counts and the partition's ECO*). Its two chains shift and
 its hand-off views were written and read back. The top's placement on this
 RTL and the partition's final views meets setup with ideal clocks (+10.5 ps),
-and its clock tree, routes, sign-off, scan shift, own checks and hand-off
-views on this RTL are still to run. The last layouts of the top are those of
+and its clock tree ends at -20.3 ps before the global route's repair (record
+*The top's clock tree on the registered counts, and congestion at the
+trunk*). Its global route did not converge: the overflow stood at the
+core_clk trunk's taps, in a channel whose cells fill 83% of the area left to them,
+and the router began to take the trunk's non-default rule off a tap net. The
+top's routes, sign-off, scan shift, own checks and hand-off views on this RTL
+are still to run. The last layouts of the top are those of
 record *Commitments, early starts and the start wait* on commit 0c32244,
 which routed with 0 violations but missed setup at SS by 12.9 ps on one path
 before any ECO, and of the clean rebuild of commit 08fc8a6 (record *Clean
@@ -129,9 +134,15 @@ Open:
   the start into the read counts, through the take into the fetch state and
   into the egress beat register's clock gate, and from the start queue into
   the read deadlines, each of which missed setup at the top's placement or
-  clock tree on an earlier RTL, are restructured, and the top's placement on
-  this RTL meets setup with ideal clocks (+10.5 ps). Its clock tree and routes
-  are still to show it.
+  clock tree on an earlier RTL, are restructured. The top's placement on this
+  RTL meets setup with ideal clocks (+10.5 ps) and its clock tree ends at
+  -20.3 ps (109 endpoints read alone, all in `buf_ctrl`); its routes are
+  still to show it.
+- The top's global route on this RTL: its overflow around the trunk's taps was not
+  removed in 49 extra iterations. A floorplan that opens the SRAM column's
+  gaps to the top's cells cuts placement's density from 0.80 to 0.65, but
+  moves the east outputs' cells into the gaps (-72.1 ps at placement); it is
+  a trial, not in the flow.
 - Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
