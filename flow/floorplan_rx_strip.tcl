@@ -45,6 +45,7 @@ for {set port 0} {$port < $ports} {incr port} {
 # Each port's SRAM stands in the east column beside its partition, in R0 so its pins face
 # the top channel on the west.
 set sram_width 0
+set sram_bottom {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne $sram_master} {
@@ -56,12 +57,22 @@ foreach inst [$block getInsts] {
   set x [expr {floor(($die_width - $sram_east_gap - $sram_width) / $track) * $track}]
   set y [expr {floor(([dict get $partition_bottom $port] + ($partition_height - $sram_height) / 2) / $track) * $track}]
   place_fixed $inst $x $y
+  dict set sram_bottom $port $y
 }
 check_macros
 
 # KEEP-OUTS
-# The partition column and the SRAM column hold no top cells below the north cap. The top
-# channel between them takes buffer control, the egress stages and the core_clk trunk.
+# The partition column holds no top cells below the north cap. In the SRAM column each
+# SRAM keeps out its halo and everything east of it, and the gaps between the SRAMs are
+# open to the top's cells for gap_width from the channel and kept out beyond. The top
+# channel between the columns takes buffer control, the egress stages and the core_clk
+# trunk, and the gaps take what the channel has no room for. With the whole column kept
+# out, the top's cells filled 83% of the area left to them at the clock tree, and global
+# routing did not converge at the trunk's taps, where each port's read rings stand.
+# Opened to the east edge, the gaps drew the last cells of the east outputs: a pin's
+# port buffer and its driver were legalized into the gaps above and below the SRAM
+# beside the pin, up to 89 um apart, and the tx_ outputs missed setup by up to 67.6 ps
+# at placement (tns -1,558.7 ps).
 # The rows are cut away there as well as blocked, so no tap or endcap lands in a keep-out.
 proc keep_out {x0 y0 x1 y1} {
   set block [ord::get_db_block]
@@ -98,7 +109,12 @@ proc keep_out {x0 y0 x1 y1} {
 set channel_west [expr {$partition_width + $partition_halo}]
 set channel_east [expr {$die_width - $sram_east_gap - $sram_width - $sram_halo}]
 keep_out 0 0 $channel_west $cap_bottom
-keep_out $channel_east 0 $die_width $cap_bottom
+set gap_width 18.0                             ;# um of each gap open to the top's cells
+set gap_east [expr {$channel_east + $gap_width}]
+keep_out $gap_east 0 $die_width $cap_bottom
+dict for {port y} $sram_bottom {
+  keep_out $channel_east [expr {$y - $sram_halo}] $gap_east [expr {$y + $sram_height + $sram_halo}]
+}
 
 # The north cap above the partition column is kept out too. Port 0's slot is the
 # fullest, and placement spilled 650 of its buffer-control cells and 270 hold buffers
@@ -128,12 +144,16 @@ foreach bterm [$block getBTerms] {
 }
 
 # PINS: EAST, EGRESS AND TRANSMITTER
-# Each port's egress and transmitter pins stay within its own slot, on M6, which is the
-# horizontal layer free over the SRAMs.
+# Each port's egress and transmitter pins lie on M6, the horizontal layer free over the
+# SRAMs, in a band of pin_band at the middle of its own SRAM. A cell drawn to a pin is
+# legalized to the nearest free site, and from every pin of the band the channel beside
+# the SRAM (37 um) lies nearer than the open part of a gap (at least 43 um), so a pin's
+# port buffer and its driver stand together at the channel's east side.
+set pin_band 40.0                              ;# um, for about 280 pins a port on 0.064 um tracks
 for {set port 0} {$port < $ports} {incr port} {
-  set low [dict get $partition_bottom $port]
+  set low [expr {[dict get $sram_bottom $port] + ($sram_height - $pin_band) / 2}]
   set pins [concat [port_names xb_*_$port*] [port_names tx_*_$port*]]
-  spread_pins $pins east [expr {$low + 0.5}] [expr {$low + $partition_height - 0.5}] M6
+  spread_pins $pins east $low [expr {$low + $pin_band}] M6
 }
 spread_pins [port_names xb_msg_*] east [expr {$cap_bottom + 2.0}] [expr {$die_height - 2.0}] M6
 
