@@ -781,3 +781,53 @@ clock tree have no hold, overflow or DRC figures.
      -
      - placement density 0.65 (0.80); all 111 failing endpoints are east output ports
      - 33_top_tree_and_trunk_congestion.rst
+   * - partition rebuilt on a new machine (make THREADS=10 final-rx_port gds-rx_port abstract-rx_port, commit 5e5c3e2, r37)
+     - rx_port
+     - final, from the scripted ECO; GDS and views
+     - +11.9
+     - 0.0
+     - +10.9 at FF
+     -
+     - 0 router violations after the ECO
+     - final reports as in record 32; sign-off not run again
+     - 34_sram_gaps_and_top_route.rst
+   * - trial A, gaps open to the east edge, pins over the SRAM's height (scratch build with the partition's routed views before its ECO, r37a)
+     - rx_strip
+     - placement
+     - -67.6
+     - -1,558.7
+     -
+     - 298 in one route without extra iterations
+     -
+     - placement density 0.65; the 20 worst endpoints are tx_ outputs
+     - 34_sram_gaps_and_top_route.rst
+   * - trial C, gaps open for 18 um, pins over the whole slot (same scratch build, r37a)
+     - rx_strip
+     - placement
+     - -153.7
+     - -275.5
+     -
+     -
+     -
+     - placement density 0.71; worst scan_out[7], then buf_ctrl at -12.8
+     - 34_sram_gaps_and_top_route.rst
+   * - top on the floorplan with the SRAM gaps open (make THREADS=10 place-rx_strip, commit 1efc72f, r37)
+     - rx_strip
+     - placement
+     - -69.9
+     - -69.9
+     -
+     - 102 in one route without extra iterations
+     -
+     - placement density 0.71; scan_out[7] the only failing endpoint; 122,801 um2, 83%
+     - 34_sram_gaps_and_top_route.rst
+   * - top on the SRAM gaps, clock tree and global route (make THREADS=14 global-route-rx_strip, commit 1efc72f, r37)
+     - rx_strip
+     - clock tree; global route converged, its hold repair running
+     - -3.5
+     - -32.2
+     - +9.2
+     - 0 after 10 extra iterations; 3,833 in one route without them on the tree's database
+     -
+     - 124,749 um2 at the tree, 84%; 6,688 hold buffers; -90.8 ps and hold -13.6 ps at the global routes before repair
+     - 34_sram_gaps_and_top_route.rst

@@ -42,20 +42,24 @@ The partition is laid out and signed off on this RTL: **SIGNOFF PASS** (26
 passed), setup +11.9 ps at SS and hold +10.9 ps at FF, on the database of the
 scripted ECO stage, which its final stage reads (record *Give-way after a
 drop, registered counts and the partition's ECO*). Its two chains shift and
-its hand-off views were written and read back. The top's placement on this
-RTL and the partition's final views meets setup with ideal clocks (+10.5 ps),
-and its clock tree ends at -20.3 ps before the global route's repair (record
-*The top's clock tree on the registered counts, and congestion at the
-trunk*). Its global route did not converge: the overflow stood at the
-core_clk trunk's taps, in a channel whose cells fill 83% of the area left to them,
-and the router began to take the trunk's non-default rule off a tap net. The
-top's routes, sign-off, scan shift, own checks and hand-off views on this RTL
-are still to run. The last layouts of the top are those of
-record *Commitments, early starts and the start wait* on commit 0c32244,
-which routed with 0 violations but missed setup at SS by 12.9 ps on one path
-before any ECO, and of the clean rebuild of commit 08fc8a6 (record *Clean
-rebuild of both levels*), where `rx_strip` read **SIGNOFF OPEN** on the tool
-rows alone.
+its hand-off views were written and read back. The top's floorplan opens
+each gap of the SRAM column to the top's cells for 18 um from the channel and
+puts each port's east pins at the middle of its SRAM. On it the top's
+placement meets setup with ideal clocks at every endpoint but `scan_out[7]`
+(-69.9 ps), its clock tree ends at -3.5 ps with hold +9.2 ps, and its first
+global route converges, with no overflow after 10 extra iterations (record
+*The SRAM gaps opened to the top's cells, and the top's global route*). The
+global route's repairs had not ended when that record was written, and the
+top's detailed route, sign-off, scan shift, own checks and hand-off views on
+this RTL are still to run. The top's last finished layout, sign-off and
+hand-off views are those of the clean rebuild of commit 08fc8a6 (record
+*Clean rebuild of both levels*), where `rx_strip` read **SIGNOFF OPEN** on
+the tool rows alone; its RTL is that of commit 6393480 and lacks the mends
+of the records since *RTL defects and the partition rebuilt on them*, so a
+strip built from those hand-off views has the defects that they mend. The
+layout of record *Commitments, early starts and the start wait* on commit
+0c32244 routed with 0 violations but missed setup at SS by 12.9 ps on one
+path before any ECO.
 
 **Release 1.0 is not yet cut.** It waits for the top's layout, sign-off and
 hand-off views on this RTL, and for the open items below.
@@ -134,15 +138,15 @@ Open:
   the start into the read counts, through the take into the fetch state and
   into the egress beat register's clock gate, and from the start queue into
   the read deadlines, each of which missed setup at the top's placement or
-  clock tree on an earlier RTL, are restructured. The top's placement on this
-  RTL meets setup with ideal clocks (+10.5 ps) and its clock tree ends at
-  -20.3 ps (109 endpoints read alone, all in `buf_ctrl`); its routes are
-  still to show it.
-- The top's global route on this RTL: its overflow around the trunk's taps was not
-  removed in 49 extra iterations. A floorplan that opens the SRAM column's
-  gaps to the top's cells cuts placement's density from 0.80 to 0.65, but
-  moves the east outputs' cells into the gaps (-72.1 ps at placement); it is
-  a trial, not in the flow.
+  clock tree on an earlier RTL, are restructured. On this floorplan the
+  clock tree ends at -3.5 ps; at the global route, before its repairs, setup
+  reads -90.8 ps and hold -13.6 ps, and the setup repair with the flow's
+  margins ended at -50.3 ps on 1,118 endpoints; the
+  stage's reports after its repairs are still to be read.
+- `scan_out[7]` misses setup by 69.9 ps at placement: port 7's chain ends at
+  the south end of its slot, about 1,040 um from its pin on the north edge.
+- Hold buffers at the top's clock tree rose from 3,649 to 6,688 on this
+  floorplan.
 - Tool rows (signoff/pending), tried again on signoff 1.6d on the clean rebuild of 08fc8a6: the PHY
   ports are drawn on the partitions' pins, since the partitions abut the west
   edge, so sign-off reads them with no buffer and no parasitics
