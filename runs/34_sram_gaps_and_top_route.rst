@@ -129,18 +129,32 @@ repair margins, began at -63.6 ps on 2,186 endpoints (a cut copy of port 4's
 park gate, ``u_icg_split3_w0/EN``, which carries the clock gates' 30 ps
 margin) and ended at -50.3 ps on 1,118 endpoints (port 4's
 ``start_class[0][0]``), with 387 buffers and 3,003 cells resized. Hold repair
-began at -22.2 ps on 3,242 endpoints (SRAM 0's ``addr_in[5]``) and was still
-running when this record was written (18:45 UTC); the stage's reports after
-its repairs and its slack floor had not been read.
+began at -22.2 ps on 3,242 endpoints (SRAM 0's ``addr_in[5]``) and
+inserted 2,222 buffers. After the incremental route and legalization (max
+displacement 6.0 um) the stage read, at 19:05 UTC:
+
+.. code-block:: text
+
+   worst slack max -67.4   worst slack min -3.6   tns max -1,023.9   125,920 um2, 85% utilization
+   max slew   101 pins over the 320 ps limit, worst 562.0 ps at _187124_/Y;
+              83 of them output ports on the east edge, most tx_ (tx_dllp1_data_1 14, tx_dllp1_data_0 9)
+
+Setup at -67.4 ps lies below the stage's slack floor of -20 ps, so the stage
+stopped with ``global_route_failed.odb`` and no detailed route began. The
+failing setup paths were not read in this record; the slew misses stand at
+the east outputs, whose port buffers stand at the channel's side of the SRAM,
+with the wire over the SRAM to the pin band on M6.
 
 Open after this record
 ----------------------
 
-- The top's global route on this floorplan: the end of its repairs, and its
-  setup and hold against the stage's slack floor of -20 ps.
+- The top's global route on this floorplan: its repairs end at -67.4 ps of
+  setup and -3.6 ps of hold, below the slack floor of -20 ps, with 101 max-slew
+  misses, most at the ``tx_`` outputs. The failing paths are to be read on
+  the stage's failed database and mended before detailed routing.
 - ``scan_out[7]`` missed setup by 69.9 ps at placement over 1,040 um of
   repeaters from the south end of port 7's slot; the tree and global route
-  stages were not yet read on it.
+  stages were not read on it.
 - Hold buffers at the tree stage rose from 3,649 to 6,688.
 - Everything after the top's global route: detailed route, sign-off, scan
   shift, own checks and hand-off views on this RTL.

@@ -823,11 +823,21 @@ clock tree have no hold, overflow or DRC figures.
      - 34_sram_gaps_and_top_route.rst
    * - top on the SRAM gaps, clock tree and global route (make THREADS=14 global-route-rx_strip, commit 1efc72f, r37)
      - rx_strip
-     - clock tree; global route converged, its hold repair running
+     - clock tree
      - -3.5
      - -32.2
      - +9.2
-     - 0 after 10 extra iterations; 3,833 in one route without them on the tree's database
+     - 3,833 in one route without extra iterations on the tree's database
      -
-     - 124,749 um2 at the tree, 84%; 6,688 hold buffers; -90.8 ps and hold -13.6 ps at the global routes before repair
+     - 124,749 um2 at the tree, 84%; 6,688 hold buffers
+     - 34_sram_gaps_and_top_route.rst
+   * - top on the SRAM gaps, global route (same make, commit 1efc72f, r37)
+     - rx_strip
+     - global route; stopped at its slack floor after its repairs
+     - -67.4
+     - -1,023.9
+     - -3.6
+     - 0 after 10 extra iterations
+     -
+     - 125,920 um2, 85%; 2,222 hold buffers more; 101 max-slew misses, most at tx_ outputs; -90.8 ps before repair
      - 34_sram_gaps_and_top_route.rst

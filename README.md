@@ -48,10 +48,12 @@ puts each port's east pins at the middle of its SRAM. On it the top's
 placement meets setup with ideal clocks at every endpoint but `scan_out[7]`
 (-69.9 ps), its clock tree ends at -3.5 ps with hold +9.2 ps, and its first
 global route converges, with no overflow after 10 extra iterations (record
-*The SRAM gaps opened to the top's cells, and the top's global route*). The
-global route's repairs had not ended when that record was written, and the
-top's detailed route, sign-off, scan shift, own checks and hand-off views on
-this RTL are still to run. The top's last finished layout, sign-off and
+*The SRAM gaps opened to the top's cells, and the top's global route*). After
+its repairs the global route reads -67.4 ps of setup and -3.6 ps of hold,
+below the stage's slack floor of -20 ps, with 101 max-slew misses, most at
+the `tx_` outputs, so no detailed route began. The top's detailed route,
+sign-off, scan shift, own checks and hand-off views on this RTL are still to
+run. The top's last finished layout, sign-off and
 hand-off views are those of the clean rebuild of commit 08fc8a6 (record
 *Clean rebuild of both levels*), where `rx_strip` read **SIGNOFF OPEN** on
 the tool rows alone; its RTL is that of commit 6393480 and lacks the mends
@@ -139,10 +141,10 @@ Open:
   into the egress beat register's clock gate, and from the start queue into
   the read deadlines, each of which missed setup at the top's placement or
   clock tree on an earlier RTL, are restructured. On this floorplan the
-  clock tree ends at -3.5 ps; at the global route, before its repairs, setup
-  reads -90.8 ps and hold -13.6 ps, and the setup repair with the flow's
-  margins ended at -50.3 ps on 1,118 endpoints; the
-  stage's reports after its repairs are still to be read.
+  clock tree ends at -3.5 ps; at the global route setup reads -90.8 ps
+  before its repairs and -67.4 ps after them (hold -3.6 ps, 101 max-slew
+  misses, most at the `tx_` outputs), below the stage's slack floor of
+  -20 ps. The failing paths are still to be read and mended.
 - `scan_out[7]` misses setup by 69.9 ps at placement: port 7's chain ends at
   the south end of its slot, about 1,040 um from its pin on the north edge.
 - Hold buffers at the top's clock tree rose from 3,649 to 6,688 on this
