@@ -141,17 +141,24 @@ displacement 6.0 um) the stage read, at 19:05 UTC:
 
 Setup at -67.4 ps lies below the stage's slack floor of -20 ps, so the stage
 stopped with ``global_route_failed.odb`` and no detailed route began. The
-failing setup paths were not read in this record; the slew misses stand at
-the east outputs, whose port buffers stand at the channel's side of the SRAM,
-with the wire over the SRAM to the pin band on M6.
+slew misses stand at the east outputs, whose port buffers stand at the
+channel's side of the SRAM, with the wire over the SRAM to the pin band on M6.
+A scratch reading of the failed database at SS with placement parasitics (not
+the stage's global-route parasitics, so its figures differ: -89.2 ps) gives
+400 or more failing endpoints, and the 400 worst all start at an ``xb_ready_p``
+input (450 ps of input delay) and end in ``buf_ctrl``, most of them on ports
+2 to 5 (``start_beats``, ``start_class``, ``upper_head``, ``fetch_ptr``).
+Those pins now lie in the band at the middle of the SRAM; the paths were not
+read further.
 
 Open after this record
 ----------------------
 
 - The top's global route on this floorplan: its repairs end at -67.4 ps of
   setup and -3.6 ps of hold, below the slack floor of -20 ps, with 101 max-slew
-  misses, most at the ``tx_`` outputs. The failing paths are to be read on
-  the stage's failed database and mended before detailed routing.
+  misses, most at the ``tx_`` outputs. The failing setup paths start at the
+  ``xb_ready_p`` inputs (scratch reading above) and are to be mended before
+  detailed routing.
 - ``scan_out[7]`` missed setup by 69.9 ps at placement over 1,040 um of
   repeaters from the south end of port 7's slot; the tree and global route
   stages were not read on it.
